@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# Makefile : build, test and sign-off targets of vtsar_chip
+# -----------------------------------------------------------------------------
+SHELL   := /bin/bash
+CONFIG  := signoff/vtsar_chip.toml
+THREADS ?= 8
+
+.PHONY: all ci check-rtl signoff-ci signoff clean
+
+all: ci
+
+# Fast checks on the sources
+signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+
+# Everything CI runs
+ci: signoff-ci flow-ci
+
+# Whole sign-off from a clean checkout
+signoff: flow-final
+	signoff run $(CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf build/*
+
+include flow/flow.mk
+include model/model.mk
+include tb/tb.mk

@@ -1,0 +1,189 @@
+===============================
+Trunkfish-VTSAR design review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work (findings R1 to R12), and the
+revised plan was reviewed again (findings R13 to R17). Each finding below
+gives the failing case, its severity, the fix now in the specification (or
+the reason for none), and the test or run that covers it. Bench runs are
+named by their ``+test=`` plusarg. None of the covering tests and runs has
+been run yet, and the status column will be updated as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 24 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - All 336 paths start together with equal pointers, so all payloads
+       complete in the same round, against 37 cells of fabric capacity.
+       Each path's next byte overwrites its only payload buffer, and about
+       299 cells are lost.
+     - serious
+     - Windows spread by path number, a queue of completed paths, and a
+       payload that cannot leave within one round is dropped and counted.
+     - ``workload`` and ``vc12`` (equal pointers, no payload lost),
+       ``review_cases`` (credit stall, losses counted)
+     - not run
+
+   * - R2
+     - After an NDF, a lost cell or a far-end core reset, the egress has no
+       V5 position, and ingress AIS-V and LOP-V never reach it, because the
+       header is full and the payload holds only SPE bytes.
+     - serious
+     - Structure cells carry the V5 position and the alarm state. The
+       egress counts 104 or 140 bytes and sends AIS-V until it has
+       structure.
+     - Murphi link model, ``pointer_events``, ``cell_faults``, ``resets``
+     - not run
+
+   * - R3
+     - A fabric reset clears the credit count while it holds 5 (Gray 0111),
+       so the line side can capture 7 and add phantom credits. A line reset
+       alone leaves 5 phantom credits.
+     - serious
+     - Both ends of the credit count restart from zero under the reset
+       handshake, and the fabric restores its pool after the release.
+     - Murphi link model, ``resets``
+     - not run
+
+   * - R4
+     - A core reset mid-cell leaves a runt on the fabric bus, and waiting
+       for a whole 9-word cell deadlocks at depth 8.
+     - serious
+     - Two words per fabric FIFO entry (a cell is 5 entries), cells start
+       only when whole, and the receive side commits whole cells.
+     - ``resets`` (core reset in each cycle of a cell), ``workload`` built
+       with ``CDC_FIFO_DEPTH`` 8 and 32
+     - not run
+
+   * - R5
+     - A byte operation issued 3 cycles after a cell operation on the same
+       path reads the word on the edge where the cell operation writes it,
+       and the macro gives no defined result. The kit's model hides it.
+     - serious
+     - Whole-word forwarding from the newest older result, write-back of
+       the own group only, and an SRAM model that returns unknown data on
+       that collision.
+     - Murphi pipeline model, ``review_cases`` (distances 1, 2 and 3)
+     - not run
+
+   * - R6
+     - At depth 8 the egress FIFO's refill loop takes 7.3 to 9 byte times,
+       so the egress bus runs dry. At depth 24 the Gray wrap changes three
+       bits.
+     - minor
+     - A skid buffer keeps only the synchronizer round trip in the loop,
+       and the depth is 8, 16 or 32.
+     - ``workload`` built with ``CDC_FIFO_DEPTH`` 8, no underrun
+     - not run
+
+   * - R7
+     - With the SRAM clock 0.5 ns early, about 1,400 DIN and BM pins fail
+       the macros' slow-corner hold of 1.02 ns.
+     - serious
+     - SRAM clocks 0.8 to 1.0 ns ahead of the register leaves, hold
+       checked at both corners.
+     - flow placed timing, sign-off timing at the slow and fast corners
+     - not run
+
+   * - R8
+     - At 10 pF the egress output path left 1.15 ns for the clock, and the
+       planned 1.0 ns after the pad failed by up to 0.24 ns.
+     - serious
+     - ``sg13g2_IOPadOut30mA`` on the egress outputs, a buffer at the clock
+       pad and 1.1 ns from the ``line_clk`` pin to the egress registers.
+     - flow placed timing, sign-off timing of the egress ports
+     - not run
+
+   * - R9
+     - Macros on the east edge left 588 um of rows for 11 egress pads
+       (880 um), so four outputs faced a macro and lost 0.42 ns.
+     - serious
+     - No macro on the east edge, the egress contexts moved to the south
+       edge west of the keep-out.
+     - floorplan check, flow placed timing
+     - not run
+
+   * - R10
+     - A 100 um pin channel with 40 um halos keeps 20 um of rows, while a
+       macro pair needs about 5,760 um of row against 3,425 um.
+     - serious
+     - Channels of at least 120 um with halos of at most 10 um on the pin
+       edges, sized to 60 % row use.
+     - floorplan check, flow placed density and congestion
+     - not run
+
+   * - R11
+     - A grid that drops 18 mV passes 1.6 % of 1.2 V but drops 2.08 % of
+       the specified 1.08 V at 1.25 times the load.
+     - serious
+     - Power and IR at the slow corner, limit 1.6 % of 1.08 V (17.3 mV).
+     - sign-off ir and power checks
+     - not run
+
+   * - R12
+     - The 10 pF load exceeds the output pads' own limits,
+       ``sg13g2_slgcp_1`` is on the platform's list of cells not to use,
+       and the SRAM clock-to-output was understated.
+     - minor
+     - Pad outside pins held to their tables' range, the flow frees the
+       clock gate, and 6.42 to 6.86 ns is used.
+     - sign-off electrical check, flow synthesis report
+     - not run
+
+   * - R13
+     - Structure cells on path 511 are routed by the fabric to the control
+       processor, so they never reach the egress that needs them.
+     - serious
+     - Structure cells carry the data path number with sequence 7, and
+       only control and response cells use path 511.
+     - Murphi link model, ``workload``, ``pointer_events``
+     - not run
+
+   * - R14
+     - Three lost cells in a row fill 48 bytes into a 32-byte elastic
+       store, so the write pointer passes the read pointer and the depth
+       wraps.
+     - serious
+     - No fill. ``w5`` advances by the lost windows' valid bytes, the store
+       restarts at depth 16 and the new V5 goes out with NDF.
+     - ``cell_faults``, ``review_cases``
+     - not run
+
+   * - R15
+     - A core reset while the transmit port is sending a cell clears the
+       FIFO under it, so the cell goes out with wrong words.
+     - serious
+     - FIFO storage has no reset, the port finishes its cell from storage
+       before it acknowledges, and the core writes nothing until then.
+     - ``resets``, Murphi link model
+     - not run
+
+   * - R16
+     - Windows that start at a byte offset move with each justification,
+       so after different justification histories many paths complete in
+       one round again.
+     - serious
+     - Windows of 16 slots aligned to a running slot count, independent of
+       justifications.
+     - ``pointer_events``, ``review_cases``
+     - not run
+
+   * - R17
+     - March C- writes whole words, so a stuck bit mask passes BIST while
+       byte writes to the cell assembly RAM and group writes to the egress
+       context fail.
+     - serious
+     - A masked-write pass after March C- with the masks 0x5555... and
+       0xAAAA....
+     - ``bist``
+     - not run

@@ -1,0 +1,779 @@
+==================================
+Trunkfish-VTSAR chip specification
+==================================
+
+.. contents::
+   :depth: 2
+   :local:
+
+1 Design
+========
+
+Trunkfish-VTSAR segments the VT1.5 or VC-12 paths of one STS-12 into fabric
+cells and reassembles them on the way back. It sits between an STS-12 framer
+(8-bit Telecom bus at 77.76 MHz) and a cell switch fabric (16-bit bus with
+credit flow control) on a grooming-shelf line card, one device per STS-12
+port. The chip is built in IHP SG13G2 with a 90-pad ring, 11 SRAM macros and
+about 31,000 standard cells (estimate), and it is signed off flat as one
+level, ``vtsar_chip``. The pins, cell formats and registers are specified in
+the interface document (Trunkfish-VTSAR interface), and this document covers
+the inside of the chip.
+
+1.1 Data flow
+-------------
+
+In the ingress direction, ``ingress_port`` captures the Telecom bus on
+``line_clk`` and writes one entry per byte into ``ingress_fifo``. In the core
+clock domain the ``demapper`` gives every byte its STS-1, VT column, path and
+time slot, the ``pointer_interpreter`` runs the V1/V2 state machine of each
+path and decides which window each byte belongs to, and the ``cellizer``
+collects the bytes of each window in the cell assembly RAM and queues the
+finished cells. Cells cross back to ``line_clk`` through ``fabric_tx_fifo``,
+and ``fabric_tx_port`` sends them against credits.
+
+In the egress direction, ``fabric_rx_port`` captures the fabric receive bus
+on ``fabric_clk`` and writes whole cells into ``fabric_rx_fifo``. The
+``decellizer`` checks each cell and turns it into cell operations on the
+egress context pipeline (``egress_context``), which writes the payload into
+the path's elastic store. The ``pointer_generator`` builds the outgoing
+STS-12 frame byte by byte, and for every VT byte it issues a byte operation
+on the same pipeline, which reads the store and produces the byte, the V1/V2
+pointer or AIS-V. The bytes cross to ``line_clk`` through a skid buffer and
+``egress_fifo``, and ``egress_port`` drives them out with parity.
+
+The ``control_unit`` decodes control cells from the fabric, holds the
+registers and hands a response cell to the cellizer for each control cell.
+The ``memory_bist`` controller tests all 11 macros through the wrapper
+multiplexers.
+
+1.2 Paths, slots and windows
+----------------------------
+
+A path is numbered ``sts * 28 + tributary`` (0 to 335), so one numbering
+serves VT1.5 (28 tributaries in an STS-1) and VC-12 (21 tributaries, numbers
+21 to 27 unused). Path 511 is reserved for control cells. The mode is set per
+STS-1 by register ``sts_mode`` and holds for both directions.
+
+Each path owns one byte in every round of its STS-1 (28 VT columns for
+VT1.5, 21 for VC-12), so its bytes are at least 336 bus bytes (VT1.5) or 252
+bus bytes (VC-12) apart. The time slots of a path are numbered within the
+500 us superframe (0 to 107 for VT1.5, 0 to 143 for VC-12). A payload window
+is 16 consecutive slots, aligned to a slot count that runs on across
+superframes, and each window that a path spends wholly in service becomes
+one data cell. Because a window is a run of slots and not of bytes, its
+bounds do not move when the pointer justifies. The slot and window rules are
+given exactly in the interface document, sections 3 and 4.
+
+1.3 Throughput
+--------------
+
+Each direction carries a fully provisioned STS-12. The Telecom bus moves
+9 x 1080 bytes per 125 us frame, one byte per ``line_clk`` cycle and so one
+byte per 1.5 core cycles. Of the 9,720 bytes of a frame, 9,072 are VT bytes
+(12 STS-1s of 84 VT columns and 9 rows). The payload and the cell rate follow
+from that count, as the table below shows for the two modes with every STS-1
+in the same mode.
+
+==========================  ====================  ====================
+Figure                      VT1.5                 VC-12
+==========================  ====================  ====================
+Paths                       336                   252
+SPE bytes per superframe    104 per path          140 per path
+Payload                     69.89 Mbyte/s         70.56 Mbyte/s
+Slots per superframe        108 per path          144 per path
+Data cells per superframe   6.75 per path         9 per path
+Data cells                  4.536 M cells/s       4.536 M cells/s
+Rotation structure cells    0.042 M cells/s       0.032 M cells/s
+Justification structure     0.224 M cells/s       0.168 M cells/s
+Total, worst case           4.802 M cells/s       4.736 M cells/s
+Fabric capacity             8.64 M cells/s        8.64 M cells/s
+Load                        56 %                  55 %
+==========================  ====================  ====================
+
+The data cell rate is the number of VT slots divided by 16, 9,072 x 8,000 /
+16 = 4.536 M cells/s, whatever the mode. The justification row assumes that
+every path justifies as often as the pointer rules allow, once in three
+superframes. The fabric capacity is one 9-word cell per 9 cycles of
+77.76 MHz. Control responses are not counted, because one is sent for each
+control cell that the fabric delivers.
+
+Inside the core, the ingress pipeline accepts one byte per core cycle
+against an average of 0.67. The egress context pipeline issues one operation
+per cycle. Byte operations take 0.62 of its cycles (one per VT byte) and cell
+operations about 0.08 (two per cell), so 0.30 of the issue slots are free.
+
+1.4 Cell queue and drop rule
+----------------------------
+
+A window closes for path ``p`` after the slot at which the running slot count
+plus ``p`` is 15 modulo 16. Within one round all tributaries of an STS-1 are
+at the same slot, so a window closes only for the tributaries whose path
+number has one residue modulo 16. Of 28 consecutive path numbers (21 for
+VC-12) at most 2 have the same residue, so an STS-1 closes at most 2 windows
+in one of its rounds. Within any run of one STS-1's VT columns as long as a
+round, the residue moves by one at the round boundary, which allows 3. Up to
+36 data cells can therefore fall due within one round, which lasts at least
+252 bus bytes (VC-12) or 336 bus bytes (VT1.5), while the fabric takes 28 or
+37 cells. The queue then holds at most 8 cells more than it has sent, and a
+cell waits at most about 9 cell times (81 line cycles), well inside the
+round before the path's next slot.
+
+The cellizer queues the closed windows in 16 entries. An entry holds the
+data cell of one window and, ahead of it, the structure cell that describes
+that window, or a structure cell alone. A payload stays in the cell assembly
+RAM until its cell is read out. If the path writes the first byte of its
+next window before that, the payload is dropped and counted (register
+``dropped_payloads``) instead of being overwritten, and its sequence number
+is skipped, so the far end sees a lost cell. A window that finds the queue
+full is dropped and counted in the same way. At full load payloads are
+dropped only while the fabric withholds credits.
+
+Structure cells that the far end can do without are held back while the
+queue holds 8 entries or more. A rotation cell is then skipped, a relocation
+waits for the next window with V5, and an alarm waits. A justification is
+always described, because the far end needs it to count the bytes of the
+window. Note that when every path of aligned STS-1s justifies in the same
+superframe, the windows that hold the justification carry two cells each for
+16 rounds, and the queue can fill. The few windows that then find it full
+are dropped and counted (an estimate from a queue model, not from the RTL).
+
+1.5 Clock-crossing FIFO depth
+-----------------------------
+
+``CDC_FIFO_DEPTH`` is a parameter of ``vtsar_core`` (8, 16 or 32, planned 16).
+Gray pointers need a power of two, and a fabric FIFO must hold one whole cell
+of 5 entries, which sets the lower bound. Throughput does not depend on the
+depth within that range, for the reasons below.
+
+* ``ingress_fifo`` is written once per line cycle and read by a core that is
+  1.5 times faster, so it holds at most the few entries that the write
+  pointer's synchronizer delays.
+* ``egress_fifo`` is read once per line cycle. A freed entry is published at
+  the edge of the pop and seen by the core after at most 3 core cycles. The
+  skid buffer refills it in the next core cycle, the entry is published one
+  core cycle later and seen by the line side after at most 3 line cycles.
+  This loop of 5 core and 3 line cycles (81 ns, 6.3 line cycles) is shorter
+  than 8 entries, so the bus never runs dry.
+* ``fabric_tx_fifo`` carries two words per entry and publishes a cell one
+  entry per core cycle after its fifth entry is written. At depth 8 only one
+  cell and three entries fit, so the next cell is seen whole by the line side
+  about 12 to 13 line cycles after the current one started (estimate), and
+  the port sends at least 5.9 M cells/s against the 4.80 M cells/s needed.
+  From depth 16 on two cells fit and cells can go back to back.
+* ``fabric_rx_fifo`` is written at most one entry every 2 fabric cycles and
+  read one entry per core cycle. It takes entries as long as one is free,
+  and a cell that finds it full is dropped and counted.
+
+2 Units and pipelines
+=====================
+
+The chip is divided into the units below, one module per file. SRAMs, clock
+gates and synchronizers are used only through their wrappers
+(``sram_2p_512x32``, ``sram_1p_512x64``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``). Every core stage holds about 20 gate levels or fewer at the
+slow corner.
+
+==========================  ============  =====================================================
+Unit                        Clock         Function
+==========================  ============  =====================================================
+``ingress_port``            line          captures the Telecom bus, checks parity
+``demapper``                core          STS-1 position, H4 phase, path and slot of each byte
+``pointer_interpreter``     core          V1/V2 state per path, V5, windows, structure requests
+``cellizer``                core          cell assembly RAM, cell queue, drop rule, header CRC
+``fabric_tx_port``          line          sends whole cells against credits
+``fabric_rx_port``          fabric        captures cells and credit returns
+``decellizer``              core          header CRC, cell kind, sequence, window byte count
+``egress_context``          core          shared context pipeline and elastic stores
+``pointer_generator``       core          egress frame, pointer, justification, byte requests
+``egress_port``             line          drives the egress Telecom bus with parity
+``control_unit``            core          control cells, registers, counters, responses
+``memory_bist``             core          March C- and masked-write test of all macros
+``cdc_fifo``                two           Gray-pointer FIFO with reset handshake, 4 instances
+``reset_handshake``         two           request and acknowledgement between two domains
+==========================  ============  =====================================================
+
+2.1 Ingress port
+----------------
+
+The pins are captured in flops with no logic in front of them. The next
+stage checks odd parity over data, ``spe`` and ``c1j1`` and writes
+``{parity_error, c1j1, spe, data}`` (11 bits) into ``ingress_fifo``, one entry
+per line cycle. Each entry is published at once.
+
+2.2 Demapper
+------------
+
+The demapper pops ``ingress_fifo`` whenever it is not empty and passes each
+byte through five stages (entry, STS-1 interleave, SPE position, column
+decode, path and slot). The frame start restarts the interleave count. For
+each STS-1 it keeps the SPE row and column of the next byte, counted from
+J1, the last H4, the superframe phase and a 4-bit superframe count, and the
+bytes of one STS-1 are 12 bus bytes apart, so this state needs no
+forwarding. At each J1 the phase becomes the one that the last H4 announced,
+and it is valid when that H4 followed the one before it. The output gives
+each VT byte its path, slot, superframe count, mode and data (``vt_*``), and
+a pulse marks each ingress parity error.
+
+2.3 Pointer interpreter
+-----------------------
+
+The per-path state lives in ``ingress_context_0`` to ``_2`` (96 bits at word =
+path, written whole). Each VT byte passes six stages: issue (context read on
+port A), fetch, decode (read data registered, pointer word and slot
+decoded), evaluate (pointer state machine at the V2 slot), pack (window,
+lane and structure decisions) and write (write-back on port B). Two bytes of
+one path are at least 252 bus bytes (378 core cycles) apart, against six
+cycles from read to write-back, so the loop needs no forwarding. The stage
+issues assembly writes, window completions (``cell_done``) and structure
+requests to the cellizer, and a pulse for each accepted pointer event. The
+all-zero context word is a path in LOP with no structure.
+
+2.4 Cellizer
+------------
+
+The cellizer writes each SPE byte into the path's word of
+``cell_assembly_0`` (lanes 0 to 7) or ``cell_assembly_1`` (lanes 8 to 15) with
+a byte mask. Byte writes take the port whenever they come, and a payload read
+waits for a cycle without one. To send a data cell the builder copies the
+queue head, reads both macros (128 bits), zeroes the bytes past the window's
+count, adds the header and its CRC-4, and writes 5 entries into
+``fabric_tx_fifo``, committing on the fifth. A structure cell is built from the
+queue entry without a read, and a response cell from the control unit's
+payload. Responses and queued cells take turns when both wait.
+
+2.5 Fabric transmit and receive ports
+-------------------------------------
+
+``fabric_tx_port`` starts a cell only when all 5 entries are published in
+``fabric_tx_fifo`` and at least one credit is held. It then drives the 9 words
+in 9 consecutive cycles from flops placed at the pads, popping an entry
+after its second word. It reads the credit count through a two-stage
+synchronizer as a Gray count and keeps its own count of credits used.
+
+``fabric_rx_port`` captures the bus in flops at the pads, checks parity and
+framing, pairs the words into entries and commits a cell only after its
+ninth good word. A bad cell, or one that loses a write to a full FIFO, is
+aborted, which takes the FIFO's write pointer back to the last commit, so
+its entries are never published. Such drops cross to the core as toggles of
+one signal. The port also counts credit pulses in a Gray count.
+
+2.6 Decellizer
+--------------
+
+The decellizer collects the 5 entries of a cell, checks the header CRC and
+sorts the cell by its header. Path 511 goes to the control unit, a data path
+with sequence 7 is a structure cell, a data path with sequence 0 to 6 is a
+data cell, and paths 336 to 510 are discarded. For a structure or data cell
+it issues a read of the path's context, computes the window's byte count
+from the window's first slot and justification (one step per lost window on
+a sequence gap), and issues a write of the new cell group together with the
+store write of the payload.
+
+2.7 Egress context pipeline
+---------------------------
+
+``egress_context`` holds ``egress_context_0`` to ``_2`` (96 bits at word =
+path) and ``elastic_store_0`` to ``_2``. Byte operations from the pointer
+generator and cell operations from the decellizer share one pipeline of the
+four stages below, with one issue per cycle. A cell operation wins the issue
+slot when both are ready.
+
+=======  ====================================================================
+Stage    Action
+=======  ====================================================================
+issue    operation registered, context read on port A
+access   macro read in progress
+data     read data registered, forwarding, new field group computed
+result   new word registered and written on port B to the own group only
+=======  ====================================================================
+
+The loop is three cycles from read to write-back, inside the four allowed.
+The cell group (write pointer, byte count, V5 position and index,
+expected sequence, next window phase and justification, structure and alarm
+flags, restart and NDF requests) lies in ``egress_context_0`` and ``_1`` and
+is written only by cell operations. The line group (read pointer, read
+count, pointer value, justification and its spacing, NDF pending, AIS and
+running state) lies in ``egress_context_2`` and is written only by byte
+operations. An operation that issues one to three cycles after an older one
+on the same path would read a stale word, and at three cycles its read meets
+the older write on the same edge, where the macro gives no defined result.
+It therefore takes the whole word from the newest such older result, held in
+the result register and a two-deep history of written results, and writes
+back only its own group.
+
+A cell's payload is rotated into a window of three store words at the offset
+of its first byte. The words drain into the bank in cycles that no byte read
+claims, and a byte read searches the words not yet written, so a byte is
+never read before the write of its cell lands.
+
+2.8 Pointer generator and egress port
+-------------------------------------
+
+The pointer generator counts the egress frame (row, column, STS-1) and for
+every byte decides its kind: transport overhead, path overhead, fixed stuff
+or a VT slot. A VT slot becomes a byte operation, and its result follows the
+pipeline into an 8-entry skid buffer in front of ``egress_fifo``. The
+generator holds one credit per skid buffer entry, so only the synchronizer
+round trip lies inside the FIFO's flow control, and it advances whenever it
+holds a credit, which ties the egress frame rate to ``line_clk``. The frame
+starts once the egress contexts have been cleared after reset.
+``egress_port`` pops one entry per line cycle, adds odd parity and drives the
+bus from flops placed at the pads.
+
+The pointer and any justification are decided at the V1 slot, because V1
+already carries the NDF and the inverted bits. The pointer is the distance
+from the slot after V2 to V5, taken from the V5 position that the cells
+gave and the path's read count, so V5 is placed exactly. The depth (write
+pointer minus read pointer, 6 bits over 32 bytes) decides the
+justification: above 20 negative and below 12 positive. A restart places the
+read pointer 24 bytes behind the write pointer right after the cell that asks
+for it has landed, so the store swings around a mean depth of 16 between
+cells. A restart is asked for after lost cells, when a cell would overfill
+the store, and by the first data cell of a path that is not running.
+
+2.9 Control unit and memory BIST
+--------------------------------
+
+The control unit takes control cells from the decellizer in arrival order,
+executes each on the registers and hands one response to the cellizer. A
+control cell that arrives while the previous response still waits for the
+cellizer is discarded. The event counters take single-cycle pulses from the
+core units and the fabric drop toggle through a synchronizer, saturate at
+0xFFFFFFFF, and clear when read. ``memory_bist`` drives every macro through
+the BIST side of its wrapper multiplexer, with one set of request registers
+for all wrappers. The macros' own BIST ports are tied inactive.
+
+3 Memories
+==========
+
+All 11 macros are the kit's and 512 words deep, with ``A_DLY`` and ``B_DLY``
+tied to 1. Each sits in a wrapper that holds the functional and BIST input
+multiplexer and registers the read data in the first flop after the macro,
+with no logic in between. The table below gives the organisation.
+
+========================  ==================================  ==========================================
+Instances                 Macro                               Organisation
+========================  ==================================  ==========================================
+``ingress_context_0..2``  RM_IHPSG13_2P_512x32_c2_bm_bist     96 bits per path at word = path
+``cell_assembly_0..1``    RM_IHPSG13_1P_512x64_c2_bm_bist     16 bytes per path at word = path
+``egress_context_0..2``   RM_IHPSG13_2P_512x32_c2_bm_bist     96 bits per path, cell group in _0 and _1,
+                                                              line group in _2
+``elastic_store_0..2``    RM_IHPSG13_1P_512x64_c2_bm_bist     32 bytes per path, 4 words of 8 bytes
+========================  ==================================  ==========================================
+
+The two-port macros are read on port A and written on port B. An elastic
+store byte of path ``p`` at store pointer ``q`` (5 bits) is in bank ``p mod 3``,
+word ``(p div 3) * 4 + q[4:3]``, lane ``q[2:0]``, which uses 448 of the 512
+words. The macros have no reset, and BIST leaves its patterns in them, so
+the ingress and egress context words are cleared by a sweep of 512 core
+cycles after every core reset and after every BIST run.
+
+The slow-corner clock-to-output of these macros is 6.42 to 6.86 ns against
+the 8.573 ns core period, which is why nothing but a flop follows the
+macro. The read path is budgeted below.
+
+============================================  ==========
+Item                                          ns
+============================================  ==========
+Core period                                   8.573
+Setup uncertainty                             -0.26
+SRAM clock ahead of the register leaves       +0.80
+Clock-to-output, worst                        -6.86
+Derate of 5 % on it                           -0.34
+Left for the wire and the capture setup       1.91
+============================================  ==========
+
+The capture flop's setup takes about 0.3 ns of what is left (estimate), and
+the wire runs across the pin channel only.
+
+4 Clocks
+========
+
+The three clocks are asynchronous to each other. The table below gives
+their sources and limits.
+
+==============  =============  ==========  ==========  =============  ==================================
+Clock           Source         Frequency   Period      Setup / hold   Drives
+==============  =============  ==========  ==========  =============  ==================================
+``core_clk``    own pad        116.64 MHz  8.573 ns    0.26 / 0.05    processing, SRAMs, BIST
+``line_clk``    ingress bus    77.76 MHz   12.86 ns    0.39 / 0.05    ingress, egress, fabric transmit
+``fabric_clk``  fabric bus     77.76 MHz   12.86 ns    0.39 / 0.05    fabric receive
+==============  =============  ==========  ==========  =============  ==================================
+
+4.1 Trunks
+----------
+
+``core_clk`` and ``line_clk`` enter on the west. From the pad to the first
+buffer level each trunk is routed at least double width on Metal4 and
+Metal5, and its one-way charging current (C x V x f) stays under the derated
+limit of section 9. The line clock trunk starts with a buffer at the pad and
+runs east along the middle of the die, with branches to the ingress (west),
+fabric transmit (north) and egress (east) port registers. ``fabric_clk``
+enters on the south and drives only the receive port and its side of the
+crossings.
+
+4.2 Port registers
+------------------
+
+Registers on port paths must lie within 500 ps of their mean clock arrival
+at every corner. The egress output registers must receive ``line_clk``
+within 1.1 ns of its pin at the slow corner, pad included. The egress output
+budget is split as the table below shows.
+
+==================================================  ==========
+Item                                                ns
+==================================================  ==========
+Line period                                         12.86
+Outside setup (output budget)                       -6.20
+Setup uncertainty                                   -0.39
+Room inside the chip                                6.27
+``sg13g2_IOPadOut30mA`` into 10 pF, 5 % derate      -4.39
+Register clock-to-output                            -0.53
+Left for the clock from the pin                     1.35
+Target for the clock from the pin                   1.10
+Margin                                              0.25
+==================================================  ==========
+
+The output registers therefore sit at their pads with nothing between Q and
+the pad. The fabric transmit outputs have 12.86 - 5.2 - 0.39 = 7.27 ns of
+room, of which the ``sg13g2_IOPadOut16mA`` pad takes 4.56 ns with the derate
+and the register 0.53 ns, leaving 2.18 ns for the clock. The input ports have
+6.87 ns (ingress) and 6.07 ns (fabric receive) of room after the outside
+delay and the uncertainty. With a minimum input delay of 0, an input
+register whose clock arrives later than its data at the fast corner fails
+hold, so hold buffers are expected on the input paths.
+
+4.3 SRAM clock advance
+----------------------
+
+The SRAM clock pins hang from the core tree 0.8 to 1.0 ns ahead of the
+register leaves at the slow corner. The advance adds to the SRAM read path
+of section 3 and covers the macros' input hold (DIN and BM 1.02 to 1.05 ns at
+the slow corner, 0.34 ns at the fast corner, where the advance is about
+half). Hold is checked at both corners.
+
+4.4 Clock gates
+---------------
+
+Register banks with a common enable (FIFO entries, pipeline stages, queue
+entries, BIST) are gated by ``clock_gate``, which wraps ``sg13g2_slgcp_1``. Its
+test enable is ``scan_enable | test_mode``, so every gate is open in test.
+
+5 Resets
+========
+
+Each clock has its own active-low reset pin (``core_rst_n``, ``line_rst_n``,
+``fabric_rst_n``). Assertion is asynchronous and release passes a two-stage
+synchronizer in the reset's own domain (``reset_sync``). A reset of one
+domain raises a request on every crossing it touches (the four FIFOs and the
+credit count) through ``reset_handshake``. The other side stops, drops any
+partial transfer, finishes what it must finish and acknowledges, and both
+sides stay clear until the request has been withdrawn and the
+acknowledgement seen to fall. Every level is held until the far side has seen
+it, so no pulse depends on the clock ratio. All three clocks must run while
+any reset is asserted.
+
+5.1 Effect of each reset alone
+------------------------------
+
+The table below lists what each reset does when it is asserted alone. The
+SRAM contents are never cleared by a reset, and the context sweep of
+section 3 follows every core reset.
+
+==================  ===========================================================
+Reset               Effect
+==================  ===========================================================
+``core_rst_n``      All core logic and registers return to their reset values.
+                    The contexts are swept, so every ingress path starts in
+                    LOP and every egress path sends AIS-V until structure
+                    arrives, and sequence numbers restart at 0. FIFO contents
+                    on the core side are dropped. The transmit port finishes
+                    the cell it has started and then sends nothing until the
+                    core queues cells again. Ingress bytes and received cells
+                    are dropped until the crossings reopen, and ingress bytes
+                    also until the sweep ends. Credits keep counting.
+``line_rst_n``      The ingress, egress and fabric transmit ports and the line
+                    side of their FIFOs clear. A cell on the fabric transmit bus
+                    is cut off. Both ends of the credit count restart from zero.
+                    The core drops a partial cell write to ``fabric_tx_fifo`` and
+                    stalls its egress output until the crossings reopen, so
+                    the egress bus resumes at an arbitrary frame position.
+``fabric_rst_n``    The fabric receive port and its side of ``fabric_rx_fifo``
+                    clear, a partly received cell is dropped, and both ends of
+                    the credit count restart from zero. A cell already started
+                    on the fabric transmit bus is finished first.
+==================  ===========================================================
+
+After the release the core relies on the next frame start and two H4
+values to align each STS-1, and on three identical pointers or one NDF to
+take each path back into service. The egress discards a path's data cells
+until its first structure cell arrives.
+
+5.2 Minimum reset length
+------------------------
+
+A reset must stay asserted until every other domain has seen the request,
+finished what it must finish and cleared its side, and has returned the
+acknowledgement. The domain in reset takes that acknowledgement in through
+its own synchronizer once it is released. A two-stage synchronizer takes up
+to 3 cycles of the receiving clock (2 stages and 1 cycle of phase). The
+transmit port holds its acknowledgement to a core or fabric reset until the
+cell it has started is out, up to 8 more line cycles. The slowest clock is
+12.86 ns. The table below derives each minimum from the slowest crossing that
+the reset touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 14
+
+   * - Reset
+     - Step (cycles of the clock named)
+     - Time
+   * - ``core_rst_n``
+     - request reaches the transmit port through ``fabric_tx_fifo`` (3 line)
+     - 38.6 ns
+   * -
+     - started transmit cell finished (8 line)
+     - 102.9 ns
+   * -
+     - line side clears and acknowledges (1 line)
+     - 12.9 ns
+   * -
+     - acknowledgement returns through the core synchronizer (3 core)
+     - 25.7 ns
+   * -
+     - total
+     - 180.0 ns
+   * - ``line_rst_n``
+     - request reaches the fabric end of the credit count (3 fabric)
+     - 38.6 ns
+   * -
+     - fabric side clears and acknowledges (1 fabric)
+     - 12.9 ns
+   * -
+     - acknowledgement returns through the line synchronizer (3 line)
+     - 38.6 ns
+   * -
+     - total
+     - 90.0 ns
+   * - ``fabric_rst_n``
+     - request reaches the line end of the credit count (3 line)
+     - 38.6 ns
+   * -
+     - started transmit cell finished (8 line)
+     - 102.9 ns
+   * -
+     - line side clears and acknowledges (1 line)
+     - 12.9 ns
+   * -
+     - acknowledgement returns through the fabric synchronizer (3 fabric)
+     - 38.6 ns
+   * -
+     - total
+     - 192.9 ns
+
+The other crossings that a reset touches have no cell to finish and take
+at most 77.2 ns, within these figures. The specified minimum lengths are
+rounded up from the totals, as the table below shows. Shorter pulses are not
+specified.
+
+================  ===========  ===========================
+Reset             Minimum      Cycles of its own clock
+================  ===========  ===========================
+``core_rst_n``    200 ns       24 core cycles
+``line_rst_n``    100 ns       8 line cycles
+``fabric_rst_n``  200 ns       16 fabric cycles
+================  ===========  ===========================
+
+The interface document gives the resulting timing at the pins after the
+release.
+
+6 Modes
+=======
+
+The chip has the two sign-off modes listed below.
+
+==========  ===============  =================  =====================================
+Mode        ``test_mode``    ``scan_enable``    Clocks
+==========  ===============  =================  =====================================
+func        0                0                  as in section 4
+shift       1                1                  every clock pin at 25 MHz (40 ns)
+==========  ===============  =================  =====================================
+
+In shift mode each clock pin carries the tester's scan clock and each chain
+stays inside one clock domain, so no lockup latch is needed. ``test_mode``
+takes every reset straight from its pin (bypassing the synchronizers), opens
+every clock gate through its test pin and selects the scan outputs onto
+``fabric_tx_data[7:0]``.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Full scan uses muxed-D flops (``sg13g2_sdfrbp``) in 8 chains that the flow
+stitches: chains 0 to 5 in the core domain, 6 in the line domain and 7 in the
+fabric domain. Chain ``n`` enters on ``fabric_rx_data[n]`` and leaves on
+``fabric_tx_data[n]`` through ``scan_mux``. No chain ends on the first stage
+of a synchronizer.
+
+7.2 Memory BIST
+---------------
+
+``memory_bist`` runs March C- through port A of every macro, repeats it
+through port B of the two-port macros, and then runs a masked-write pass.
+The masked pass writes a background, writes its inverse under the bit mask
+0x5555... and checks that only the enabled bits changed, then repeats with
+the mask 0xAAAA.... It exists because March C- writes whole words and would
+never see a bit-mask fault, while the cell assembly RAM and the egress
+context depend on masked writes. The 18 march elements take 13,312 core
+cycles (114 us) for all macros in parallel, and the context sweep follows.
+The run is started by ``bist_start`` or a control cell, and the result
+appears on ``bist_done`` and ``bist_fail`` and in register ``bist_control``.
+Operation is specified in the interface document, section 8.
+
+8 Floorplan
+===========
+
+8.1 Core and die size
+---------------------
+
+The core is square, and its side is set from the synthesized and
+scan-inserted cell area so that (standard cells + macros) / (core -
+keep-out) is 53 % after placement and before the clock tree. The table below
+gives the first estimate.
+
+==========================================  ===============
+Item                                        Value
+==========================================  ===============
+Standard cells (estimate)                   0.61 mm2
+Macros, 6 x 150,650 + 5 x 150,102 um2       1.654 mm2
+Core less keep-out at 53 %                  4.272 mm2
+Keep-out, 250 x 250 um                      0.0625 mm2
+Core                                        4.334 mm2
+Core side                                   about 2,080 um
+Core to pads                                40 um
+Pad depth                                   180 um
+Bond pad                                    70 um
+Seal ring offset                            70 um
+Die side, 2,080 + 2 x 360                   about 2,800 um
+==========================================  ===============
+
+The longest pad side (south, 26 pads of 80 um, 2,080 um) fits the 2,160 um
+between the corner cells with 80 um to spare.
+
+8.2 Macro placement
+-------------------
+
+The macros are grouped near the interface they serve, and each pad group
+enters the core through a macro-free corridor in the middle of its side. The
+east edge holds no macro, so that every egress output register has rows
+beside its pad. The IHP macros have all their signal pins on one long edge
+and block Metal1 to Metal4, so pairs face each other across a shared pin
+channel in which their capture and drive registers and BIST multiplexers are
+placed. A channel is at least 120 um wide, with halos of at most 10 um on the
+pin edges, sized so that its registers fill no more than 60 % of its rows.
+Macros are never rotated by 90 degrees (R0, MX, MY and R180 only). The table
+below gives the stacks.
+
+========================  ================  ===============================================
+Place                     Group             Stack from the core edge inward
+========================  ================  ===============================================
+northwest corner          ingress context   R0, channel, MX, then R0 with pins to the center
+northeast corner          cell assembly     R0, channel, MX
+southwest corner          elastic store     MX, channel, R0, then MX with pins to the center
+south edge, west of the   egress context    MX, channel, R0, then MX with pins to the center
+keep-out
+========================  ================  ===============================================
+
+The context macros measure 685 x 220 um and the single-port macros
+784 x 191 um. Ingress data flows from the west corridor through the demapper
+and pointer interpreter (northwest) to the cellizer (northeast) and the
+fabric transmit port in the north corridor. Egress data flows from the south
+corridor, between the elastic stores and the egress contexts, through the
+decellizer to both groups, then through the pointer generator to the egress
+port along the east edge. Control, configuration and BIST sit in the
+center. Rows fill every space that is not a macro, halo or keep-out.
+
+8.3 Keep-out
+------------
+
+The 250 x 250 um process monitor keep-out is the core's southeast corner. It
+holds no cell, macro or signal wire on any layer, and only the TopMetal grid
+crosses it. The three south pads nearest to it are supply pads.
+
+9 Power grid, IR drop and electromigration
+==========================================
+
+The grid uses TopMetal1 (vertical) and TopMetal2 (horizontal) straps and a
+core ring on both, Metal5 straps across the macros to reach their Metal4
+supply pins, and Metal1 followpins in the rows. Signals use Metal1 to
+Metal5. Power and IR are analysed at the slow corner (1.08 V, 125 C), with
+the activity of the full-load workload.
+
+The requirement of 2 % drop at 1.25 times the full-load power becomes a
+limit at the workload's own power, because the drop is linear in current:
+2 % / 1.25 = 1.6 % of 1.08 V, which is 17.3 mV per rail. The chip is signed
+off as one level, so the whole limit is its own.
+
+Interconnect lifetime falls with temperature and with narrower lines
+(Ceric and others, Review: Modeling Methods for Analysis of Electromigration
+Degradation in Nano-Interconnects, section Theoretical Background), so the
+current limit is derated. Every strap, rail and via must stay under 70 % of
+a derated limit that is 60 % of the LEF figure, at 1.25 times the full-load
+current. At the workload's own current this is 0.7 x 0.6 / 1.25 = 0.336
+times the LEF's DCCURRENTDENSITY, as the table below gives per layer.
+
+===============  ================  ==========================================
+Layer            LEF limit         Allowed at the workload
+===============  ================  ==========================================
+Metal1           1 mA/um           0.336 mA/um (0.148 mA in a 0.44 um rail)
+Metal2..Metal5   2 mA/um           0.672 mA/um
+Via1..Via4       0.4 mA per cut    0.134 mA per cut
+TopVia1          1.4 mA per cut    0.470 mA per cut
+TopMetal1        15 mA/um          5.04 mA/um
+TopVia2          10 mA per cut     3.36 mA per cut
+TopMetal2        16 mA/um          5.38 mA/um
+===============  ================  ==========================================
+
+The binding places are the via stacks above the macros' supply pins and the
+rails of dense flop rows. With five pads per rail, each supply pad feeds the
+ring at its own position, which is where sign-off feeds each supply net.
+
+10 Decisions
+============
+
+The decisions below change the first plan. Each came from a fault found in
+the plan review (Trunkfish-VTSAR design review).
+
+* Payload windows are 16 slots aligned to a running slot count, not 16 bytes
+  from a start offset. Their bounds do not move with justifications, and the
+  egress derives the number of valid bytes from the window's first slot and
+  its justification.
+* Structure cells carry the data path number with sequence 7, so the fabric
+  routes them with the path's data cells. Control and response cells use
+  path 511 with sequence 0.
+* The egress pointer is computed from the store's read count and the V5
+  position carried by the cells, so V5 is placed exactly without a stored
+  offset.
+* On a sequence gap the egress stores no fill. It counts the valid bytes of
+  the lost windows, restarts the store at a mean depth of 16 and sends the
+  new V5 position with NDF, because a 32-byte store cannot take the fill of
+  several lost cells.
+* BIST adds a masked-write pass after March C-, because March C- never
+  exercises the bit masks on which the design depends.
+* FIFO storage has no reset. On a core reset the transmit port finishes the
+  cell it has started from storage before it acknowledges, and the core
+  writes nothing until the acknowledgement.
+* ``CDC_FIFO_DEPTH`` is 8, 16 or 32, and the fabric FIFOs carry two words
+  per entry so that a whole cell fits at depth 8.
+
+11 Status of verification
+=========================
+
+Nothing has been run yet. The testbench runs, the Murphi models of the
+fabric link and of the egress context pipeline, the flow's placed timing,
+the floorplan check and the sign-off checks are listed in the design review
+with the finding that each covers. Their results, and what the Murphi models
+found and had to decide, will be entered here when they have been run.

@@ -1,0 +1,116 @@
+# -----------------------------------------------------------------------------
+# flow.mk : vtsar_chip from synthesis to global placement
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Settings
+# =============================================================================
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 6
+FLOW_SDC     ?= constraints/func/vtsar_chip.sdc
+FLOW_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/vtsar_chip
+FLOW_LOGS    = $(FLOW_BUILD)/logs
+FLOW_REPORTS = $(FLOW_BUILD)/reports
+ORFS_WORK    = $(abspath $(FLOW_BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/vtsar_chip/base
+
+# The platform lists sg13g2_slgcp_1 as a cell not to use and appends to any
+# list in the design's own config, so the list is given on the command line.
+FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) \
+  NUM_CORES=$(FLOW_THREADS) \
+  VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_ENV = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS))
+OPENROAD = $(FLOW_ENV) FLOW_SDC=$(abspath $(FLOW_SDC)) openroad -exit -no_init -threads $(FLOW_THREADS)
+
+FLOW_SETTINGS = flow/settings.tcl $(FLOW_SDC)
+
+.PHONY: synth floorplan place flow-timing flow-check flow-check-cases flow-images flow-ci flow-clean
+
+synth:     $(FLOW_RESULTS)/1_synth.v
+floorplan: $(FLOW_RESULTS)/2_4_power.odb
+place:     $(FLOW_RESULTS)/3_3_place.odb
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+# Yosys's ABC can hang with a long TMPDIR.
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_RTL) flow/config.mk $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	TMPDIR=/tmp $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	python3 scripts/count_cells.py $(ORFS_WORK)/reports/ihp-sg13g2/vtsar_chip/base/synth_stat.txt | tee $(FLOW_REPORTS)/synth_cells.txt
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.v flow/floorplan.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/2_1_floorplan.log flow/floorplan.tcl
+
+$(FLOW_RESULTS)/2_2_pad_ring.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/pad_ring.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/2_2_pad_ring.log flow/pad_ring.tcl
+
+$(FLOW_RESULTS)/2_3_macros.odb: $(FLOW_RESULTS)/2_2_pad_ring.odb flow/macros.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/2_3_macros.log flow/macros.tcl
+
+$(FLOW_RESULTS)/2_4_power.odb: $(FLOW_RESULTS)/2_3_macros.odb flow/power.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/2_4_power.log flow/power.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_4_power.odb flow/global_place.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/3_1_global_place.log flow/global_place.tcl
+
+$(FLOW_RESULTS)/3_2_scan.odb: $(FLOW_RESULTS)/3_1_global_place.odb flow/scan.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/3_2_scan.log flow/scan.tcl
+
+$(FLOW_RESULTS)/3_3_place.odb: $(FLOW_RESULTS)/3_2_scan.odb flow/place.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/3_3_place.log flow/place.tcl
+
+# =============================================================================
+# Reports and checks
+# =============================================================================
+flow-timing: $(FLOW_RESULTS)/3_3_place.odb
+	$(OPENROAD) -log $(FLOW_LOGS)/timing.log flow/timing.tcl
+
+# Both modes' constraints must time every endpoint and name only real objects.
+flow-check: $(FLOW_RESULTS)/3_3_place.odb
+	for mode in func shift; do \
+	  $(FLOW_ENV) FLOW_SDC=$(abspath constraints/$$mode/vtsar_chip.sdc) \
+	    openroad -exit -no_init -log $(FLOW_LOGS)/check_flow_$$mode.log flow/check_flow.tcl || exit 1; \
+	done
+	! grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(FLOW_LOGS)/check_flow_func.log $(FLOW_LOGS)/check_flow_shift.log
+	FLOW_DB=$(abspath $(FLOW_RESULTS)/3_3_place.odb) openroad -exit -no_init -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# A pad moved to the wrong side must fail the floorplan check.
+flow-check-cases: $(FLOW_RESULTS)/3_3_place.odb
+	! FLOW_DB=$(abspath $(FLOW_RESULTS)/3_3_place.odb) FLOW_DEF=tests/cases/floorplan_moved_pad.def \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_moved_pad.log 2>&1
+	grep -q "FAIL pin side of every signal port (egress_data\[0\])" $(FLOW_LOGS)/check_moved_pad.log
+	@echo "Moved pad caught by the floorplan check"
+
+flow-images: $(FLOW_RESULTS)/3_3_place.odb
+	$(OPENROAD) -log $(FLOW_LOGS)/images.log flow/write_views.tcl
+	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_BUILD)/views/2_3_macros.def -rd png=doc/images/floorplan.png
+	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_BUILD)/views/3_3_place.def -rd png=doc/images/placement.png
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+# Thread count is pinned so that runs compare; the early sign-off judges
+# both modes' constraints on the placed database.
+flow-ci:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_THREADS=6 flow-check flow-check-cases
+	signoff run signoff/vtsar_chip.toml --early $(FLOW_RESULTS)/3_3_place.odb --out $(FLOW_BUILD)/signoff_early
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,28 @@
+// -----------------------------------------------------------------------------
+// reset_sync.sv : reset synchronizer with test bypass
+// -----------------------------------------------------------------------------
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Assert at once, release on the second clock edge
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // The tester drives the reset pin directly in test mode
+  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+
+endmodule
