@@ -155,7 +155,7 @@ been run yet, and the status column will be updated as they are.
        wraps.
      - serious
      - No fill. ``w5`` advances by the lost windows' valid bytes, the store
-       restarts at depth 16 and the new V5 goes out with NDF.
+       restarts at a mean depth of 16 and the new V5 goes out with NDF.
      - ``cell_faults``, ``review_cases``
      - not run
 

@@ -158,17 +158,19 @@ operation. At power-up the sequence below applies.
 #. Start all three clocks. Every clock must run while any reset is asserted,
    because the reset handshakes cross between the domains.
 #. Keep each reset low with the clocks running for at least its minimum
-   length: 200 ns for ``core_rst_n``, 100 ns for ``line_rst_n`` and
-   ``fabric_rst_n``.
+   length: 200 ns for ``core_rst_n`` and ``fabric_rst_n``, 100 ns for
+   ``line_rst_n``.
 #. Release the resets in any order.
-#. From 8 ``fabric_clk`` cycles after the later of the ``line_rst_n`` and
-   ``fabric_rst_n`` releases, let the fabric return its credit pool. The same
-   applies after any later reset of either domain.
+#. From 16 ``fabric_clk`` cycles (206 ns) after the later of the
+   ``line_rst_n`` and ``fabric_rst_n`` releases, let the fabric return its
+   credit pool. The same applies after any later reset of either domain.
 #. Set ``sts_mode`` by a control cell if any STS-1 carries VC-12. Both
    directions are enabled from reset, with every STS-1 in VT1.5.
 
-A memory BIST run can be started by ``bist_start`` before traffic. The chip
-carries no traffic during the run.
+A memory BIST run can be started by ``bist_start`` before traffic. It takes
+about 120 us with the context sweep that follows, and the chip carries no
+traffic during the run. ``bist_done`` and ``bist_fail`` change only at the
+start and the end of a run and are read as levels.
 
 6 Process monitor keep-out
 ==========================
@@ -185,18 +187,18 @@ on Metal1 to Metal5.
 7 Hand-off views
 ================
 
-The views below are handed to chip integration. All are built from the
-repository with the installed tools and are not kept in it.
+The views below are handed to chip integration. They are built from the
+repository with the installed tools under ``build/``, which is not part of
+the repository, and the table shows which the Makefile builds at present.
 
-========================  =================================================
-View                      Content
-========================  =================================================
-GDS                       full chip with seal ring and fill
-LEF                       abstract of ``vtsar_chip`` with its pads
-Liberty                   timing model of ``vtsar_chip``, slow and fast
-netlist                   final Verilog netlist of ``vtsar_chip``
-SPEF                      extracted parasitics, slow and fast corners
-SDC                       constraints of the func and shift modes
-========================  =================================================
-
-The views are left under ``build/``, which is not part of the repository.
+========  =============================================  ==========================================
+View      Content                                        Built by
+========  =============================================  ==========================================
+GDS       full chip with seal ring and fill              no target yet
+LEF       abstract of ``vtsar_chip`` with its pads       no target yet
+Liberty   timing model of ``vtsar_chip``, slow and fast  no target yet
+netlist   Verilog netlist of ``vtsar_chip``              ``make synth`` (synthesized netlist only)
+SPEF      extracted parasitics, slow and fast corners    no target yet
+SDC       constraints of the func and shift modes        kept in ``constraints/func`` and
+                                                         ``constraints/shift``
+========  =============================================  ==========================================

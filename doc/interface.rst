@@ -133,14 +133,14 @@ parity error is used as received and counted in ``ingress_parity_errors``.
 
 The STS-1 SPE has 87 columns and 9 rows counted from J1. SPE column 0 is the
 path overhead (J1 in row 0, H4 in row 5), and SPE columns 29 and 58 are fixed
-stuff (sent as 0x00). The other 84 columns are VT columns, numbered
+stuff. The other 84 columns are VT columns, numbered
 ``v`` = 0 to 83 in order.
 
 H4 bits [1:0] in frame ``f`` give the VT superframe phase of frame ``f+1``
 (0 for V1, 1 for V2, 2 for V3, 3 for V4). An STS-1's phase becomes valid when
 the H4 of frame ``f+1`` equals the H4 of frame ``f`` plus 1 modulo 4, and until
 then all its paths are treated as LOP-V. The egress sends H4 in the same
-way, with bits [7:2] at 0, and starts at phase 0.
+way (section 3.6).
 
 The table below gives the mapping of VT columns to tributaries.
 
@@ -350,13 +350,15 @@ below.
 * The window contains V5, and the path number modulo 16 equals the STS-1's
   superframe count modulo 16 (rotation).
 
-A path in LOP or AIS sends a structure cell with its alarm at its next byte
-after the state changes, and again in rotation at its V2 slot. Such a cell
-names the sequence of the path's next data cell and has bytes 2 to 4 at 0.
+A path sends a structure cell with its alarm at the byte at which it enters
+LOP or AIS, and again in rotation at its V2 slot while it stays there. Such a
+cell names the sequence of the path's next data cell and has bytes 2 to 4 at
+0. A path that returns to NORM is described by the structure cell of its next
+window with V5.
 
 While the cell queue holds 8 entries or more, a rotation cell is skipped, a
-relocation waits for the next window with V5, and an alarm cell waits. A
-justification is always described.
+relocation waits for the next window with V5, and an alarm cell waits for a
+later byte of the path. A justification is always described.
 
 4.4 Control and response cells
 ------------------------------

@@ -335,9 +335,8 @@ the store, and by the first data cell of a path that is not running.
 --------------------------------
 
 The control unit takes control cells from the decellizer in arrival order,
-executes each on the registers and hands one response to the cellizer. A
-control cell that arrives while the previous response still waits for the
-cellizer is discarded. The event counters take single-cycle pulses from the
+executes each on the registers and hands one response to the cellizer. The
+event counters take single-cycle pulses from the
 core units and the fabric drop toggle through a synchronizer, saturate at
 0xFFFFFFFF, and clear when read. ``memory_bist`` drives every macro through
 the BIST side of its wrapper multiplexer, with one set of request registers

@@ -97,10 +97,15 @@ flow-check-cases: $(FLOW_RESULTS)/3_3_place.odb
 	grep -q "FAIL pin side of every signal port (egress_data\[0\])" $(FLOW_LOGS)/check_moved_pad.log
 	@echo "Moved pad caught by the floorplan check"
 
+# Pictures for the documents: floorplan with grid, and the placed core
 flow-images: $(FLOW_RESULTS)/3_3_place.odb
-	$(OPENROAD) -log $(FLOW_LOGS)/images.log flow/write_views.tcl
-	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_BUILD)/views/2_3_macros.def -rd png=doc/images/floorplan.png
-	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_BUILD)/views/3_3_place.def -rd png=doc/images/placement.png
+	mkdir -p $(FLOW_BUILD)/views doc/images
+	for stage in 2_4_power 3_3_place; do \
+	  $(FLOW_ENV) FLOW_VIEWS=$(abspath $(FLOW_BUILD)/views) FLOW_STAGE=$$stage \
+	    openroad -exit -no_init -log $(FLOW_LOGS)/views_$$stage.log flow/write_views.tcl || exit 1; \
+	done
+	klayout -zz -r scripts/layout_image.py -rd view=$(FLOW_BUILD)/views/2_4_power.txt -rd png=doc/images/floorplan.png
+	klayout -zz -r scripts/layout_image.py -rd view=$(FLOW_BUILD)/views/3_3_place.txt -rd png=doc/images/placement.png
 
 # =============================================================================
 # Continuous integration

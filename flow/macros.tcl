@@ -82,7 +82,7 @@ proc place_stack {macros x y_start direction orientations gaps} {
 # Stack from the north edge: R0, channel, MX facing it, then R0 facing the center.
 place_stack \
   [list $macros(ingress_context,0) $macros(ingress_context,1) $macros(ingress_context,2)] \
-  $core_x0 $core_y1 down {R0 MX R0} [list $macro_channel $macro_edge_space 0]
+  $core_x0 $core_y1 down {R0 MX R0} [list $macro_channel $macro_spacing 0]
 
 # =============================================================================
 # Northeast: cell assembly
@@ -100,7 +100,7 @@ place_stack \
 # Stack from the south edge: MX, channel, R0 facing it, then MX facing the center.
 place_stack \
   [list $macros(elastic_store,0) $macros(elastic_store,1) $macros(elastic_store,2)] \
-  $core_x0 $core_y0 up {MX R0 MX} [list $macro_channel $macro_edge_space 0]
+  $core_x0 $core_y0 up {MX R0 MX} [list $macro_channel $macro_spacing 0]
 
 # =============================================================================
 # South edge, west of the keep-out: egress context
@@ -109,7 +109,7 @@ lassign [macro_size $macros(egress_context,0)] width height
 set x [snap_down [expr {$core_x1 - $keep_out_size - $macro_keep_out_space - $width}] $core_x0 $site_width]
 place_stack \
   [list $macros(egress_context,0) $macros(egress_context,1) $macros(egress_context,2)] \
-  $x $core_y0 up {MX R0 MX} [list $macro_channel $macro_edge_space 0]
+  $x $core_y0 up {MX R0 MX} [list $macro_channel $macro_spacing 0]
 
 # =============================================================================
 # Rows

@@ -5,9 +5,9 @@
 # =============================================================================
 # Kit
 # =============================================================================
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set platform_dir         $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters         {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 set lef_files [list \
   $platform_dir/lef/sg13g2_tech.lef \
@@ -25,19 +25,19 @@ foreach master $sram_masters {
   lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 # =============================================================================
 # Floorplan
 # =============================================================================
-set target_utilization 0.53
-set site_name          CoreSite
-set keep_out_size      250.0
-set core_to_pad        40.0
-set pad_depth          180.0
-set bond_pad_size      70.0
-set seal_ring_offset   70.0
-set pad_pitch_min      80.0
+set target_utilization   0.53
+set site_name            CoreSite
+set keep_out_size        250.0
+set core_to_pad          40.0
+set pad_depth            180.0
+set bond_pad_size        70.0
+set seal_ring_offset     70.0
+set pad_pitch_min        80.0
 
 # =============================================================================
 # Pad ring
@@ -81,27 +81,27 @@ set pads_south {
 # =============================================================================
 # Macros
 # =============================================================================
-set macro_channel      120.0
-set macro_halo         10.0
-set macro_edge_space   10.0
-set east_row_width     150.0
+set macro_channel        120.0
+set macro_halo           10.0
+set macro_spacing        10.0
+set east_row_width       150.0
 set macro_keep_out_space 60.0
 
 # =============================================================================
 # Routing
 # =============================================================================
-set signal_layer_min   Metal1
-set signal_layer_max   Metal5
-set global_route_min   Metal2
-set track_pitch_x      0.48
-set track_pitch_y      0.42
+set signal_layer_min     Metal1
+set signal_layer_max     Metal5
+set global_route_min     Metal2
+set track_pitch_x        0.48
+set track_pitch_y        0.42
 
 # =============================================================================
 # Scan
 # =============================================================================
-set scan_chains        {core_clk 6 line_clk 1 fabric_clk 1}
+set scan_chains          {core_clk 6 line_clk 1 fabric_clk 1}
 
 # =============================================================================
 # Placement
 # =============================================================================
-set place_density      0.60
+set place_density        0.60

@@ -157,7 +157,9 @@ begin
   return POOL - fabric_count - sending();
 end;
 
--- Shift one cell of path p back by one window, or into the previous generation
+-- Shift one cell of path p back by one window, or into the previous generation.
+-- Only the current generation is shifted, because counts are compared within
+-- one generation alone.
 procedure age_cell(var cell : cell_t; p : path_t; advance : boolean; relocate : boolean);
 begin
   if isundefined(cell.control) then
@@ -169,7 +171,7 @@ begin
   if cell.path != p then
     return;
   end;
-  if advance then
+  if advance & !cell.generation then
     cell.window := (cell.window + WINDOW_MOD - 1) % WINDOW_MOD;
     if cell.seq = STRUCT_SEQ then
       cell.described := (cell.described + SEQ_MOD - 1) % SEQ_MOD;
@@ -199,7 +201,7 @@ begin
   end;
 
   if has_structure[p] then
-    if advance then
+    if advance & !expect_generation[p] then
       expect_seq[p]    := (expect_seq[p] + SEQ_MOD - 1) % SEQ_MOD;
       expect_window[p] := (expect_window[p] + WINDOW_MOD - 1) % WINDOW_MOD;
     end;
@@ -274,7 +276,7 @@ end;
 
 procedure flush_receive();
 begin
-  rx_hunt  := true;
+  rx_hunt  := fabric_entry != 0;
   rx_entry := 0;
   undefine rx_cell;
   undefine rx_queue;
@@ -667,6 +669,7 @@ begin
     undefine fabric_queue[POOL-1];
     fabric_count := fabric_count - 1;
     fabric_entry := 0;
+    rx_hunt      := false;
     if !line_held & !fabric_held then
       fabric_owed := fabric_owed + 1;
     end;

@@ -50,11 +50,11 @@ module decellizer
   logic         collector_clk;
   logic         release_cell;
   logic         cell_complete;
-  logic         header_valid;
+  logic         header_ready;
 
   assign fifo_rd_en    = fifo_rd_valid & (entry_count != 3'd5);
   assign cell_complete = entry_count == 3'd5;
-  assign header_valid  = entry_count != 3'd0;
+  assign header_ready  = entry_count >= 3'd2;
 
   // A cell starts on a first entry. A first entry inside a cell means the
   // FIFO was cleared by a fabric reset after part of a cell had been read, so
@@ -327,8 +327,9 @@ module decellizer
       if (state != IDLE && cell_lost)
         state <= IDLE;
       else case (state)
+        // The second entry holds the structure fields up to byte 5
         IDLE: begin
-          if (header_valid) begin
+          if (header_ready) begin
             processing_number <= cell_number;
             vc12 <= path_vc12;
             header_crc_error_event <= ~crc_good;

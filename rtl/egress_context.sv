@@ -594,4 +594,14 @@ module egress_context
   assign return_word = store_rd_data[return_bank];
   assign store_byte  = return_hit ? return_byte : return_word[8*return_lane +: 8];
 
+  // ---------------------------------------------------------------------------
+  // Checks on the decellizer
+  // ---------------------------------------------------------------------------
+  cell_write_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    !(issue_enable && cell_op_valid && cell_op_write
+      && ((issue_valid && issue_write) || (access_valid && access_write))));
+
+  store_write_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    !(store_write && !store_ready));
+
 endmodule

@@ -301,6 +301,7 @@ module pointer_generator
   logic        adjust_allowed;
   logic [1:0]  size_bits;
   logic [7:0]  pointer_inversion;
+  logic        data_slot;
   logic        read_byte;
   logic        underflow;
   logic [7:0]  out_data;
@@ -359,6 +360,7 @@ module pointer_generator
       next_fields.restart_ack = cell_fields.restart_request;
       next_fields.ndf_pending = 1'b1;
     end
+    data_slot = 1'b0;
     read_byte = 1'b0;
     underflow = 1'b0;
     out_data  = 8'hFF;
@@ -401,7 +403,7 @@ module pointer_generator
 
       SLOT_V3: begin
         if (running && line_fields.justification == JUSTIFY_NEGATIVE)
-          read_byte = 1'b1;
+          data_slot = 1'b1;
         else if (running)
           out_data = 8'h00;
       end
@@ -414,13 +416,17 @@ module pointer_generator
       default: begin
         if (running && data_kind == SLOT_STUFF && line_fields.justification == JUSTIFY_POSITIVE)
           out_data = 8'h00;
-        else if (running && store_empty) begin
-          underflow           = 1'b1;
-          next_fields.running = 1'b0;
-        end else if (running)
-          read_byte = 1'b1;
+        else
+          data_slot = running;
       end
     endcase
+
+    // An empty store at a data slot stops the path until a cell restarts it
+    if (data_slot && store_empty) begin
+      underflow           = 1'b1;
+      next_fields.running = 1'b0;
+    end else if (data_slot)
+      read_byte = 1'b1;
 
     if (read_byte) begin
       next_fields.read_pointer = read_pointer + 1'b1;
