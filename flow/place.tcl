@@ -22,6 +22,63 @@ set_global_routing_layer_adjustment $global_route_min-$signal_layer_max 0.3
 global_placement -density $place_density -routability_driven -timing_driven
 
 # =============================================================================
+# Output registers
+# =============================================================================
+# Each output register, and the scan-out mux where there is one, is moved to
+# the core edge next to its pad, so that only a short wire lies between Q and
+# the pad. Detailed placement then legalizes them there.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set inset [expr {5 * [$block getDefUnits]}]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The instances that drive a net: any buffers on the way, then the source
+proc drivers_of {net} {
+  set found {}
+  set inst [driver_of $net]
+  while {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend found $inst
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$inst ne ""} {
+    lappend found $inst
+  }
+  return $found
+}
+
+set moved 0
+foreach pad [$block getInsts] {
+  set c2p [$pad findITerm c2p]
+  if {![[$pad getMaster] isPad] || $c2p eq "NULL" || [$c2p getNet] eq "NULL"} {
+    continue
+  }
+  set box [$pad getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+
+  set movers [drivers_of [$c2p getNet]]
+  set source [lindex $movers end]
+  if {[string match sg13g2_mux2* [[$source getMaster] getName]]} {
+    lappend movers {*}[drivers_of [[$source findITerm A0] getNet]]
+  }
+  foreach inst $movers {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "Moved $moved output registers, scan-out muxes and their buffers to the pads"
+
+# =============================================================================
 # Electrical repair
 # =============================================================================
 estimate_parasitics -placement

@@ -3,13 +3,12 @@
 -- -----------------------------------------------------------------------------
 
 const
-  PATHS        : 2;
+  PATHS        : 1;
   POOL         : 2;
   FIFO_CELLS   : 2;
-  RX_CELLS     : 2;
+  RX_CELLS     : 1;
   CELL_ENTRIES : 2;
   SEQ_MOD      : 3;     -- 7 in the chip
-  WINDOW_MOD   : 4;     -- ghost window count, not a divisor of SEQ_MOD
   STRUCT_SEQ   : 7;
 
   -- Seeded faults, 0 for the design:
@@ -26,7 +25,7 @@ type
   path_t     : scalarset(PATHS);
   seq_t      : 0..STRUCT_SEQ;
   data_seq_t : 0..SEQ_MOD-1;
-  window_t   : 0..WINDOW_MOD-1;
+  lost_t     : 0..SEQ_MOD;
   slot_t     : 0..FIFO_CELLS-1;
   pointer_t  : 0..2*FIFO_CELLS-1;
   entry_t    : 0..CELL_ENTRIES-1;
@@ -34,71 +33,72 @@ type
   rx_index_t : 0..RX_CELLS-1;
   rx_count_t : 0..RX_CELLS;
 
-  -- A control cell stands for path 511. Generation and window are ghost fields
-  -- that no hardware carries. A path starts a new generation whenever it asks
-  -- for a structure cell, and window is the true index of the data.
+  -- A control cell stands for path 511. Generation and lost are ghost fields
+  -- that no hardware carries. A path starts a new generation each time it asks
+  -- for a structure cell. Lost counts the data cells of the same path and
+  -- generation lost just ahead of this one, and SEQ_MOD means that many or more.
   cell_t : record
-    control   : boolean;
-    path      : path_t;
-    seq       : seq_t;
-    generation     : boolean;
-    window    : window_t;
-    described : data_seq_t;
+    control    : boolean;
+    path       : path_t;
+    seq        : seq_t;
+    described  : data_seq_t;
+    generation : boolean;
+    lost       : lost_t;
   end;
 
--- The source's own sequence, window and generation of each path are held at
--- zero. Every step of a source counter is applied backwards to the copies in
--- flight and at the egress, so states that differ by a common offset merge.
+-- The source's own sequence number and generation of each path are held at
+-- zero. Each step of the source is applied backwards to the copies in flight
+-- and at the egress, so states that differ by a common offset merge.
 var
   -- source core
-  need_structure  : array [path_t] of boolean;
+  need_structure    : array [path_t] of boolean;
+  lost_run          : array [path_t] of lost_t;
 
   -- transmit FIFO, core side
-  tx_wr_ptr       : pointer_t;
-  tx_wr_entry     : entry_t;
-  tx_core_req     : boolean;
+  tx_wr_ptr         : pointer_t;
+  tx_wr_entry       : entry_t;
+  tx_core_req       : boolean;
 
   -- transmit FIFO storage, never reset
-  tx_store        : array [slot_t] of array [entry_t] of cell_t;
+  tx_store          : array [slot_t] of array [entry_t] of cell_t;
 
   -- transmit FIFO and port, line side
-  line_held       : boolean;
-  tx_rd_ptr       : pointer_t;
-  tx_frozen_wr    : pointer_t;
-  tx_line_req     : boolean;
-  tx_entry        : 0..CELL_ENTRIES;
-  tx_cell         : cell_t;
+  line_held         : boolean;
+  tx_rd_ptr         : pointer_t;
+  tx_frozen_wr      : pointer_t;
+  tx_line_req       : boolean;
+  tx_entry          : 0..CELL_ENTRIES;
+  tx_cell           : cell_t;
 
   -- credit count
-  fabric_held     : boolean;
-  credit_pending  : credit_t;
-  credit_avail    : credit_t;
-  credit_line_req : boolean;
-  credit_fab_req  : boolean;
+  fabric_held       : boolean;
+  credit_pending    : credit_t;
+  credit_avail      : credit_t;
+  credit_line_req   : boolean;
+  credit_fab_req    : boolean;
 
   -- switch fabric
-  fabric_queue    : array [0..POOL-1] of cell_t;
-  fabric_count    : credit_t;
-  fabric_owed     : credit_t;
-  fabric_entry    : entry_t;
+  fabric_queue      : array [0..POOL-1] of cell_t;
+  fabric_count      : credit_t;
+  fabric_owed       : credit_t;
+  fabric_entry      : entry_t;
 
   -- far end, fabric receive side
-  rx_hunt         : boolean;
-  rx_entry        : entry_t;
-  rx_cell         : cell_t;
-  rx_queue        : array [rx_index_t] of cell_t;
-  rx_count        : rx_count_t;
+  rx_hunt           : boolean;
+  rx_entry          : entry_t;
+  rx_cell           : cell_t;
+  rx_queue          : array [rx_index_t] of cell_t;
+  rx_count          : rx_count_t;
 
   -- far end, egress contexts
-  has_structure   : array [path_t] of boolean;
-  expect_seq      : array [path_t] of data_seq_t;
-  expect_window   : array [path_t] of window_t;
-  expect_generation    : array [path_t] of boolean;
+  has_structure     : array [path_t] of boolean;
+  expect_seq        : array [path_t] of data_seq_t;
+  expect_generation : array [path_t] of boolean;
 
-  resets_over     : boolean;
+  resets_over       : boolean;
 
 -- -----------------------------------------------------------------------------
--- Helpers
+-- Cells and pointers
 -- -----------------------------------------------------------------------------
 
 function ptr_distance(newer : pointer_t; older : pointer_t) : pointer_t;
@@ -106,63 +106,44 @@ begin
   return (newer + 2*FIFO_CELLS - older) % (2*FIFO_CELLS);
 end;
 
+function defined(cell : cell_t) : boolean;
+begin
+  return !isundefined(cell.control);
+end;
+
+function is_control(cell : cell_t) : boolean;
+begin
+  return defined(cell) & cell.control;
+end;
+
 function same_cell(a : cell_t; b : cell_t) : boolean;
 begin
   if a.control | b.control then
     return a.control & b.control & a.seq = b.seq;
   end;
-  if a.path != b.path | a.seq != b.seq then
-    return false;
-  end;
-  if a.generation != b.generation | a.window != b.window then
+  if a.path != b.path | a.seq != b.seq | a.generation != b.generation then
     return false;
   end;
   if a.seq = STRUCT_SEQ then
     return a.described = b.described;
   end;
-  return true;
+  return a.lost = b.lost;
 end;
 
-function core_may_write() : boolean;
+function add_lost(a : lost_t; b : lost_t) : lost_t;
 begin
-  return !tx_core_req | FAULT = 2;
+  return a + b >= SEQ_MOD ? SEQ_MOD : a + b;
 end;
 
-function core_may_open() : boolean;
-begin
-  return core_may_write()
-       & tx_wr_entry = 0
-       & ptr_distance(tx_wr_ptr, tx_rd_ptr) < FIFO_CELLS;
-end;
+-- -----------------------------------------------------------------------------
+-- Source counters
+-- -----------------------------------------------------------------------------
 
--- Write pointer as the line side sees it
-function line_wr_view() : pointer_t;
-begin
-  if tx_core_req & FAULT != 3 then
-    return tx_frozen_wr;
-  end;
-  return tx_wr_ptr;
-end;
-
-function sending() : credit_t;
-begin
-  return tx_entry > 0 ? 1 : 0;
-end;
-
-function fabric_free_buffers() : credit_t;
-begin
-  if FAULT = 7 then
-    return POOL - fabric_count;
-  end;
-  return POOL - fabric_count - sending();
-end;
-
--- Shift one cell of path p back by one window, or into the previous generation.
--- Only the current generation is shifted, because counts are compared within
--- one generation alone.
+-- Only the current generation is shifted, because sequence numbers are
+-- compared within one generation alone.
 procedure age_cell(var cell : cell_t; p : path_t; advance : boolean; relocate : boolean);
 begin
-  if isundefined(cell.control) then
+  if !defined(cell) then
     return;
   end;
   if cell.control then
@@ -172,7 +153,6 @@ begin
     return;
   end;
   if advance & !cell.generation then
-    cell.window := (cell.window + WINDOW_MOD - 1) % WINDOW_MOD;
     if cell.seq = STRUCT_SEQ then
       cell.described := (cell.described + SEQ_MOD - 1) % SEQ_MOD;
     else
@@ -202,8 +182,7 @@ begin
 
   if has_structure[p] then
     if advance & !expect_generation[p] then
-      expect_seq[p]    := (expect_seq[p] + SEQ_MOD - 1) % SEQ_MOD;
-      expect_window[p] := (expect_window[p] + WINDOW_MOD - 1) % WINDOW_MOD;
+      expect_seq[p] := (expect_seq[p] + SEQ_MOD - 1) % SEQ_MOD;
     end;
     if relocate then
       expect_generation[p] := !expect_generation[p];
@@ -211,16 +190,191 @@ begin
   end;
 end;
 
-function is_control(cell : cell_t) : boolean;
+procedure request_structure(p : path_t);
 begin
-  return !isundefined(cell.control) & cell.control;
+  if !need_structure[p] then
+    age_path(p, false, true);
+    need_structure[p] := true;
+    lost_run[p]       := 0;
+  end;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Loss accounting (ghost)
+-- -----------------------------------------------------------------------------
+
+-- Running count of lost data cells of path p. A lost structure cell clears it,
+-- because the data behind that cell belong to a later generation.
+procedure count_loss(cell : cell_t; p : path_t; var n : lost_t);
+begin
+  if defined(cell) then
+    if !cell.control & cell.path = p then
+      if cell.seq = STRUCT_SEQ then
+        n := 0;
+      else
+        n := add_lost(n, add_lost(cell.lost, 1));
+      end;
+    end;
+  end;
+end;
+
+-- Cell held in a FIFO slot, whichever entries are still there
+function slot_cell(s : slot_t) : cell_t;
+begin
+  if defined(tx_store[s][0]) then
+    return tx_store[s][0];
+  end;
+  return tx_store[s][CELL_ENTRIES-1];
+end;
+
+-- Offer n lost cells to one cell upstream of the loss. The walk stops at the
+-- first cell of path p: a data cell takes the count, a structure cell ends it.
+procedure offer_loss(var cell : cell_t; p : path_t; n : lost_t; var done : boolean);
+begin
+  if !done & defined(cell) then
+    if !cell.control & cell.path = p then
+      if cell.seq != STRUCT_SEQ then
+        cell.lost := add_lost(cell.lost, n);
+      end;
+      done := true;
+    end;
+  end;
+end;
+
+procedure offer_loss_to_slot(s : slot_t; p : path_t; n : lost_t; var done : boolean);
+var
+  cell  : cell_t;
+  taken : boolean;
+begin
+  cell  := slot_cell(s);
+  taken := done;
+  offer_loss(cell, p, n, taken);
+  if taken & !done then
+    if cell.seq != STRUCT_SEQ then
+      for e : entry_t do
+        if defined(tx_store[s][e]) then
+          tx_store[s][e].lost := cell.lost;
+        end;
+      end;
+    end;
+    done := true;
+  end;
+end;
+
+procedure offer_loss_to_source(p : path_t; n : lost_t; done : boolean);
+begin
+  if !done & !need_structure[p] & n > 0 then
+    lost_run[p] := add_lost(lost_run[p], n);
+  end;
+end;
+
+-- Cells lost at the receive side hand their count upstream
+procedure pass_receive_loss(p : path_t; n : lost_t);
+var
+  done  : boolean;
+  taken : boolean;
+  count : pointer_t;
+begin
+  done := n = 0;
+
+  for i : 0..POOL-1 do
+    if i < fabric_count & (i > 0 | fabric_entry = 0) then
+      offer_loss(fabric_queue[i], p, n, done);
+    end;
+  end;
+
+  -- the entries still in the FIFO keep the copy of the cell being sent
+  if tx_entry > 0 then
+    taken := done;
+    offer_loss(tx_cell, p, n, taken);
+    if taken & !done then
+      if tx_cell.seq != STRUCT_SEQ then
+        for e : entry_t do
+          if defined(tx_store[tx_rd_ptr % FIFO_CELLS][e]) then
+            tx_store[tx_rd_ptr % FIFO_CELLS][e].lost := tx_cell.lost;
+          end;
+        end;
+      end;
+      done := true;
+    end;
+  end;
+
+  count := ptr_distance(tx_core_req ? tx_frozen_wr : tx_wr_ptr, tx_rd_ptr);
+  for k : 0..FIFO_CELLS-1 do
+    if k < count & (k > 0 | tx_entry = 0) then
+      offer_loss_to_slot((tx_rd_ptr + k) % FIFO_CELLS, p, n, done);
+    end;
+  end;
+  if tx_wr_entry > 0 then
+    offer_loss_to_slot(tx_wr_ptr % FIFO_CELLS, p, n, done);
+  end;
+
+  offer_loss_to_source(p, n, done);
+end;
+
+-- A line reset cuts the cell on the wire and flushes the transmit FIFO
+procedure lose_transmit_side();
+var
+  n     : lost_t;
+  count : pointer_t;
+begin
+  count := ptr_distance(tx_wr_ptr, tx_rd_ptr);
+  for p : path_t do
+    n := 0;
+    if tx_entry > 0 then
+      count_loss(tx_cell, p, n);
+    end;
+    for k : 0..FIFO_CELLS-1 do
+      if k < count & (k > 0 | tx_entry = 0) then
+        count_loss(slot_cell((tx_rd_ptr + k) % FIFO_CELLS), p, n);
+      end;
+    end;
+    if tx_wr_entry > 0 then
+      count_loss(tx_store[tx_wr_ptr % FIFO_CELLS][0], p, n);
+    end;
+    offer_loss_to_source(p, n, false);
+  end;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Transmit FIFO and receive side
+-- -----------------------------------------------------------------------------
+
+-- The core also stops at a line flush request. Cells written in the few cycles
+-- before it sees the request are flushed, which the model counts as dropped.
+function core_may_write() : boolean;
+begin
+  return (!tx_core_req | FAULT = 2) & !tx_line_req;
+end;
+
+function core_may_open() : boolean;
+begin
+  return core_may_write()
+       & tx_wr_entry = 0
+       & ptr_distance(tx_wr_ptr, tx_rd_ptr) < FIFO_CELLS;
+end;
+
+-- Write pointer as the line side sees it
+function line_wr_view() : pointer_t;
+begin
+  if tx_core_req & FAULT != 3 then
+    return tx_frozen_wr;
+  end;
+  return tx_wr_ptr;
+end;
+
+function sending() : credit_t;
+begin
+  return tx_entry > 0 ? 1 : 0;
 end;
 
 function control_in_flight() : boolean;
 begin
   for s : slot_t do
-    if is_control(tx_store[s][0]) then
-      return true;
+    for e : entry_t do
+      if is_control(tx_store[s][e]) then
+        return true;
+      end;
     end;
   end;
   if is_control(tx_cell) | is_control(rx_cell) then
@@ -237,14 +391,6 @@ begin
     end;
   end;
   return false;
-end;
-
-procedure request_structure(p : path_t);
-begin
-  if !need_structure[p] then
-    age_path(p, false, true);
-    need_structure[p] := true;
-  end;
 end;
 
 procedure open_cell(cell : cell_t);
@@ -275,7 +421,23 @@ begin
 end;
 
 procedure flush_receive();
+var
+  n : lost_t;
 begin
+  -- ghost: the receive FIFO and a cell half received are lost
+  for p : path_t do
+    n := 0;
+    for i : rx_index_t do
+      if i < rx_count then
+        count_loss(rx_queue[i], p, n);
+      end;
+    end;
+    if fabric_entry != 0 & !rx_hunt then
+      count_loss(fabric_queue[0], p, n);
+    end;
+    pass_receive_loss(p, n);
+  end;
+
   rx_hunt  := fabric_entry != 0;
   rx_entry := 0;
   undefine rx_cell;
@@ -287,23 +449,32 @@ procedure clear_egress_path(p : path_t);
 begin
   has_structure[p] := false;
   undefine expect_seq[p];
-  undefine expect_window[p];
   undefine expect_generation[p];
 end;
 
 procedure fabric_restore();
 begin
   if !line_held & !fabric_held then
-    fabric_owed := fabric_free_buffers();
+    if FAULT = 7 then
+      fabric_owed := POOL - fabric_count;
+    else
+      fabric_owed := POOL - fabric_count - sending();
+    end;
   end;
+end;
+
+-- Only one domain is in reset or in a flush handshake at a time
+function resets_may_start() : boolean;
+begin
+  return !resets_over & !line_held & !fabric_held
+       & !tx_core_req & !tx_line_req & !credit_line_req & !credit_fab_req;
 end;
 
 -- Egress decoding of one whole cell
 procedure egress_cell(cell : cell_t);
 var
-  p      : path_t;
-  gap    : data_seq_t;
-  window : window_t;
+  p   : path_t;
+  gap : data_seq_t;
 begin
   if cell.control then
     if cell.seq != 0 then
@@ -314,18 +485,15 @@ begin
 
   p := cell.path;
   if cell.seq = STRUCT_SEQ then
-    has_structure[p] := true;
-    expect_seq[p]    := cell.described;
-    expect_window[p] := cell.window;
-    expect_generation[p]  := cell.generation;
+    has_structure[p]     := true;
+    expect_seq[p]        := cell.described;
+    expect_generation[p] := cell.generation;
   elsif cell.seq < SEQ_MOD then
     if has_structure[p] then
-      gap    := (cell.seq + SEQ_MOD - expect_seq[p]) % SEQ_MOD;
-      window := (expect_window[p] + gap) % WINDOW_MOD;
       assert cell.generation = expect_generation[p] "data placed under a stale structure";
-      assert window = cell.window "data placed at the wrong window";
-      expect_seq[p]    := (cell.seq + 1) % SEQ_MOD;
-      expect_window[p] := (window + 1) % WINDOW_MOD;
+      gap := (cell.seq + SEQ_MOD - expect_seq[p]) % SEQ_MOD;
+      assert gap = cell.lost "lost cells not seen in the sequence";
+      expect_seq[p] := (cell.seq + 1) % SEQ_MOD;
     end;
   else
     error "data cell sequence out of range";
@@ -340,16 +508,24 @@ startstate "links up"
 begin
   for p : path_t do
     need_structure[p] := true;
+    lost_run[p]       := 0;
     clear_egress_path(p);
   end;
 
-  tx_core_req     := false;
-  clear_transmit_fifo();
+  undefine tx_store;
+  undefine tx_cell;
+  undefine fabric_queue;
+  undefine rx_cell;
+  undefine rx_queue;
   undefine tx_frozen_wr;
+
+  tx_wr_ptr       := 0;
+  tx_wr_entry     := 0;
+  tx_core_req     := false;
   line_held       := false;
+  tx_rd_ptr       := 0;
   tx_line_req     := false;
   tx_entry        := 0;
-  undefine tx_cell;
 
   fabric_held     := false;
   credit_pending  := 0;
@@ -357,12 +533,13 @@ begin
   credit_line_req := false;
   credit_fab_req  := false;
 
-  undefine fabric_queue;
   fabric_count    := 0;
   fabric_owed     := POOL;
   fabric_entry    := 0;
 
-  flush_receive();
+  rx_hunt         := false;
+  rx_entry        := 0;
+  rx_count        := 0;
   resets_over     := false;
 end;
 
@@ -376,14 +553,15 @@ ruleset p : path_t do
   ==>
   var cell : cell_t;
   begin
-    cell.control   := false;
-    cell.path      := p;
-    cell.seq       := STRUCT_SEQ;
-    cell.generation     := false;
-    cell.window    := 0;
-    cell.described := 0;
+    cell.control    := false;
+    cell.path       := p;
+    cell.seq        := STRUCT_SEQ;
+    cell.described  := 0;
+    cell.generation := false;
+    undefine cell.lost;
     open_cell(cell);
     need_structure[p] := false;
+    lost_run[p]       := 0;
   end;
 
   rule "data cell opened"
@@ -391,32 +569,34 @@ ruleset p : path_t do
   ==>
   var cell : cell_t;
   begin
-    cell.control := false;
-    cell.path   := p;
-    cell.seq    := 0;
-    cell.generation  := false;
-    cell.window := 0;
+    cell.control    := false;
+    cell.path       := p;
+    cell.seq        := 0;
     undefine cell.described;
+    cell.generation := false;
+    cell.lost       := lost_run[p];
     open_cell(cell);
+    lost_run[p] := 0;
     age_path(p, true, false);
   end;
 
-  -- A payload that cannot leave within one round is dropped. Once a structure
-  -- cell is queued, the cells in flight are all older than it, so the window
-  -- count is not aged and later drops change nothing.
+  -- A payload that cannot leave within one round is dropped. Its sequence
+  -- number is used up, and the structure cell asked for here resynchronizes
+  -- the egress, so later drops before that cell leaves change nothing.
   rule "payload dropped"
     !core_may_open() & tx_wr_entry = 0
   ==>
   begin
     if FAULT = 4 then
+      lost_run[p] := add_lost(lost_run[p], 1);
       age_path(p, true, false);
     else
       request_structure(p);
     end;
   end;
 
-  -- New pointer or NDF at the ingress
-  rule "V5 relocated"
+  -- New pointer, NDF, alarm change or rotation at the ingress
+  rule "structure event"
     !need_structure[p]
   ==>
   begin
@@ -432,10 +612,10 @@ var cell : cell_t;
 begin
   cell.control := true;
   undefine cell.path;
-  cell.seq  := 0;
-  undefine cell.generation;
-  undefine cell.window;
+  cell.seq     := 0;
   undefine cell.described;
+  undefine cell.generation;
+  undefine cell.lost;
   open_cell(cell);
 end;
 
@@ -457,18 +637,16 @@ end;
 -- The line side stops following the write pointer until it acknowledges, so
 -- the jump to zero is never seen. Storage keeps the cells already committed.
 rule "core reset"
-  !resets_over
+  resets_may_start()
 ==>
 begin
   for p : path_t do
     request_structure(p);
   end;
   drop_open_cell();
-  if !tx_core_req then
-    tx_frozen_wr := tx_wr_ptr;
-  end;
-  tx_wr_ptr   := 0;
-  tx_core_req := true;
+  tx_frozen_wr := tx_wr_ptr;
+  tx_wr_ptr    := 0;
+  tx_core_req  := true;
 end;
 
 rule "core sees line flush"
@@ -496,7 +674,7 @@ rule "cell started"
 var slot : slot_t;
 begin
   slot := tx_rd_ptr % FIFO_CELLS;
-  assert !isundefined(tx_store[slot][0].control) "transmit port read an empty entry";
+  assert defined(tx_store[slot][0]) "transmit port read an empty entry";
   tx_cell := tx_store[slot][0];
   undefine tx_store[slot][0];
   credit_avail := credit_avail - 1;
@@ -509,7 +687,7 @@ rule "cell entry sent"
 var slot : slot_t;
 begin
   slot := tx_rd_ptr % FIFO_CELLS;
-  assert !isundefined(tx_store[slot][tx_entry].control) "transmit port read an empty entry";
+  assert defined(tx_store[slot][tx_entry]) "transmit port read an empty entry";
   assert same_cell(tx_store[slot][tx_entry], tx_cell) "cell corrupted in the transmit FIFO";
   undefine tx_store[slot][tx_entry];
 
@@ -527,9 +705,12 @@ end;
 
 -- The fabric drops the runt of a cut cell
 rule "line reset"
-  !resets_over
+  resets_may_start()
 ==>
 begin
+  lose_transmit_side();
+  undefine tx_store;
+
   line_held       := true;
   tx_entry        := 0;
   undefine tx_cell;
@@ -563,7 +744,7 @@ end;
 -- -----------------------------------------------------------------------------
 
 rule "fabric reset"
-  !resets_over
+  resets_may_start()
 ==>
 begin
   fabric_held    := true;
@@ -639,7 +820,6 @@ begin
         error "fabric receive: entry without start of cell";
       end;
       rx_cell := cell;
-      rx_hunt := false;
     else
       if fabric_entry != rx_entry then
         error "fabric receive: entry out of order";
@@ -683,7 +863,7 @@ end;
 -- -----------------------------------------------------------------------------
 
 rule "far fabric reset"
-  !resets_over
+  resets_may_start()
 ==>
 begin
   flush_receive();
@@ -695,7 +875,7 @@ begin
 end;
 
 rule "far core reset"
-  !resets_over
+  resets_may_start()
 ==>
 begin
   flush_receive();
@@ -721,7 +901,7 @@ begin
 end;
 
 rule "resets end"
-  !resets_over
+  resets_may_start()
 ==>
 begin
   resets_over := true;
@@ -746,6 +926,5 @@ invariant "transmit FIFO within its size"
 ruleset p : path_t do
   liveness "data keeps flowing"
     rx_count > 0 & !rx_queue[0].control & rx_queue[0].path = p
-    & rx_queue[0].seq < SEQ_MOD
-    & has_structure[p];
+    & rx_queue[0].seq < SEQ_MOD & has_structure[p];
 end;

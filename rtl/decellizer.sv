@@ -125,7 +125,7 @@ module decellizer
   // weights 1, 2, 1, 2 .. and the quotient from the inverse of 3 modulo 512.
   logic [3:0] residue_sum;
   logic [1:0] path_bank;
-  logic [8:0] quotient_product;
+  logic [6:0] quotient_product;
   logic [6:0] path_row;
 
   assign residue_sum = 4'(cell_path[0]) + 4'(cell_path[2]) + 4'(cell_path[4])
@@ -141,23 +141,23 @@ module decellizer
     endcase
   end
 
-  assign quotient_product = (cell_path - {7'd0, path_bank}) * 9'd171;
+  assign quotient_product = 7'((cell_path - {7'd0, path_bank}) * 9'd171);
 
   always_ff @(posedge clk) begin
-    path_row <= quotient_product[6:0];
+    path_row <= quotient_product;
   end
 
   // ---------------------------------------------------------------------------
   // Structure cell fields
   // ---------------------------------------------------------------------------
   logic [7:0] structure_kind;
-  logic [7:0] structure_flags;
+  logic [6:0] structure_flags;
   logic [7:0] structure_phase;
   logic [3:0] structure_v5_index;
   logic [1:0] structure_justification;
 
   assign structure_kind          = payload[127:120];
-  assign structure_flags         = payload[119:112];
+  assign structure_flags         = payload[118:112];
   assign structure_phase         = payload[111:104];
   assign structure_v5_index      = payload[99:96];
   assign structure_justification = payload[89:88];

@@ -373,7 +373,7 @@ module egress_context
   // offset of its first byte. The words drain into the bank in cycles that no
   // byte read claims, and byte reads search the words not yet written.
   logic [127:0] payload_lanes;
-  logic [16:0]  count_lanes;
+  logic [15:0]  count_lanes;
   logic [191:0] window_next;
   logic [23:0]  lanes_next;
   logic         pending_clk;
@@ -390,9 +390,9 @@ module egress_context
       payload_lanes[8*i +: 8] = store_payload[127 - 8*i -: 8];
   end
 
-  assign count_lanes = (17'd1 << store_count) - 17'd1;
+  assign count_lanes = 16'((17'd1 << store_count) - 17'd1);
   assign window_next = {64'd0, payload_lanes} << {store_start[2:0], 3'b000};
-  assign lanes_next  = {8'd0, count_lanes[15:0]} << store_start[2:0];
+  assign lanes_next  = {8'd0, count_lanes} << store_start[2:0];
 
   assign store_ready = ~|pending_words;
 

@@ -80,9 +80,4 @@ package egress_pkg;
     return vc12 ? 8'd140 : 8'd104;
   endfunction
 
-  // Slots between two V bytes (S)
-  function automatic logic [7:0] vt_spacing(input logic vc12);
-    return vc12 ? 8'd36 : 8'd27;
-  endfunction
-
 endpackage

@@ -302,6 +302,7 @@ module pointer_generator
   logic [1:0]  size_bits;
   logic [7:0]  pointer_inversion;
   logic        data_slot;
+  logic        hidden_byte;
   logic        read_byte;
   logic        underflow;
   logic [7:0]  out_data;
@@ -325,8 +326,7 @@ module pointer_generator
   // the store then swings around a mean depth of 16 between cells. It waits
   // one slot at V1, whose pointer needs the old read count.
   assign restart      = (cell_fields.restart_request != line_fields.restart_ack) & (data_kind != SLOT_V1);
-  assign read_pointer = restart ? {cell_fields.write_pointer[5:3] + 3'd5, cell_fields.write_pointer[2:0]}
-                                : line_fields.read_pointer;
+  assign read_pointer = restart ? cell_fields.write_pointer - 6'(RESTART_DEPTH) : line_fields.read_pointer;
   assign read_count   = restart ? cell_fields.restart_count : line_fields.read_count;
   assign running      = restart ? path_ok : (line_fields.running & path_ok);
   assign store_empty  = ~restart & (cell_fields.write_pointer == line_fields.read_pointer);
@@ -428,6 +428,13 @@ module pointer_generator
     end else if (data_slot)
       read_byte = 1'b1;
 
+    // A superframe whose V1 went out as AIS-V stays all ones to its end. A
+    // path restarted inside it still reads, so that its pointer is right at
+    // the next V1.
+    if (data_kind != SLOT_V1 && line_fields.pointer_ais)
+      out_data = 8'hFF;
+    hidden_byte = read_byte & line_fields.pointer_ais & (data_kind != SLOT_V1);
+
     if (read_byte) begin
       next_fields.read_pointer = read_pointer + 1'b1;
       next_fields.read_count   = (read_count == vt_bytes - 8'd1) ? 8'd0 : read_count + 1'b1;
@@ -468,7 +475,7 @@ module pointer_generator
   end
 
   always_ff @(posedge clk) begin
-    result_from_store <= data_context & read_byte;
+    result_from_store <= data_context & read_byte & ~hidden_byte;
     result_byte       <= data_context ? {2'b01, out_data} : data_byte;
     store_from_store  <= result_from_store;
     store_stage_byte  <= result_byte;
