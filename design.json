@@ -29,28 +29,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk",   "period_ns": 8.573, "target_ns": 8.573},
-    {"port": "line_clk",   "period_ns": 12.86, "target_ns": 12.86},
-    {"port": "fabric_clk", "period_ns": 12.86, "target_ns": 12.86}
+    {
+      "port": "core_clk",
+      "period_ns": 8.573,
+      "target_ns": 8.573
+    },
+    {
+      "port": "line_clk",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "line_rst_n",   "active": "low", "sync": false},
-    {"port": "fabric_rst_n", "active": "low", "sync": false}
+    {
+      "port": "line_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vtsar_tb",
-    "files": ["tb/vtsar_ref_pkg.sv", "tb/vtsar_tb.sv"],
+    "files": [
+      "tb/vtsar_ref_pkg.sv",
+      "tb/vtsar_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/pointer_events.txt"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=vc12",
+      "+test=pointer_events",
+      "+test=control_faults",
+      "+test=resets +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vtsar_ref_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func/vtsar_chip.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func/vtsar_chip.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

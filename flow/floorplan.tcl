@@ -25,6 +25,11 @@ remove_buffers
 # scan_replace crashes on IHP once a power grid exists.
 scan_replace
 
+# Tie cells are split to the Liberty fanout limit of 8. Flops without a reset
+# hold RESET_B on them too.
+repair_tie_fanout -max_fanout 8 [get_lib_pins sg13g2_tielo/L_LO]
+repair_tie_fanout -max_fanout 8 [get_lib_pins sg13g2_tiehi/L_HI]
+
 # =============================================================================
 # Core size
 # =============================================================================

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk : vtsar_chip from synthesis to global placement
+# flow.mk : vtsar_chip from RTL to a legal placement
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -44,7 +44,8 @@ place:     $(FLOW_RESULTS)/3_3_place.odb
 # Yosys's ABC can hang with a long TMPDIR.
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_RTL) flow/config.mk $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	TMPDIR=/tmp $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	TMPDIR=/tmp $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	python3 scripts/count_cells.py $(ORFS_WORK)/reports/ihp-sg13g2/vtsar_chip/base/synth_stat.txt | tee $(FLOW_REPORTS)/synth_cells.txt
 

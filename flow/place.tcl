@@ -12,6 +12,10 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# The test pins are left free here, because repair skips nets that case
+# analysis holds constant and the scan enable reaches every flop.
+unset_case_analysis [get_ports {test_mode scan_enable}]
+
 set_routing_layers -signal $global_route_min-$signal_layer_max
 set_global_routing_layer_adjustment $global_route_min-$signal_layer_max 0.3
 

@@ -101,6 +101,13 @@ set_false_path -hold -from [get_ports {line_rst_n fabric_rst_n}]
 # =============================================================================
 # Clock crossings
 # =============================================================================
+# fabric_rx_data[7:0] also feed the scan inputs of the chains, which include
+# core and line registers. With scan_enable at 0 those paths carry nothing,
+# so they keep the looser bound of one fabric period.
+set scan_in_ports [get_ports {fabric_rx_data[0] fabric_rx_data[1] fabric_rx_data[2] fabric_rx_data[3] fabric_rx_data[4] fabric_rx_data[5] fabric_rx_data[6] fabric_rx_data[7]}]
+set_max_delay 12.86 -ignore_clock_latency -from $scan_in_ports -to [get_clocks {core_clk line_clk}]
+
+
 # Every crossing goes through a Gray-pointer FIFO, the credit counter or a
 # two-stage synchronizer. One core period keeps the bits of a pointer within
 # one capture cycle of each other, also where both clocks run at 12.86 ns.
