@@ -5,7 +5,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/vtsar_chip.toml
 THREADS ?= 8
 
-.PHONY: all ci check-rtl signoff-ci signoff clean
+.PHONY: all ci signoff-ci signoff clean
 
 all: ci
 
@@ -13,8 +13,9 @@ all: ci
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
 
-# Everything CI runs
-ci: signoff-ci flow-ci
+# Everything CI runs, with a pass count
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 # Whole sign-off from a clean checkout
 signoff: flow-final

@@ -15,8 +15,8 @@ set failures {}
 # =============================================================================
 # Constraints
 # =============================================================================
-# A name that matches nothing only warns in OpenSTA; the make recipe fails on
-# those warnings in this log.
+# OpenSTA only warns about a name that matches nothing, so the make recipe
+# fails on those warnings in this log.
 read_sdc $::env(FLOW_SDC)
 if {![check_setup -verbose]} {
   lappend failures "check_setup reports unconstrained endpoints, missing clocks or loops"

@@ -18,7 +18,7 @@ link_design vtsar_chip
 read_sdc $::env(FLOW_SDC)
 set_dont_use $dont_use_cells
 
-# Buffers that ABC left on long nets; placement repairs them properly
+# ABC's buffers go, and placement repairs the nets from real positions
 remove_buffers
 
 # The flow's own scan flops replace the plain ones before any sizing, and

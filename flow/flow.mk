@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
-# flow.mk : vtsar_chip from RTL to a legal placement
+# flow.mk : vtsar_chip from RTL to the final layout
 # -----------------------------------------------------------------------------
 
 # =============================================================================
 # Settings
 # =============================================================================
 FLOW_BUILD   ?= build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_SDC     ?= constraints/func/vtsar_chip.sdc
 FLOW_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -32,11 +32,15 @@ OPENROAD = $(FLOW_ENV) FLOW_SDC=$(abspath $(FLOW_SDC)) openroad -exit -no_init -
 
 FLOW_SETTINGS = flow/settings.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place flow-timing flow-check flow-check-cases flow-images flow-ci flow-clean
+.PHONY: synth floorplan place cts grt route flow-final flow-timing flow-check flow-check-cases flow-images flow-ci flow-clean
 
-synth:     $(FLOW_RESULTS)/1_synth.v
-floorplan: $(FLOW_RESULTS)/2_4_power.odb
-place:     $(FLOW_RESULTS)/3_3_place.odb
+synth:      $(FLOW_RESULTS)/1_synth.v
+floorplan:  $(FLOW_RESULTS)/2_4_power.odb
+place:      $(FLOW_RESULTS)/3_3_place.odb
+cts:        $(FLOW_RESULTS)/4_cts.odb
+grt:        $(FLOW_RESULTS)/5_1_grt.odb
+route:      $(FLOW_RESULTS)/5_2_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 
 # =============================================================================
 # Synthesis
@@ -75,6 +79,61 @@ $(FLOW_RESULTS)/3_2_scan.odb: $(FLOW_RESULTS)/3_1_global_place.odb flow/scan.tcl
 
 $(FLOW_RESULTS)/3_3_place.odb: $(FLOW_RESULTS)/3_2_scan.odb flow/place.tcl $(FLOW_SETTINGS)
 	$(OPENROAD) -log $(FLOW_LOGS)/3_3_place.log flow/place.tcl
+
+# =============================================================================
+# Clock tree and routing
+# =============================================================================
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place.odb flow/cts.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/5_1_grt.log flow/grt.tcl
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb flow/final.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
+
+# =============================================================================
+# Layout stream
+# =============================================================================
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SCRIPTS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+SRAM_VIEWS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+               $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+LAYOUT_GDS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+               $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+               $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+# The full Activ and GatPoly fill takes over half an hour on this die, so
+# it is left out unless asked for.
+FLOW_FILL_ARGS ?= -rd no_activ
+
+# The technology file finds its LEFs relative to the DEF's folder, so it is
+# generated for the results folder. Cell views are merged, then the kit's
+# seal ring is added at the die edge and the metal fill inside it.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_BUILD)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(abspath $(FLOW_BUILD))/objects/klayout.lyt \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(FLOW_RESULTS)) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW_LOGS)/6_1_merge.log 2>&1
+	klayout -zz -rd design_name=vtsar_chip -rd in_def=$(abspath $(FLOW_RESULTS))/6_final.def \
+	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(abspath $(FLOW_RESULTS))/6_1_merged.gds \
+	  -rd tech_file=$(abspath $(FLOW_BUILD))/objects/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/6_1_merge.log 2>&1
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0}' $(FLOW_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd input=$(abspath $(FLOW_RESULTS))/6_1_merged.gds -rd output=$(abspath $(FLOW_RESULTS))/6_2_sealed.gds \
+	  > $(FLOW_LOGS)/6_2_seal.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) $(FLOW_FILL_ARGS) \
+	  $(abspath $(FLOW_RESULTS))/6_2_sealed.gds > $(FLOW_LOGS)/6_3_fill.log 2>&1
+	test -s $@
 
 # =============================================================================
 # Reports and checks

@@ -29,11 +29,9 @@ global_placement -density $place_density -routability_driven -timing_driven
 # Output registers
 # =============================================================================
 # Each output register, and the scan-out mux where there is one, is moved to
-# the core edge next to its pad, so that only a short wire lies between Q and
+# the site in front of its pad, so that only a short wire lies between Q and
 # the pad. Detailed placement then legalizes them there.
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set inset [expr {5 * [$block getDefUnits]}]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -44,11 +42,12 @@ proc driver_of {net} {
   return ""
 }
 
-# The instances that drive a net: any buffers on the way, then the source
+# The instances that drive a net: any buffers or inverters on the way, then
+# the source
 proc drivers_of {net} {
   set found {}
   set inst [driver_of $net]
-  while {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  while {$inst ne "" && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
     lappend found $inst
     set inst [driver_of [[$inst findITerm A] getNet]]
   }
@@ -64,9 +63,7 @@ foreach pad [$block getInsts] {
   if {![[$pad getMaster] isPad] || $c2p eq "NULL" || [$c2p getNet] eq "NULL"} {
     continue
   }
-  set box [$pad getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  lassign [pad_site $pad] x y
 
   set movers [drivers_of [$c2p getNet]]
   set source [lindex $movers end]
@@ -87,6 +84,18 @@ puts "Moved $moved output registers, scan-out muxes and their buffers to the pad
 # =============================================================================
 estimate_parasitics -placement
 repair_design
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+# Repair sees the clock tree that is planned, so that SRAM reads and pad
+# paths are judged as they will be after the tree is built. The test pins go
+# back to their functional values, or the test-mode paths through the
+# scan-out muxes are taken for the worst.
+planned_clock_latency
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {test_mode scan_enable}]
 
 # =============================================================================
 # Legalization

@@ -30,6 +30,16 @@ proc core_net {port_name} {
   utl::error FLW 10 "No pad on port $port_name"
 }
 
+proc pad_of {port_name} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 14 "No pad on port $port_name"
+}
+
 # The net on an output pin, made where the pin drives nothing yet
 proc output_net {iterm} {
   set net [$iterm getNet]
@@ -85,6 +95,53 @@ proc first_stage {inst clock} {
 }
 
 # =============================================================================
+# Output registers
+# =============================================================================
+# The register behind each output pad, found through buffers, inverters and
+# the functional input of a scan-out mux, with the site near its pad where
+# placement will put it.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set core  [$block getCoreArea]
+set output_site [dict create]
+set output_pad  [dict create]
+foreach pad [$block getInsts] {
+  set c2p [$pad findITerm c2p]
+  if {![[$pad getMaster] isPad] || $c2p eq "NULL" || [$c2p getNet] eq "NULL"} {
+    continue
+  }
+  set driver [driver_of [$c2p getNet]]
+  while {$driver ne ""} {
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set driver [driver_of [[$inst findITerm A] getNet]]
+    } elseif {[string match sg13g2_mux2* $master]} {
+      set driver [driver_of [[$inst findITerm A0] getNet]]
+    } else {
+      break
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set output_site $inst [pad_site $pad]
+  dict set output_pad $inst $pad
+}
+puts "Found [dict size $output_site] output registers"
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# =============================================================================
 # Chain order
 # =============================================================================
 # A domain's flops are split into columns of equal count from west to east.
@@ -121,6 +178,82 @@ foreach {clock count} $scan_chains {
     lappend chains $clock $ordered
   }
 }
+
+# =============================================================================
+# Output registers in the chains
+# =============================================================================
+# An output register drives its pad alone, apart from the scan input of one
+# flop beside it. The output registers of a chain are therefore linked to
+# each other along the pad ring. The run that reaches the chain's own
+# scan-out register ends the chain there, at its mux. The rest of the run
+# ends on the regular flop nearest to its last pad, to avoid a long scan wire
+# on a pad path.
+set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set stitched {}
+set chain_index 0
+foreach {clock ordered} $chains {
+  set outputs {}
+  set regular {}
+  foreach inst $ordered {
+    if {[dict exists $output_site $inst]} {
+      lassign [dict get $output_site $inst] x y
+      set angle [expr {atan2($y - [lindex $center 1], $x - [lindex $center 0])}]
+      lappend outputs [list $inst $angle]
+    } else {
+      lappend regular $inst
+    }
+  }
+  if {![llength $outputs]} {
+    lappend stitched $clock $ordered
+    incr chain_index
+    continue
+  }
+
+  # Around the ring, opened at the widest gap between two pads
+  set outputs [lsort -real -index 1 $outputs]
+  set widest 0
+  set gap_index 0
+  set count [llength $outputs]
+  for {set index 0} {$index < $count} {incr index} {
+    set here [lindex $outputs $index 1]
+    set next [lindex $outputs [expr {($index + 1) % $count}] 1]
+    set gap [expr {$next - $here + ($index == $count - 1 ? 2 * acos(-1) : 0)}]
+    if {$gap > $widest} {
+      set widest $gap
+      set gap_index [expr {($index + 1) % $count}]
+    }
+  }
+  set run [lmap entry [concat [lrange $outputs $gap_index end] [lrange $outputs 0 [expr {$gap_index - 1}]]] {lindex $entry 0}]
+
+  # The scan-out port's own register closes the chain.
+  set tail {}
+  set scan_out_pad [pad_of "fabric_tx_data\[$chain_index\]"]
+  foreach inst $run {
+    if {[dict get $output_pad $inst] eq $scan_out_pad} {
+      set tail [lrange $run 0 [lsearch $run $inst]]
+      set run  [lrange $run [expr {[lsearch $run $inst] + 1}] end]
+      break
+    }
+  }
+
+  if {[llength $run]} {
+    set last_site [dict get $output_site [lindex $run end]]
+    set nearest 0
+    set best Inf
+    for {set index 0} {$index < [llength $regular]} {incr index} {
+      set step [distance $last_site [[lindex $regular $index] getLocation]]
+      if {$step < $best} {
+        set best $step
+        set nearest $index
+      }
+    }
+    set regular [linsert $regular $nearest {*}$run]
+  }
+  lappend stitched $clock [concat $regular $tail]
+  puts [format "Chain %d  %d output registers, %d at the end" $chain_index [llength $outputs] [llength $tail]]
+  incr chain_index
+}
+set chains $stitched
 
 # =============================================================================
 # Stitching

@@ -25,7 +25,25 @@ foreach master $sram_masters {
   lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
 set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Setup is repaired at the slow corner and hold at both.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
 
 # =============================================================================
 # Floorplan
@@ -88,6 +106,97 @@ set east_row_width       150.0
 set macro_keep_out_space 60.0
 
 # =============================================================================
+# Reports
+# =============================================================================
+# A path from find_timing_paths is only valid until the next search.
+proc group_summary {group side} {
+  set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
+  if {![llength $worst]} {
+    return [format "%-18s %-5s %10s %10s %8s" $group $side - - 0]
+  }
+  set worst_slack [get_property $worst slack]
+  set failing [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [format "%-18s %-5s %10.3f %10.3f %8d" $group $side $worst_slack $total [llength $failing]]
+}
+
+proc report_timing_summary {file_name title} {
+  set summary [open $file_name w]
+  puts $summary $title
+  puts $summary ""
+  puts $summary [format "%-18s %-5s %10s %10s %8s" "Path group" "Check" "WNS (ns)" "TNS (ns)" "Failing"]
+  foreach group [sta::path_group_names] {
+    foreach side {max min} {
+      puts $summary [group_summary $group $side]
+    }
+  }
+  close $summary
+  puts [read [open $file_name]]
+}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+set clock_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_pad_buffer     sg13g2_buf_16
+set sram_clock_buffer    sg13g2_buf_8
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set sram_advance_min     0.8
+set sram_advance_max     1.0
+set hold_margin          0.05
+
+# Clock arrival of the registers behind each interface, against their clock's
+# mean over all its port registers
+proc report_port_registers {file_name} {
+  set groups {
+    line_clk   "line ingress"    input  ingress_*
+    line_clk   "line egress"     output egress_*
+    line_clk   "fabric transmit" output fabric_tx_*
+    fabric_clk "fabric receive"  input  fabric_rx_*
+  }
+  set arrivals [dict create]
+  foreach {clock name direction pattern} $groups {
+    if {$direction eq "input"} {
+      set pins [all_fanout -from [get_ports $pattern] -endpoints_only -flat]
+    } else {
+      set pins [all_fanin -to [get_ports $pattern] -startpoints_only -flat]
+    }
+    set cells [lsort -unique [lmap pin $pins {get_full_name [get_cells -of_objects $pin]}]]
+    foreach cell $cells {
+      foreach pin [get_pins -of_objects [get_cells $cell]] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          dict lappend arrivals $clock [get_property $pin arrival_max_rise]
+          dict lappend arrivals $name [get_property $pin arrival_max_rise]
+        }
+      }
+    }
+  }
+  set out [open $file_name w]
+  puts $out [format "%-16s %6s %9s %9s %9s %11s" Interface Count "Min (ns)" "Mean" "Max" "Off mean"]
+  foreach {clock name direction pattern} $groups {
+    if {![dict exists $arrivals $name]} {
+      puts $out [format "%-16s %6d" $name 0]
+      continue
+    }
+    set values [dict get $arrivals $name]
+    set all    [dict get $arrivals $clock]
+    set mean   [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set worst  [expr {max(abs([tcl::mathfunc::min {*}$values] - $mean), abs([tcl::mathfunc::max {*}$values] - $mean))}]
+    puts $out [format "%-16s %6d %9.3f %9.3f %9.3f %11.3f" $name [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values] $worst]
+  }
+  close $out
+  puts [read [open $file_name]]
+}
+
+# =============================================================================
 # Routing
 # =============================================================================
 set signal_layer_min     Metal1
@@ -95,6 +204,10 @@ set signal_layer_max     Metal5
 set global_route_min     Metal2
 set track_pitch_x        0.48
 set track_pitch_y        0.42
+set clock_layer_min      Metal4
+set antenna_diode        sg13g2_antennanp
+set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # =============================================================================
 # Scan
@@ -105,3 +218,63 @@ set scan_chains          {core_clk 6 line_clk 1 fabric_clk 1}
 # Placement
 # =============================================================================
 set place_density        0.60
+
+# Cells that belong at a pad go to the core edge in front of it. Where a
+# macro or the keep-out lies there, they go to its far side, away from the
+# pad, so that they land in rows.
+proc pad_site {pad} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDefUnits]
+  set core   [$block getCoreArea]
+  set inset  [expr {round(5.0 * $dbu)}]
+  set margin [expr {round(($::macro_halo + 5.0) * $dbu)}]
+  set box    [$pad getBBox]
+  set pad_x  [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pad_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($pad_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($pad_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+
+  set obstacles [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend obstacles [$inst getBBox]
+    }
+  }
+  foreach obstacle $obstacles {
+    set x0 [expr {[$obstacle xMin] - $margin}]
+    set y0 [expr {[$obstacle yMin] - $margin}]
+    set x1 [expr {[$obstacle xMax] + $margin}]
+    set y1 [expr {[$obstacle yMax] + $margin}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      continue
+    }
+    if {$pad_y > [$core yMax]} {
+      set y $y0
+    } elseif {$pad_y < [$core yMin]} {
+      set y $y1
+    } elseif {$pad_x > [$core xMax]} {
+      set x $x0
+    } else {
+      set x $x1
+    }
+  }
+  return [list $x $y]
+}
+
+# Until the tree is built, latencies go on the clock pins, not on the clocks,
+# so that port budgets still count from the clock pin as the sign-off pin
+# timing does. Register leaves are planned 1.0 ns after the pin and SRAM
+# clocks 0.9 ns ahead of them.
+set register_latency     1.0
+set sram_advance         0.9
+
+proc planned_clock_latency {} {
+  set sram_clock_pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]]} {
+      lappend sram_clock_pins $pin
+    }
+  }
+  set_clock_latency $::register_latency [all_registers -edge_triggered -clock_pins]
+  set_clock_latency [expr {$::register_latency - $::sram_advance}] $sram_clock_pins
+}

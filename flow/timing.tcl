@@ -16,43 +16,13 @@ estimate_parasitics -placement
 # =============================================================================
 # Planned clock latencies
 # =============================================================================
-# Latencies go on the clock pins, not on the clocks, so that port budgets
-# still count from the clock pin as the sign-off pin timing does. Register
-# leaves are planned 1.0 ns after the pin and SRAM clocks 0.9 ns ahead of them.
-set register_latency 1.0
-set sram_advance     0.9
-
-set register_clock_pins [all_registers -edge_triggered -clock_pins]
-set sram_clock_pins {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"] {
-  if {[llength [get_property $pin clocks]]} {
-    lappend sram_clock_pins $pin
-  }
-}
-set_clock_latency $register_latency $register_clock_pins
-set_clock_latency [expr {$register_latency - $sram_advance}] $sram_clock_pins
+planned_clock_latency
 
 # =============================================================================
 # Slack by path group
 # =============================================================================
-# A path from find_timing_paths is only valid until the next search.
-proc group_summary {group side} {
-  set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
-  if {![llength $worst]} {
-    return [format "%-18s %-5s %10s %10s %8s" $group $side - - 0]
-  }
-  set worst_slack [get_property $worst slack]
-  set failing [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]
-  set total 0.0
-  foreach path $failing {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  return [format "%-18s %-5s %10.3f %10.3f %8d" $group $side $worst_slack $total [llength $failing]]
-}
-
 set summary [open $reports/timing_summary.txt w]
-puts $summary "Placed timing, slow corner, 5% OCV, planned latencies (registers $register_latency ns, SRAM clocks $sram_advance ns earlier)"
+puts $summary "Placed timing, slow corner, 5% OCV, planned latencies (registers $::register_latency ns, SRAM clocks $::sram_advance ns earlier)"
 puts $summary ""
 puts $summary [format "%-18s %-5s %10s %10s %8s" "Path group" "Check" "WNS (ns)" "TNS (ns)" "Failing"]
 foreach group [sta::path_group_names] {

@@ -29,15 +29,15 @@ type
   end;
 
   stage_t : record
-    valid      : boolean;
-    kind       : kind_t;
-    path       : path_t;
-    word       : word_t;        -- read data in S1 and S2, new word in S3
-    collided   : boolean;       -- read met a write on the same edge
-    store_read : boolean;       -- byte operation reads the elastic store
-    read_at    : pointer_t;
-    store_write: boolean;       -- cell operation writes the elastic store
-    write_at   : pointer_t;
+    valid       : boolean;
+    kind        : kind_t;
+    path        : path_t;
+    word        : word_t;       -- read data in S1 and S2, new word in S3
+    collided    : boolean;      -- read met a write on the same edge
+    store_read  : boolean;      -- byte operation reads the elastic store
+    read_at     : pointer_t;
+    store_write : boolean;      -- cell operation writes the elastic store
+    write_at    : pointer_t;
   end;
 
   result_t : record
@@ -173,9 +173,9 @@ begin
   end;
 
   assert depth(word) <= STORE "depth out of range";
-  stage.word           := word;
-  stage.collided       := false;
-  golden[stage.path]   := word;
+  stage.word         := word;
+  stage.collided     := false;
+  golden[stage.path] := word;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -193,12 +193,12 @@ begin
   end;
 end;
 
--- The newest pending write of the byte wins over the store
+-- The newest pending write to the byte's address wins over the store
 procedure read_byte(stage : stage_t);
 var
-  value : boolean;
-  found : boolean;
-  first : pointer_t;
+  value  : boolean;
+  found  : boolean;
+  offset : address_t;
 begin
   value := store[stage.path][stage.read_at % STORE];
   found := false;
@@ -206,9 +206,9 @@ begin
     for i := PENDING-1 to 0 by -1 do
       if !found & i < pending_count then
         if pending[i].path = stage.path then
-          first := pending[i].write_at;
-          if (stage.read_at + 2*STORE - first) % (2*STORE) < CELL_BYTES then
-            value := lap(stage.read_at);
+          offset := (stage.read_at + STORE - pending[i].write_at % STORE) % STORE;
+          if offset < CELL_BYTES then
+            value := lap((pending[i].write_at + offset) % (2*STORE));
             found := true;
           end;
         end;

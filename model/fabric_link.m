@@ -900,6 +900,7 @@ begin
   egress_cell(cell);
 end;
 
+-- After this no reset can mask a lost credit or a stuck path
 rule "resets end"
   resets_may_start()
 ==>

@@ -5,6 +5,7 @@ module control_unit (
   input  logic         clk,
   input  logic         rst_n,
 
+  output logic         ctl_ready,
   input  logic         ctl_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] ctl_payload,
@@ -81,16 +82,15 @@ module control_unit (
   // ---------------------------------------------------------------------------
   // Request stage
   // ---------------------------------------------------------------------------
-  // A control cell that arrives while the previous response still waits
-  // for the cellizer is discarded unanswered.
-  logic        request_accept;
+  // One control cell is taken at a time. The decellizer holds the next one
+  // until its response has gone to the cellizer, so every cell is answered.
   logic        request_valid;
   logic [7:0]  request_opcode;
   logic [7:0]  request_address;
   logic [31:0] request_data;
   logic [7:0]  request_tag;
 
-  assign request_accept = ctl_valid & ~resp_valid & ~request_valid;
+  assign ctl_ready = ~ctl_valid & ~request_valid & ~resp_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,8 +100,8 @@ module control_unit (
       request_data    <= '0;
       request_tag     <= '0;
     end else begin
-      request_valid <= request_accept;
-      if (request_accept) begin
+      request_valid <= ctl_valid;
+      if (ctl_valid) begin
         request_opcode  <= ctl_payload[127:120];
         request_address <= ctl_payload[119:112];
         request_data    <= ctl_payload[111:80];
@@ -218,6 +218,14 @@ module control_unit (
     end else if (resp_ready) begin
       resp_valid <= 1'b0;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (rst_n && ctl_valid)
+      control_cell_taken: assert (!request_valid && !resp_valid);
   end
 
 endmodule

@@ -16,6 +16,7 @@ module decellizer
   output logic          fifo_rd_en,
 
   // Control unit
+  input  logic          ctl_ready,
   output logic          ctl_valid,
   output logic [127:0]  ctl_payload,
   output logic          header_crc_error_event,
@@ -356,7 +357,10 @@ module decellizer
             state <= LATCH;
           else if (!result.cell_fields.phase_valid) begin
             lost_remaining <= 3'd0;
-            state <= (is_structure && structure_good) ? APPLY : DISCARD;
+            if (is_structure && structure_good)
+              state <= APPLY;
+            else
+              state <= DISCARD;
           end else begin
             lost_remaining <= sequence_difference[3] ? 3'(sequence_difference + 4'd7)
                                                      : sequence_difference[2:0];
@@ -399,8 +403,10 @@ module decellizer
             state <= IDLE;
         end
 
+        // The cell stays in the collector, and the FIFO unread, until the
+        // control unit has answered the previous one
         CONTROL: begin
-          if (cell_complete) begin
+          if (cell_complete && ctl_ready) begin
             ctl_valid <= 1'b1;
             state <= IDLE;
           end
@@ -477,7 +483,7 @@ module decellizer
   // ---------------------------------------------------------------------------
   assign release_cell = ((state == COMMIT) & commit_ready)
                       | ((state == DISCARD) & cell_complete & ~cell_lost)
-                      | ((state == CONTROL) & cell_complete & ~cell_lost);
+                      | ((state == CONTROL) & cell_complete & ctl_ready & ~cell_lost);
 
   assign cell_op_valid  = ((state == READ) & context_ready & ~cell_lost) | ((state == COMMIT) & commit_ready);
   assign cell_op_write  = state == COMMIT;

@@ -245,7 +245,6 @@ module egress_context
     if (~data_cell & byte_result_write)
       result_next.line_fields = byte_result_fields;
     result_next.cell_fields.spare = '0;
-    result_next.line_fields.spare = 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -597,11 +596,11 @@ module egress_context
   // ---------------------------------------------------------------------------
   // Checks on the decellizer
   // ---------------------------------------------------------------------------
-  cell_write_spacing: assert property (@(posedge clk) disable iff (!rst_n)
-    !(issue_enable && cell_op_valid && cell_op_write
-      && ((issue_valid && issue_write) || (access_valid && access_write))));
-
-  store_write_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    !(store_write && !store_ready));
+  always @(posedge clk) begin
+    if (rst_n && issue_enable && cell_op_valid && cell_op_write)
+      cell_write_spacing: assert (!(issue_valid && issue_write) && !(access_valid && access_write));
+    if (rst_n && store_write)
+      store_write_when_ready: assert (store_ready);
+  end
 
 endmodule

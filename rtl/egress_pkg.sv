@@ -30,8 +30,11 @@ package egress_pkg;
     logic [5:0]  write_pointer;
   } cell_group_t;
 
+  // Pointer AIS holds from a V1 sent as AIS-V to the next V1. Payload AIS
+  // also starts where a path stops inside a superframe, so that its store
+  // data resume only under the next V1, which then carries NDF.
   typedef struct packed {
-    logic        spare;
+    logic        payload_ais;
     logic        ndf_ack;
     logic        restart_ack;
     logic        ndf_pending;

@@ -5,7 +5,9 @@ module memory_bist
   import vtsar_pkg::*;
 (
   input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic        bist_start,
   input  logic        start_request,
@@ -115,7 +117,7 @@ module memory_bist
   logic [8:0] address;
   logic       second_op;
   logic       stepping;
-  logic [1:0] drain;
+  logic [2:0] drain;
   element_t   current;
   logic       down;
   logic       element_end;
@@ -129,6 +131,12 @@ module memory_bist
   assign op_write    = second_op ? current.second_write : current.first_write;
   assign op_pattern  = second_op ? current.second_pattern : current.first_pattern;
   assign op_mask     = second_op ? 2'b11 : current.first_mask;
+
+  // The last read reaches fail_mask in drain cycle 6 and the result is
+  // loaded after it. Running is held for one more cycle so that a new start
+  // cannot reload bist_done and bist_fail on the next edge.
+  localparam logic [2:0] RESULT_DRAIN = 3'd6;
+  localparam logic [2:0] LAST_DRAIN   = 3'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,17 +167,16 @@ module memory_bist
         end
       end
     end else if (running) begin
-      drain   <= drain + 2'd1;
-      running <= drain != 2'd3;
+      drain   <= drain + 3'd1;
+      running <= drain != LAST_DRAIN;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Request registers
   // ---------------------------------------------------------------------------
-  // One set of registers drives every wrapper. Port B of the two-port macros
-  // is used in elements 6 to 11 and for the masked writes, and the
-  // single-port macros rest in elements 6 to 11.
+  // Port B of the two-port macros is used in elements 6 to 11 and for the
+  // masked writes, and the single-port macros rest in elements 6 to 11.
   logic       port_b_pass;
   logic       masked_pass;
   logic       two_port_on_b;
@@ -217,99 +224,210 @@ module memory_bist
     end
   end
 
-  bist_req_t two_port_request;
-  bist_req_t one_port_request;
+  // ---------------------------------------------------------------------------
+  // Launch registers
+  // ---------------------------------------------------------------------------
+  // Macros are numbered as the bits of fail_mask: ingress contexts 0 to 2,
+  // cell assemblies 0 and 1, egress contexts 0 to 2, elastic stores 0 to 2.
+  localparam int                MACROS   = 11;
+  localparam logic [MACROS-1:0] TWO_PORT = 11'b000_1110_0111;
 
-  always_comb begin
-    two_port_request.en     = request_en;
-    two_port_request.a_men  = two_port_a_write | two_port_a_read;
-    two_port_request.a_wen  = two_port_a_write;
-    two_port_request.a_ren  = two_port_a_read;
-    two_port_request.a_addr = request_address;
-    two_port_request.a_din  = {32{request_pattern}};
-    two_port_request.a_mask = {32{request_mask}};
-    two_port_request.b_men  = two_port_b_write | two_port_b_read;
-    two_port_request.b_wen  = two_port_b_write;
-    two_port_request.b_ren  = two_port_b_read;
-    two_port_request.b_addr = request_address;
-    two_port_request.b_din  = {32{request_pattern}};
-    two_port_request.b_mask = {32{request_mask}};
+  bist_req_t request  [MACROS];
+  bist_rsp_t response [MACROS];
 
-    one_port_request        = two_port_request;
-    one_port_request.a_men  = one_port_write | one_port_read;
-    one_port_request.a_wen  = one_port_write;
-    one_port_request.a_ren  = one_port_read;
-    one_port_request.b_men  = 1'b0;
-    one_port_request.b_wen  = 1'b0;
-    one_port_request.b_ren  = 1'b0;
+  // Every macro gets its own copy of the request so that it can be placed at
+  // that macro's pins. The copies are identical, so they carry keep to stop
+  // synthesis from merging them back into one set that drives all 11 macros.
+  for (genvar m = 0; m < MACROS; m++) begin : gen_launch
+    logic       enable;
+    logic       a_write;
+    logic       a_read;
+    logic       b_write;
+    logic       b_read;
+    logic [8:0] launch_address;
+    logic [1:0] launch_pattern;
+    logic [1:0] launch_mask;
+    bist_req_t  launch_request;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable  <= 1'b0;
+        a_write <= 1'b0;
+        a_read  <= 1'b0;
+      end else begin
+        enable  <= request_en;
+        a_write <= TWO_PORT[m] ? two_port_a_write : one_port_write;
+        a_read  <= TWO_PORT[m] ? two_port_a_read : one_port_read;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      launch_address <= request_address;
+      launch_pattern <= request_pattern;
+      launch_mask    <= request_mask;
+    end
+
+    if (TWO_PORT[m]) begin : gen_port_b
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          b_write <= 1'b0;
+          b_read  <= 1'b0;
+        end else begin
+          b_write <= two_port_b_write;
+          b_read  <= two_port_b_read;
+        end
+      end
+    end else begin : gen_no_port_b
+      assign b_write = 1'b0;
+      assign b_read  = 1'b0;
+    end
+
+    always_comb begin
+      launch_request.en     = enable;
+      launch_request.a_men  = a_write | a_read;
+      launch_request.a_wen  = a_write;
+      launch_request.a_ren  = a_read;
+      launch_request.a_addr = launch_address;
+      launch_request.a_din  = {32{launch_pattern}};
+      launch_request.a_mask = {32{launch_mask}};
+      launch_request.b_men  = b_write | b_read;
+      launch_request.b_wen  = b_write;
+      launch_request.b_ren  = b_read;
+      launch_request.b_addr = launch_address;
+      launch_request.b_din  = {32{launch_pattern}};
+      launch_request.b_mask = {32{launch_mask}};
+    end
+
+    assign request[m] = launch_request;
   end
 
-  assign bist_req_ingress_context_0 = two_port_request;
-  assign bist_req_ingress_context_1 = two_port_request;
-  assign bist_req_ingress_context_2 = two_port_request;
-  assign bist_req_egress_context_0  = two_port_request;
-  assign bist_req_egress_context_1  = two_port_request;
-  assign bist_req_egress_context_2  = two_port_request;
-  assign bist_req_cell_assembly_0   = one_port_request;
-  assign bist_req_cell_assembly_1   = one_port_request;
-  assign bist_req_elastic_store_0   = one_port_request;
-  assign bist_req_elastic_store_1   = one_port_request;
-  assign bist_req_elastic_store_2   = one_port_request;
+  assign bist_req_ingress_context_0 = request[0];
+  assign bist_req_ingress_context_1 = request[1];
+  assign bist_req_ingress_context_2 = request[2];
+  assign bist_req_cell_assembly_0   = request[3];
+  assign bist_req_cell_assembly_1   = request[4];
+  assign bist_req_egress_context_0  = request[5];
+  assign bist_req_egress_context_1  = request[6];
+  assign bist_req_egress_context_2  = request[7];
+  assign bist_req_elastic_store_0   = request[8];
+  assign bist_req_elastic_store_1   = request[9];
+  assign bist_req_elastic_store_2   = request[10];
+
+  assign response[0]  = bist_rsp_ingress_context_0;
+  assign response[1]  = bist_rsp_ingress_context_1;
+  assign response[2]  = bist_rsp_ingress_context_2;
+  assign response[3]  = bist_rsp_cell_assembly_0;
+  assign response[4]  = bist_rsp_cell_assembly_1;
+  assign response[5]  = bist_rsp_egress_context_0;
+  assign response[6]  = bist_rsp_egress_context_1;
+  assign response[7]  = bist_rsp_egress_context_2;
+  assign response[8]  = bist_rsp_elastic_store_0;
+  assign response[9]  = bist_rsp_elastic_store_1;
+  assign response[10] = bist_rsp_elastic_store_2;
 
   // ---------------------------------------------------------------------------
-  // Compare
+  // Read tracking
   // ---------------------------------------------------------------------------
-  // Read data leaves the wrapper's output register two cycles after the
-  // request registers, so the expected pattern follows in a two-stage delay.
-  logic [1:0] check_a;
-  logic [1:0] check_b;
-  logic [1:0] check_one;
-  logic [1:0] expect_first;
-  logic [1:0] expect_second;
+  // A read leaves the request registers, the launch registers, the macro and
+  // the wrapper output register, and is summarized one edge later, so the
+  // read flags and the expected pattern follow in four-stage delays.
+  logic [3:0]      check_a;
+  logic [3:0]      check_b;
+  logic [3:0]      check_one;
+  logic [3:0][1:0] expected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_a       <= '0;
-      check_b       <= '0;
-      check_one     <= '0;
-      expect_first  <= '0;
-      expect_second <= '0;
+      check_a   <= '0;
+      check_b   <= '0;
+      check_one <= '0;
+      expected  <= '0;
     end else begin
-      check_a       <= {check_a[0], two_port_a_read};
-      check_b       <= {check_b[0], two_port_b_read};
-      check_one     <= {check_one[0], one_port_read};
-      expect_first  <= request_pattern;
-      expect_second <= expect_first;
+      check_a   <= {check_a[2:0], two_port_a_read};
+      check_b   <= {check_b[2:0], two_port_b_read};
+      check_one <= {check_one[2:0], one_port_read};
+      expected  <= {expected[2:0], request_pattern};
     end
   end
 
-  logic [31:0] two_port_data [6];
-  logic [63:0] one_port_data [5];
-  logic [10:0] mismatch;
+  // ---------------------------------------------------------------------------
+  // Read data summary
+  // ---------------------------------------------------------------------------
+  // The expected word repeats a two-bit pattern, so a read is judged from
+  // the AND and the OR of its even and of its odd bits. These are registered
+  // per macro and port before the pattern is applied, which keeps the
+  // expected pattern off the wide data fanout.
+  typedef struct packed {
+    logic odd_all;
+    logic odd_any;
+    logic even_all;
+    logic even_any;
+  } summary_t;
 
-  assign two_port_data[0] = check_b[1] ? bist_rsp_ingress_context_0.b_dout[31:0] : bist_rsp_ingress_context_0.a_dout[31:0];
-  assign two_port_data[1] = check_b[1] ? bist_rsp_ingress_context_1.b_dout[31:0] : bist_rsp_ingress_context_1.a_dout[31:0];
-  assign two_port_data[2] = check_b[1] ? bist_rsp_ingress_context_2.b_dout[31:0] : bist_rsp_ingress_context_2.a_dout[31:0];
-  assign two_port_data[3] = check_b[1] ? bist_rsp_egress_context_0.b_dout[31:0]  : bist_rsp_egress_context_0.a_dout[31:0];
-  assign two_port_data[4] = check_b[1] ? bist_rsp_egress_context_1.b_dout[31:0]  : bist_rsp_egress_context_1.a_dout[31:0];
-  assign two_port_data[5] = check_b[1] ? bist_rsp_egress_context_2.b_dout[31:0]  : bist_rsp_egress_context_2.a_dout[31:0];
+  function automatic logic summary_differs(input summary_t summary, input logic [1:0] pattern);
+    logic even_wrong;
+    logic odd_wrong;
+    even_wrong = pattern[0] ? ~summary.even_all : summary.even_any;
+    odd_wrong  = pattern[1] ? ~summary.odd_all : summary.odd_any;
+    return even_wrong | odd_wrong;
+  endfunction
 
-  assign one_port_data[0] = bist_rsp_cell_assembly_0.a_dout;
-  assign one_port_data[1] = bist_rsp_cell_assembly_1.a_dout;
-  assign one_port_data[2] = bist_rsp_elastic_store_0.a_dout;
-  assign one_port_data[3] = bist_rsp_elastic_store_1.a_dout;
-  assign one_port_data[4] = bist_rsp_elastic_store_2.a_dout;
+  logic [MACROS-1:0] read_wrong;
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      mismatch[i]     = (check_a[1] | check_b[1]) & (two_port_data[i] != {16{expect_second}});
-      mismatch[i + 5] = (check_a[1] | check_b[1]) & (two_port_data[i + 3] != {16{expect_second}});
+  for (genvar m = 0; m < MACROS; m++) begin : gen_check
+    localparam int HALF = TWO_PORT[m] ? 16 : 32;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    bist_rsp_t       macro_response;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [HALF-1:0] a_even;
+    logic [HALF-1:0] a_odd;
+    summary_t        a_summary;
+
+    assign macro_response = response[m];
+
+    for (genvar i = 0; i < HALF; i++) begin : gen_a_bits
+      assign a_even[i] = macro_response.a_dout[2 * i];
+      assign a_odd[i]  = macro_response.a_dout[2 * i + 1];
     end
-    for (int i = 0; i < 2; i++) begin
-      mismatch[i + 3] = check_one[1] & (one_port_data[i] != {32{expect_second}});
+
+    always_ff @(posedge clk) begin
+      a_summary <= {&a_odd, |a_odd, &a_even, |a_even};
     end
-    for (int i = 0; i < 3; i++) begin
-      mismatch[i + 8] = check_one[1] & (one_port_data[i + 2] != {32{expect_second}});
+
+    if (TWO_PORT[m]) begin : gen_two_port
+      logic [HALF-1:0] b_even;
+      logic [HALF-1:0] b_odd;
+      summary_t        b_summary;
+
+      for (genvar i = 0; i < HALF; i++) begin : gen_b_bits
+        assign b_even[i] = macro_response.b_dout[2 * i];
+        assign b_odd[i]  = macro_response.b_dout[2 * i + 1];
+      end
+
+      always_ff @(posedge clk) begin
+        b_summary <= {&b_odd, |b_odd, &b_even, |b_even};
+      end
+
+      assign read_wrong[m] = (check_a[3] & summary_differs(a_summary, expected[3]))
+                           | (check_b[3] & summary_differs(b_summary, expected[3]));
+    end else begin : gen_one_port
+      assign read_wrong[m] = check_one[3] & summary_differs(a_summary, expected[3]);
+    end
+  end
+
+  // The summaries sit at the macros and fail_mask at the center, so the
+  // verdict of each macro is registered between the two long wires.
+  logic [MACROS-1:0] mismatch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch <= '0;
+    end else begin
+      mismatch <= read_wrong;
     end
   end
 
@@ -319,24 +437,37 @@ module memory_bist
   // Done and fail hold until the next start.
   logic finishing;
 
-  assign finishing = running & ~stepping & (drain == 2'd3);
+  assign finishing = running & ~stepping & (drain == RESULT_DRAIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_mask <= '0;
+    end else if (start) begin
+      fail_mask <= '0;
+    end else begin
+      fail_mask <= fail_mask | mismatch;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
     end else if (start) begin
-      fail_mask <= '0;
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
-    end else begin
-      fail_mask <= fail_mask | mismatch;
-      if (finishing) begin
-        bist_done <= 1'b1;
-        bist_fail <= |(fail_mask | mismatch);
-      end
+    end else if (finishing) begin
+      bist_done <= 1'b1;
+      bist_fail <= |fail_mask;
     end
   end
+
+  // Both pad paths are timed over two core cycles, which holds only while
+  // start and finishing are at least two cycles apart.
+  bist_done_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bist_done != $past(bist_done) && $past(bist_done) != $past(bist_done, 2)));
+
+  bist_fail_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !(bist_fail != $past(bist_fail) && $past(bist_fail) != $past(bist_fail, 2)));
 
 endmodule

@@ -288,6 +288,7 @@ module pointer_generator
   line_group_t line_fields;
   line_group_t next_fields;
   logic        enable;
+  logic        counts_fit;
   logic        path_ok;
   logic        restart;
   logic [5:0]  read_pointer;
@@ -305,6 +306,7 @@ module pointer_generator
   logic        hidden_byte;
   logic        read_byte;
   logic        underflow;
+  logic        stopped;
   logic [7:0]  out_data;
 
   assign cell_fields = byte_data_word.cell_fields;
@@ -319,8 +321,6 @@ module pointer_generator
       enable <= egress_enable;
   end
 
-  assign path_ok = cell_fields.phase_valid & cell_fields.v5_valid & ~cell_fields.alarm & enable;
-
   // A restart asked for by a cell operation puts the read pointer 24 bytes
   // behind the write pointer. The cell that asked for it has just landed, so
   // the store then swings around a mean depth of 16 between cells. It waits
@@ -328,8 +328,13 @@ module pointer_generator
   assign restart      = (cell_fields.restart_request != line_fields.restart_ack) & (data_kind != SLOT_V1);
   assign read_pointer = restart ? cell_fields.write_pointer - 6'(RESTART_DEPTH) : line_fields.read_pointer;
   assign read_count   = restart ? cell_fields.restart_count : line_fields.read_count;
-  assign running      = restart ? path_ok : (line_fields.running & path_ok);
   assign store_empty  = ~restart & (cell_fields.write_pointer == line_fields.read_pointer);
+
+  // Counts kept under the other VT size (after an sts_mode write) stop the
+  // path, so that every pointer sent lies inside the superframe.
+  assign counts_fit = (cell_fields.v5_position < vt_bytes) & (read_count < vt_bytes);
+  assign path_ok    = cell_fields.phase_valid & cell_fields.v5_valid & ~cell_fields.alarm & enable & counts_fit;
+  assign running    = restart ? path_ok : (line_fields.running & path_ok);
 
   // Offset of V5 from the slot after V2. The read count runs S - 1 bytes
   // ahead, for the bytes read between V1 and V2. No restart is taken at V1,
@@ -338,7 +343,7 @@ module pointer_generator
   assign pointer_value      = pointer_difference[8] ? pointer_difference[7:0] + vt_bytes
                                                     : pointer_difference[7:0];
 
-  assign new_data       = restart | line_fields.ndf_pending | line_fields.pointer_ais
+  assign new_data       = line_fields.ndf_pending | line_fields.payload_ais
                         | (cell_fields.ndf_request != line_fields.ndf_ack);
   assign adjust_allowed = line_fields.spacing == 2'd3;
 
@@ -355,7 +360,6 @@ module pointer_generator
     next_fields.read_pointer = read_pointer;
     next_fields.read_count   = read_count;
     next_fields.running      = running;
-    next_fields.spare        = 1'b0;
     if (restart) begin
       next_fields.restart_ack = cell_fields.restart_request;
       next_fields.ndf_pending = 1'b1;
@@ -370,6 +374,7 @@ module pointer_generator
         if (running) begin
           next_fields.pointer     = pointer_value;
           next_fields.pointer_ais = 1'b0;
+          next_fields.payload_ais = 1'b0;
           next_fields.ndf_pending = 1'b0;
           next_fields.ndf_ack     = cell_fields.ndf_request;
           if (new_data) begin
@@ -392,29 +397,28 @@ module pointer_generator
           end
         end else begin
           next_fields.pointer_ais   = 1'b1;
+          next_fields.payload_ais   = 1'b1;
           next_fields.justification = JUSTIFY_NONE;
         end
       end
 
+      // V2 completes the word that V1 began, even if the path stopped since
       SLOT_V2: begin
-        if (running && !line_fields.pointer_ais)
+        if (!line_fields.pointer_ais)
           out_data = line_fields.pointer ^ pointer_inversion;
       end
 
       SLOT_V3: begin
         if (running && line_fields.justification == JUSTIFY_NEGATIVE)
           data_slot = 1'b1;
-        else if (running)
+        else
           out_data = 8'h00;
       end
 
-      SLOT_V4: begin
-        if (running)
-          out_data = 8'h00;
-      end
+      SLOT_V4: out_data = 8'h00;
 
       default: begin
-        if (running && data_kind == SLOT_STUFF && line_fields.justification == JUSTIFY_POSITIVE)
+        if (data_kind == SLOT_STUFF && line_fields.justification == JUSTIFY_POSITIVE)
           out_data = 8'h00;
         else
           data_slot = running;
@@ -428,12 +432,15 @@ module pointer_generator
     end else if (data_slot)
       read_byte = 1'b1;
 
-    // A superframe whose V1 went out as AIS-V stays all ones to its end. A
-    // path restarted inside it still reads, so that its pointer is right at
-    // the next V1.
-    if (data_kind != SLOT_V1 && line_fields.pointer_ais)
+    // A path that stops inside a superframe sends all ones up to the next
+    // V1, even when a cell restarts it meanwhile. It keeps reading, so that
+    // the NDF pointer at that V1 is right.
+    stopped = (data_kind != SLOT_V1) & (~running | underflow);
+    if (stopped)
+      next_fields.payload_ais = 1'b1;
+    if (data_kind != SLOT_V1 && data_kind != SLOT_V2 && (line_fields.payload_ais || !running))
       out_data = 8'hFF;
-    hidden_byte = read_byte & line_fields.pointer_ais & (data_kind != SLOT_V1);
+    hidden_byte = read_byte & line_fields.payload_ais;
 
     if (read_byte) begin
       next_fields.read_pointer = read_pointer + 1'b1;
@@ -511,6 +518,14 @@ module pointer_generator
       credits <= 4'd8;
     else
       credits <= credits - {3'd0, advance} + {3'd0, egress_fifo_wr_en};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (rst_n && data_context && data_kind == SLOT_V1 && !next_fields.pointer_ais)
+      pointer_in_range: assert (next_fields.pointer < vt_bytes);
   end
 
 endmodule

@@ -40,3 +40,132 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 [[macro]]
 name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+# Output pads at the board load
+[[timing.macro_pin]]
+name   = ["u_pad_egress_data_0/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_data_1/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_data_2/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_data_3/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_data_4/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_data_5/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_data_6/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_data_7/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_parity/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_spe/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_egress_c1j1/pad"]
+reason = "The 10 pF board load is above the 30 mA pad's own limits at the slow corner (2.63 pF, 1.2 ns) and inside its delay tables, which reach 30 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_0/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_1/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_2/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_3/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_4/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_5/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_6/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_7/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_8/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_9/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_10/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_11/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_12/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_13/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_14/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_data_15/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_soc/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_valid/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_fabric_tx_parity/pad"]
+reason = "The 10 pF board load is above the 16 mA pad's own limits at the slow corner (2.10 pF, 1.2 ns) and inside its delay tables, which reach 15 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_bist_done/pad"]
+reason = "The 10 pF board load is above the 4 mA pad's own limits at the slow corner (0.66 pF, 1.2 ns) and inside its delay tables, which reach 10 pF."
+
+[[timing.macro_pin]]
+name   = ["u_pad_bist_fail/pad"]
+reason = "The 10 pF board load is above the 4 mA pad's own limits at the slow corner (0.66 pF, 1.2 ns) and inside its delay tables, which reach 10 pF."

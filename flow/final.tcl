@@ -1,0 +1,37 @@
+# -----------------------------------------------------------------------------
+# final.tcl : final views, extracted timing and layout checks
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+
+read_db $results/5_2_route.odb
+read_corner_libraries
+
+# =============================================================================
+# Views
+# =============================================================================
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db      $results/6_final.odb
+write_def     $results/6_final.def
+write_verilog $results/6_final.v
+
+# =============================================================================
+# Layout checks
+# =============================================================================
+check_antennas -report_file $reports/6_antennas.txt
+check_placement -verbose
+
+# =============================================================================
+# Extracted timing
+# =============================================================================
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_timing_summary $reports/6_timing.txt "Routed, extracted, slow and fast corners"
+report_port_registers $reports/6_port_registers.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.txt
+report_design_area

@@ -1,0 +1,108 @@
+# -----------------------------------------------------------------------------
+# grt.tcl : SRAM pin diodes, global route and antenna repair
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+
+read_db $results/4_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {test_mode scan_enable}]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# =============================================================================
+# SRAM pin diodes
+# =============================================================================
+# The SRAM abstracts carry no antenna values, so a net across a macro edge
+# can break the rule in the layout while check_antennas passes. A diode is
+# placed beside every SRAM input pin and beside every gate that an SRAM
+# output drives.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+
+proc add_diode {net x y} {
+  global block diode_master diode_count
+  set diode [odb::dbInst_create $block $diode_master sram_diode_$diode_count]
+  incr diode_count
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [tied $net]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lassign [$sink getAvgXY] found x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "Placed $diode_count diodes at SRAM pins"
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# =============================================================================
+# Global route
+# =============================================================================
+# Metal2 and Metal3 are kept light because crowding them slows detailed
+# routing most. Clock nets stay on Metal4 and Metal5.
+set_routing_layers -signal $global_route_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route \
+  -congestion_report_file $reports/5_1_congestion.rpt \
+  -congestion_iterations 50 \
+  -verbose
+
+# =============================================================================
+# Antennas
+# =============================================================================
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/5_1_antennas.txt
+
+# Diodes from antenna repair join the supply nets
+global_connect
+
+# =============================================================================
+# Timing at global route
+# =============================================================================
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
+report_timing_summary $reports/5_1_timing.txt "Global route"
+
+write_db $results/5_1_grt.odb

@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# route.tcl : fill cells and detailed routing
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+
+read_db $results/5_1_grt.odb
+
+# =============================================================================
+# Fill cells
+# =============================================================================
+# Decap cells break rule M1.b next to some cells, so the rows get plain fill
+# only. Placed ahead of routing, they are routed around and stay clean.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+detailed_route \
+  -bottom_routing_layer $signal_layer_min \
+  -top_routing_layer $signal_layer_max \
+  -output_drc $reports/5_2_route_drc.rpt \
+  -droute_end_iter 64 \
+  -or_seed 1 \
+  -verbose 1
+
+write_db $results/5_2_route.odb
