@@ -378,7 +378,7 @@ Byte    Control cell                                  Response cell
 7       0                                             status: 0 ok, 1 bad address or opcode
 ======  ============================================  ==============================================
 
-A cell on path 511 is taken as a control cell whatever its sequence field.
+A control cell carries sequence 0. A cell on path 511 with any other sequence is discarded without a response.
 
 4.5 Cell queue and drops
 ------------------------

@@ -334,7 +334,7 @@ module decellizer
             processing_number <= cell_number;
             vc12 <= path_vc12;
             header_crc_error_event <= ~crc_good;
-            if (crc_good && cell_path == CTRL_PATH)
+            if (crc_good && cell_path == CTRL_PATH && cell_sequence == 3'd0)
               state <= CONTROL;
             else if (crc_good && cell_path < 9'(PATH_LIMIT))
               state <= READ;

@@ -404,6 +404,7 @@ module vtsar_core
   // ===========================================================================
   // Egress
   // ===========================================================================
+  logic          ctl_ready;
   logic          ctl_valid;
   logic [127:0]  ctl_payload;
   logic          header_crc_error_event;
@@ -431,6 +432,7 @@ module vtsar_core
     .fifo_rd_valid          (~rx_rd_empty),
     .fifo_rd_data           (rx_rd_data),
     .fifo_rd_en             (rx_rd_en),
+    .ctl_ready              (ctl_ready),
     .ctl_valid              (ctl_valid),
     .ctl_payload            (ctl_payload),
     .header_crc_error_event (header_crc_error_event),
@@ -598,6 +600,7 @@ module vtsar_core
   control_unit control_unit (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .ctl_ready              (ctl_ready),
     .ctl_valid              (ctl_valid),
     .ctl_payload            (ctl_payload),
     .resp_valid             (resp_valid),
