@@ -95,8 +95,6 @@ module demapper (
   // ---------------------------------------------------------------------------
   // STS-1 interleave
   // ---------------------------------------------------------------------------
-  // The frame start marker restarts the count, so a byte lost at the FIFO
-  // shifts the interleave for one frame at most.
   logic        frame_start;
   logic [3:0]  sts_now;
   logic [3:0]  sts_next;
@@ -108,6 +106,32 @@ module demapper (
   assign frame_start = entry_c1j1 & ~entry_spe;
   assign sts_now     = frame_start ? 4'd0 : sts_next;
 
+  // A frame start that does not follow the last one by exactly 9720 bytes
+  // shows that bytes were lost, as in a line reset. Every STS-1 then waits
+  // for its next J1 and two H4 values again, so that no byte is counted into
+  // the wrong SPE column. Bytes ahead of the first frame start are not used.
+  localparam logic [13:0] FRAME_LAST = 14'd9719;
+
+  logic [13:0] frame_count;
+  logic        framed;
+  logic        sts_realign;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= 14'd0;
+      framed      <= 1'b0;
+      sts_realign <= 1'b0;
+    end else begin
+      if (entry_valid && frame_start) begin
+        frame_count <= 14'd0;
+      end else if (entry_valid && frame_count != 14'h3FFF) begin
+        frame_count <= frame_count + 14'd1;
+      end
+      framed      <= framed | (entry_valid & frame_start);
+      sts_realign <= entry_valid & frame_start & (frame_count != FRAME_LAST);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sts_next           <= 4'd0;
@@ -117,7 +141,7 @@ module demapper (
       if (entry_valid) begin
         sts_next <= (sts_now == 4'd11) ? 4'd0 : sts_now + 4'd1;
       end
-      sts_valid          <= entry_valid;
+      sts_valid          <= entry_valid & (framed | frame_start);
       parity_error_event <= entry_valid & entry_parity_error;
     end
   end
@@ -206,16 +230,25 @@ module demapper (
 
     clock_gate state_gate (
       .clk         (clk),
-      .enable      (sts_write && sts_index == 4'(sts)),
+      .enable      ((sts_write && sts_index == 4'(sts)) || sts_realign),
       .test_enable (test_enable),
       .gated_clk   (state_clk)
     );
 
     sts_state_t state;
+    sts_state_t cleared;
+
+    // The superframe count runs on, as it is cleared only by a core reset
+    always_comb begin
+      cleared         = '0;
+      cleared.sfcount = state.sfcount;
+    end
 
     always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         state <= '0;
+      end else if (sts_realign) begin
+        state <= cleared;
       end else begin
         state <= updated;
       end

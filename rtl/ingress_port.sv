@@ -43,16 +43,24 @@ module ingress_port (
     fifo_wr_data <= {parity_error, capture_c1j1, capture_spe, capture_data};
   end
 
-  // Every line cycle carries a byte once both stages hold one
+  // After a reset the FIFO is written from the next frame start on. The
+  // core cannot see the bytes lost in the reset, so it would count the bytes
+  // that follow them into the wrong STS-1 and SPE column until that point.
   logic capture_valid;
+  logic frame_start;
+  logic framed;
+
+  assign frame_start = capture_c1j1 & ~capture_spe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      framed        <= 1'b0;
       fifo_wr_en    <= 1'b0;
     end else begin
       capture_valid <= 1'b1;
-      fifo_wr_en    <= capture_valid;
+      framed        <= framed | (capture_valid & frame_start);
+      fifo_wr_en    <= capture_valid & (framed | frame_start);
     end
   end
 

@@ -57,7 +57,8 @@ module pointer_interpreter
   localparam logic [1:0] JUSTIFY_NEGATIVE = 2'd2;
 
   typedef struct packed {
-    logic [15:0] spare;
+    logic [14:0] spare;
+    logic        struct_sent;
     logic        alarm_pending;
     logic        v5_again;
     logic        struct_relocation;
@@ -329,6 +330,9 @@ module pointer_interpreter
     logic [9:0] value;
     logic [7:0] v5_for_value;
     logic [7:0] v5_for_pointer;
+    logic       v5_ahead;
+    logic [3:0] v5_distance;
+    logic       v5_gap_special;
   } decode_t;
 
   decode_t decoded;
@@ -344,11 +348,15 @@ module pointer_interpreter
     logic [9:0] second;
     logic [9:0] third;
     logic [9:0] length;
+    logic [7:0] slots;
+    logic [7:0] v5_distance;
+    logic [8:0] v5_end;
 
     first  = b.vc12 ? 10'd35  : 10'd26;
     second = b.vc12 ? 10'd70  : 10'd52;
     third  = b.vc12 ? 10'd105 : 10'd78;
     length = b.vc12 ? 10'd140 : 10'd104;
+    slots  = b.vc12 ? 8'd144  : 8'd108;
 
     v3_slot    = b.slot == 8'(span * 2);
     stuff_slot = b.slot == 8'(span * 2 + 1);
@@ -367,6 +375,20 @@ module pointer_interpreter
     decoded.v5_byte      = fetched.v5_armed && b.slot == fetched.v5_slot;
     decoded.window_start = window_position == 4'd0;
     decoded.window_end   = window_position == 4'd15;
+
+    // V5 ahead in this window, its distance in slots and whether V1, V2, V3
+    // or V4 lies before it. Outside the V2 slot the context holds the V5 slot
+    // that the pointer has fixed.
+    v5_distance = (fetched.v5_slot >= b.slot) ? fetched.v5_slot - b.slot
+                                              : fetched.v5_slot + slots - b.slot;
+    v5_end      = {1'b0, b.slot} + {1'b0, v5_distance};
+    decoded.v5_ahead       = fetched.v5_armed && !decoded.v2_slot
+                          && v5_distance <= {4'd0, 4'd15 - window_position};
+    decoded.v5_distance    = v5_distance[3:0];
+    decoded.v5_gap_special = (b.slot == 8'd0 && v5_distance != 8'd0) || v5_end > {1'b0, slots}
+                          || (b.slot <= span && 9'(span) < v5_end)
+                          || (b.slot <= 8'(span * 2) && 9'(span * 2) < v5_end)
+                          || (b.slot <= 8'(span * 3) && 9'(span * 3) < v5_end);
 
     // New data flag decided by three of four bits
     enabled_match = 3'(pointer_word[15]) + 3'(!pointer_word[14]) + 3'(!pointer_word[13]) + 3'(pointer_word[12]);
@@ -585,16 +607,25 @@ module pointer_interpreter
   // A path joins at the start of a window, so every data cell covers a whole
   // window. The structure cell for a window goes out with its data cell, and
   // an alarm goes out at the next byte of the path. While the cell queue is
-  // backed up, an alarm waits, a relocation waits for the next V5 and a
-  // rotation is skipped, because when every path starts in one superframe
-  // their structure cells would push data cells past their deadline. A
-  // justification is always sent, since the far end needs it to count the
-  // bytes of the window.
+  // backed up, an alarm waits, a relocation waits and a rotation is skipped,
+  // because when every path starts in one superframe their structure cells
+  // would push data cells past their deadline. A justification is always
+  // sent, since the far end needs it to count the bytes of the window.
+  //
+  // A relocation is described from the first byte of the window with V5 at
+  // which the queue has room, once the pointer has fixed V5, and that cell is
+  // queued alone ahead of the data cell. Paths that start together would
+  // otherwise all ask at the window ends that hold V5, 16 rounds of 42 cells
+  // against about 39 that the fabric takes, and many would wait a superframe.
+  // In a superframe with a justification the relocation waits for the window
+  // end, where the window is described anyway.
   context_t    packed_context;
   logic        byte_write;
   logic [3:0]  write_lane;
   logic        window_done;
   logic        window_structure;
+  logic        early_structure;
+  logic [3:0]  early_index;
   logic        alarm_structure;
   logic [31:0] window_info;
   logic [31:0] alarm_info;
@@ -632,6 +663,7 @@ module pointer_interpreter
       packed_context.struct_pending       = 1'b0;
       packed_context.struct_v5            = 1'b0;
       packed_context.struct_relocation    = 1'b0;
+      packed_context.struct_sent          = 1'b0;
     end
 
     if (sending && d.v5_byte) begin
@@ -647,6 +679,18 @@ module pointer_interpreter
       packed_context.struct_pending       = 1'b1;
     end
 
+    // Early relocation
+    early_structure = sending && d.v5_ahead && !d.window_end && current.relocated
+                   && current.justification == JUSTIFY_NONE && !packed_context.struct_sent && !struct_defer;
+    early_index     = packed_context.count[3:0] + d.v5_distance - 4'(d.v5_gap_special);
+    if (early_structure) begin
+      packed_context.relocated         = 1'b0;
+      packed_context.struct_sent       = 1'b1;
+      packed_context.struct_v5         = 1'b0;
+      packed_context.struct_relocation = 1'b0;
+      packed_context.v5_index          = early_index;
+    end
+
     write_lane = packed_context.count[3:0];
     if (sending && d.data_byte) begin
       byte_write           = 1'b1;
@@ -656,11 +700,20 @@ module pointer_interpreter
     if (sending && d.window_end) begin
       window_done                   = 1'b1;
       window_structure              = packed_context.struct_pending
-                                   || (packed_context.struct_v5 && !struct_defer);
+                                   || (packed_context.struct_v5 && !packed_context.struct_sent && !struct_defer);
       if (packed_context.struct_relocation && !window_structure) begin
         packed_context.relocated = 1'b1;
       end
       packed_context.cell_sequence  = (current.cell_sequence == 3'd6) ? 3'd0 : current.cell_sequence + 3'd1;
+      packed_context.struct_sent    = 1'b0;
+    end
+
+    // A window described early and then left without a cell gives up its
+    // sequence number, so that the far end takes it as a lost cell and does
+    // not apply the description to the next window.
+    if (current.sending && !sending && current.struct_sent) begin
+      packed_context.cell_sequence = (current.cell_sequence == 3'd6) ? 3'd0 : current.cell_sequence + 3'd1;
+      packed_context.struct_sent   = 1'b0;
     end
 
     alarm_structure = ingress_enable && current.alarm_pending && !struct_defer;
@@ -668,11 +721,11 @@ module pointer_interpreter
       packed_context.alarm_pending = 1'b0;
     end
 
-    window_info = {1'b0, p.vc12, 2'b00, packed_context.v5_in_window, current.cell_sequence,
+    window_info = {1'b0, p.vc12, 2'b00, packed_context.v5_in_window | early_structure, current.cell_sequence,
                    packed_context.window_first,
                    4'd0, packed_context.v5_index,
                    6'd0, packed_context.window_justification};
-    alarm_info  = {1'b0, p.vc12, current.state == LOP, current.state == AIS, 1'b0, current.cell_sequence,
+    alarm_info  = {1'b0, p.vc12, current.state == LOP, current.state == AIS, 1'b0, packed_context.cell_sequence,
                    24'd0};
   end
 
@@ -690,7 +743,7 @@ module pointer_interpreter
       write_enable     <= sweep_active | pack_valid;
       asm_write_valid  <= pack_valid & byte_write;
       cell_done_valid  <= pack_valid & window_done;
-      struct_req_valid <= pack_valid & (window_structure | alarm_structure);
+      struct_req_valid <= pack_valid & (window_structure | early_structure | alarm_structure);
       pointer_event    <= pack_valid & pack_adjusted;
     end
   end
@@ -721,5 +774,10 @@ module pointer_interpreter
                    || (evaluate_valid && evaluate_byte.path == issue_byte.path)
                    || (pack_valid     && pack_byte.path     == issue_byte.path)
                    || (write_enable   && write_address      == issue_byte.path))));
+
+  // An early description must name the byte that the V5 slot later finds
+  early_index_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    (pack_valid && pack_context.sending && pack_context.struct_sent && pack_decoded.v5_byte
+     && !pack_decoded.window_start) |-> pack_context.v5_index == pack_context.count[3:0]);
 
 endmodule
