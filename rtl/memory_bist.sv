@@ -232,55 +232,75 @@ module memory_bist
   localparam int                MACROS   = 11;
   localparam logic [MACROS-1:0] TWO_PORT = 11'b000_1110_0111;
 
+  logic [8:0] launch_address;
+  logic       launch_a_write;
+  logic       launch_a_read;
+  logic       launch_b_write;
+  logic       launch_b_read;
+  logic       launch_one_write;
+  logic       launch_one_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch_address   <= '0;
+      launch_a_write   <= 1'b0;
+      launch_a_read    <= 1'b0;
+      launch_b_write   <= 1'b0;
+      launch_b_read    <= 1'b0;
+      launch_one_write <= 1'b0;
+      launch_one_read  <= 1'b0;
+    end else begin
+      launch_address   <= request_address;
+      launch_a_write   <= two_port_a_write;
+      launch_a_read    <= two_port_a_read;
+      launch_b_write   <= two_port_b_write;
+      launch_b_read    <= two_port_b_read;
+      launch_one_write <= one_port_write;
+      launch_one_read  <= one_port_read;
+    end
+  end
+
   bist_req_t request  [MACROS];
   bist_rsp_t response [MACROS];
 
-  // Every macro gets its own copy of the request so that it can be placed at
-  // that macro's pins. The copies are identical, so they carry keep to stop
+  // The test enable (about 150 multiplexer selects per macro) and the data
+  // and mask patterns (32 pins per bit per macro) get their own register at
+  // every macro. The copies are identical, so they carry keep to stop
   // synthesis from merging them back into one set that drives all 11 macros.
   for (genvar m = 0; m < MACROS; m++) begin : gen_launch
     logic       enable;
-    logic       a_write;
-    logic       a_read;
-    logic       b_write;
-    logic       b_read;
-    logic [8:0] launch_address;
-    logic [1:0] launch_pattern;
-    logic [1:0] launch_mask;
+    logic [1:0] pattern;
+    logic [1:0] mask;
     bist_req_t  launch_request;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        enable  <= 1'b0;
-        a_write <= 1'b0;
-        a_read  <= 1'b0;
+        enable <= 1'b0;
       end else begin
-        enable  <= request_en;
-        a_write <= TWO_PORT[m] ? two_port_a_write : one_port_write;
-        a_read  <= TWO_PORT[m] ? two_port_a_read : one_port_read;
+        enable <= request_en;
       end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-      launch_address <= request_address;
-      launch_pattern <= request_pattern;
-      launch_mask    <= request_mask;
+      pattern <= request_pattern;
+      mask    <= request_mask;
     end
 
-    if (TWO_PORT[m]) begin : gen_port_b
-      (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          b_write <= 1'b0;
-          b_read  <= 1'b0;
-        end else begin
-          b_write <= two_port_b_write;
-          b_read  <= two_port_b_read;
-        end
-      end
-    end else begin : gen_no_port_b
+    logic a_write;
+    logic a_read;
+    logic b_write;
+    logic b_read;
+
+    if (TWO_PORT[m]) begin : gen_two_port
+      assign a_write = launch_a_write;
+      assign a_read  = launch_a_read;
+      assign b_write = launch_b_write;
+      assign b_read  = launch_b_read;
+    end else begin : gen_one_port
+      assign a_write = launch_one_write;
+      assign a_read  = launch_one_read;
       assign b_write = 1'b0;
       assign b_read  = 1'b0;
     end
@@ -291,14 +311,14 @@ module memory_bist
       launch_request.a_wen  = a_write;
       launch_request.a_ren  = a_read;
       launch_request.a_addr = launch_address;
-      launch_request.a_din  = {32{launch_pattern}};
-      launch_request.a_mask = {32{launch_mask}};
+      launch_request.a_din  = {32{pattern}};
+      launch_request.a_mask = {32{mask}};
       launch_request.b_men  = b_write | b_read;
       launch_request.b_wen  = b_write;
       launch_request.b_ren  = b_read;
       launch_request.b_addr = launch_address;
-      launch_request.b_din  = {32{launch_pattern}};
-      launch_request.b_mask = {32{launch_mask}};
+      launch_request.b_din  = {32{pattern}};
+      launch_request.b_mask = {32{mask}};
     end
 
     assign request[m] = launch_request;
