@@ -9,42 +9,76 @@ read_db $results/3_3_place.odb
 read_corner_libraries
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_layer_min
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports {test_mode scan_enable}]
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set core  [$block getCoreArea]
 
 # =============================================================================
-# Clock pad buffers
+# Clock roots
 # =============================================================================
-# Each clock pad drives one large buffer at the core edge, which starts the
-# trunk. Its input net and the trunk carry the double-width rule.
+# The pad's net and the trunk from the pad buffer carry the double-width
+# rule. The pad buffer is added after the tree, because the tree builder
+# skips a net that already has a buffer.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 
-set trunk_nets {}
+set root_nets [dict create]
+set root_pads [dict create]
 foreach clock {core_clk line_clk fabric_clk} {
   set port [$block findBTerm $clock]
-  set pad ""
   foreach iterm [[$port getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isPad]} {
-      set pad [$iterm getInst]
+      dict set root_pads $clock [$iterm getInst]
+      dict set root_nets $clock [[[$iterm getInst] findITerm p2c] getNet]
     }
   }
-  set pad_net [[$pad findITerm p2c] getNet]
-  lassign [pad_site $pad] x y
-  insert_buffer -net [$pad_net getName] -buffer_cell $clock_pad_buffer \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${clock}_pad_buffer -net_name ${clock}_trunk
-  lappend trunk_nets [$pad_net getName] ${clock}_trunk
 }
+
+# =============================================================================
+# Line port registers
+# =============================================================================
+# The line clock must reach the egress registers within 1.1 ns of its pin,
+# across the die, which a balanced tree does not. The port registers of the
+# line interfaces leave the tree and are fed from the trunk by their own
+# buffers once it is built.
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
+set port_groups {}
+foreach {name direction pattern} {
+  ingress         input  ingress_*
+  egress          output egress_*
+  fabric_transmit output fabric_tx_*
+} {
+  if {$direction eq "input"} {
+    set pins [get_fanout -from [get_ports $pattern] -flat -endpoints_only]
+  } else {
+    set pins [get_fanin -to [get_ports $pattern] -flat -startpoints_only]
+  }
+  set clock_pins {}
+  foreach pin $pins {
+    if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] eq [dict get $root_nets line_clk] && $iterm ni $clock_pins} {
+      lappend clock_pins $iterm
+    }
+  }
+  foreach iterm $clock_pins {
+    $iterm disconnect
+  }
+  puts "Line port registers, $name: [llength $clock_pins]"
+  lappend port_groups $name $clock_pins
+}
+unset_case_analysis [get_ports {test_mode scan_enable}]
 
 # =============================================================================
 # SRAM clock pins
 # =============================================================================
 # The SRAM clock pins leave the register tree, so that they can be hung
 # from an earlier point of it once it is built.
+# Only pins on the ungated core clock are moved.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
@@ -52,7 +86,7 @@ foreach inst [$block getInsts] {
   }
   foreach name {A_CLK B_CLK} {
     set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    if {$iterm ne "NULL" && [$iterm getNet] eq [dict get $root_nets core_clk]} {
       lappend sram_clock_pins $iterm [[$iterm getNet] getName]
       $iterm disconnect
     }
@@ -70,11 +104,61 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -balance_levels \
   -apply_ndr none \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# =============================================================================
+# Clock pad buffers
+# =============================================================================
+# The tree builder puts its root buffer at the middle of the sinks, so the
+# pad gets its own buffer in front of it, which starts the trunk.
+set trunks [dict create]
+dict for {clock pad} $root_pads {
+  lassign [pad_site $pad] x y
+  insert_buffer -net [[[$pad findITerm p2c] getNet] getName] -buffer_cell $clock_pad_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${clock}_pad_buffer -net_name ${clock}_trunk
+  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set trunks $clock [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
+
+# =============================================================================
+# Line port clocks
+# =============================================================================
+# Each group of at most eight port registers along its pad edge gets one
+# buffer on the line trunk.
+set port_buffer_index 0
+foreach {name clock_pins} $port_groups {
+  set placed [lmap iterm $clock_pins {list $iterm {*}[[$iterm getInst] getLocation]}]
+  set xs [lmap entry $placed {lindex $entry 1}]
+  set ys [lmap entry $placed {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  set count [llength $placed]
+  set groups [expr {int(ceil(double($count) / $cts_cluster_size))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+    set net [odb::dbNet_create $block port_clock_$port_buffer_index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] port_clock_buffer_$port_buffer_index]
+    incr port_buffer_index
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [dict get $trunks line_clk]
+    [$buffer findITerm X] connect $net
+    foreach entry $members {
+      [lindex $entry 0] connect $net
+    }
+  }
+}
 estimate_parasitics -placement
 
 # =============================================================================
@@ -82,7 +166,7 @@ estimate_parasitics -placement
 # =============================================================================
 # Each SRAM gets a buffer beside its clock pins, driven from the tree net
 # whose arrival places the pins sram_advance ahead of the register mean at
-# the slow corner. A wrong guess is corrected once from the measured arrival.
+# the slow corner.
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -104,11 +188,10 @@ set core_mean [register_mean core_clk]
 set target    [expr {$core_mean - $sram_advance}]
 puts [format "core_clk register mean %.3f ns, SRAM target %.3f ns" $core_mean $target]
 
-# Tree nets: the trunk and every clock buffer output of the core tree
+# Tree nets: every clock buffer output of the core tree
 set taps {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf* $name] && $name ne "core_clk_pad_buffer"} {
+  if {![string match clkbuf* [$inst getName]]} {
     continue
   }
   set output [$inst findITerm X]
@@ -123,22 +206,22 @@ foreach inst [$block getInsts] {
   lappend taps [list [$output getNet] [arrival $pin] {*}[$inst getLocation]]
 }
 
-set tap_index 0
-set tap_log [open $reports/sram_clock_taps.txt w]
-puts $tap_log [format "%-50s %9s %9s %9s" "SRAM" "Tap (ns)" "Pin (ns)" "Advance"]
 set by_inst [dict create]
 foreach {iterm net_name} $sram_clock_pins {
   dict lappend by_inst [$iterm getInst] $iterm
 }
+
+# The pin arrival is predicted as the tap's arrival plus a local delay that
+# grows with the wire to the SRAM. After each try the local delay is
+# corrected by what was measured.
+set tap_index 0
 dict for {inst pins} $by_inst {
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set buffer_name sram_clock_buffer_$tap_index
-  set net_name    sram_clock_$tap_index
-  incr tap_index
-
-  set net    [odb::dbNet_create $block $net_name]
+  set pin_name "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"
+  set net    [odb::dbNet_create $block sram_clock_$tap_index]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $buffer_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$tap_index]
+  incr tap_index
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm X] connect $net
@@ -146,22 +229,23 @@ dict for {inst pins} $by_inst {
     $iterm connect $net
   }
 
-  # Predicted pin arrival: tap arrival, the local buffer and the wire to it
-  set skip {}
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
+  set local_delay 0.25
+  set tried {}
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
     set best ""
     set best_cost Inf
     foreach tap $taps {
       lassign $tap tap_net tap_arrival x y
-      if {$tap_net in $skip} {
+      if {$tap_net in $tried} {
         continue
       }
       set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set predicted [expr {$tap_arrival + 0.20 + 0.0004 * $length}]
+      set predicted [expr {$tap_arrival + $local_delay + 0.0004 * $length}]
       set cost [expr {abs($predicted - $target) + 0.0002 * $length}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $tap
+        set best_prediction $predicted
       }
     }
     set input [$buffer findITerm A]
@@ -169,21 +253,21 @@ dict for {inst pins} $by_inst {
       $input disconnect
     }
     $input connect [lindex $best 0]
+    lappend tried [lindex $best 0]
     estimate_parasitics -placement
-    set measured [arrival [get_pins "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"]]
-    set advance [expr {[register_mean core_clk] - $measured}]
-    if {$advance >= $sram_advance_min && $advance <= $sram_advance_max} {
+    set measured [arrival [get_pins $pin_name]]
+    if {abs($measured - $target) <= 0.5 * ($sram_advance_max - $sram_advance_min)} {
       break
     }
-    lappend skip [lindex $best 0]
-    set target [expr {$target + ($sram_advance - $advance)}]
+    set local_delay [expr {$local_delay + $measured - $best_prediction}]
   }
-  puts $tap_log [format "%-50s %9.3f %9.3f %9.3f" [$inst getName] [lindex $best 1] $measured $advance]
 }
-close $tap_log
 
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
+# The trunk runs from the pad through its buffer to the first level of the
+# tree and to the port clock buffers.
+dict for {clock pad} $root_pads {
+  assign_ndr -ndr clock_trunk -net [[[$pad findITerm p2c] getNet] getName]
+  assign_ndr -ndr clock_trunk -net [[dict get $trunks $clock] getName]
 }
 
 # =============================================================================
@@ -215,10 +299,11 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+write_db $results/4_cts.odb
+
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
 report_clock_skew > $reports/4_cts_skew.txt
 report_port_registers $reports/4_cts_port_registers.txt
-set_case_analysis 0 [get_ports {test_mode scan_enable}]
+report_sram_clocks $reports/4_cts_sram_clocks.txt
 report_timing_summary $reports/4_cts_timing.txt "Clock trees built, placement parasitics, slow and fast corners"
 report_design_area
-
-write_db $results/4_cts.odb

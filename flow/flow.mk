@@ -92,7 +92,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt.tcl $(FLOW_SETTI
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route.tcl $(FLOW_SETTINGS)
 	$(OPENROAD) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb flow/final.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl $(FLOW_SETTINGS)
+	$(OPENROAD) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco.odb flow/final.tcl $(FLOW_SETTINGS)
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
@@ -109,6 +112,9 @@ LAYOUT_GDS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2
                $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
                $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
+# The SRAM abstracts name bit cells whose layout is inside the SRAM views.
+SRAM_BITKIT  = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 # The full Activ and GatPoly fill takes over half an hour on this die, so
 # it is left out unless asked for.
 FLOW_FILL_ARGS ?= -rd no_activ
@@ -122,7 +128,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(abspath $(FLOW_BUILD))/objects/klayout.lyt \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(FLOW_RESULTS)) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(FLOW_LOGS)/6_1_merge.log 2>&1
-	klayout -zz -rd design_name=vtsar_chip -rd in_def=$(abspath $(FLOW_RESULTS))/6_final.def \
+	GDS_ALLOW_EMPTY='$(SRAM_BITKIT)' klayout -zz -rd design_name=vtsar_chip -rd in_def=$(abspath $(FLOW_RESULTS))/6_final.def \
 	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd layer_map="" \
 	  -rd out_file=$(abspath $(FLOW_RESULTS))/6_1_merged.gds \
 	  -rd tech_file=$(abspath $(FLOW_BUILD))/objects/klayout.lyt \

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# grt.tcl : SRAM pin diodes, global route and antenna repair
+# grt.tcl : SRAM pin diodes, global route, repair and antennas
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
@@ -88,6 +88,19 @@ global_route \
   -congestion_report_file $reports/5_1_congestion.rpt \
   -congestion_iterations 50 \
   -verbose
+
+# =============================================================================
+# Repair on routed wires
+# =============================================================================
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {test_mode scan_enable}]
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # =============================================================================
 # Antennas

@@ -19,12 +19,10 @@ check_placement -verbose
 # =============================================================================
 # Detailed route
 # =============================================================================
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
 detailed_route \
-  -bottom_routing_layer $signal_layer_min \
-  -top_routing_layer $signal_layer_max \
   -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter 64 \
-  -or_seed 1 \
   -verbose 1
 
 write_db $results/5_2_route.odb

@@ -144,6 +144,7 @@ proc report_timing_summary {file_name title} {
 set clock_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_pad_buffer     sg13g2_buf_16
 set sram_clock_buffer    sg13g2_buf_8
+set port_clock_buffer    sg13g2_buf_8
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
@@ -163,11 +164,17 @@ proc report_port_registers {file_name} {
   set arrivals [dict create]
   foreach {clock name direction pattern} $groups {
     if {$direction eq "input"} {
-      set pins [all_fanout -from [get_ports $pattern] -endpoints_only -flat]
+      set pins [get_fanout -from [get_ports $pattern] -endpoints_only -flat]
     } else {
-      set pins [all_fanin -to [get_ports $pattern] -startpoints_only -flat]
+      set pins [get_fanin -to [get_ports $pattern] -startpoints_only -flat]
     }
-    set cells [lsort -unique [lmap pin $pins {get_full_name [get_cells -of_objects $pin]}]]
+    set cells {}
+    foreach pin $pins {
+      if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    set cells [lsort -unique $cells]
     foreach cell $cells {
       foreach pin [get_pins -of_objects [get_cells $cell]] {
         if {[get_property $pin lib_pin_name] eq "CLK"} {
@@ -191,6 +198,32 @@ proc report_port_registers {file_name} {
     puts $out [format "%-16s %6d %9.3f %9.3f %9.3f %11.3f" $name [llength $values] \
       [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
       [tcl::mathfunc::max {*}$values] $worst]
+  }
+  close $out
+  puts [read [open $file_name]]
+}
+
+# SRAM clock pins against the mean of the core clock's register leaves
+proc report_sram_clocks {file_name} {
+  set total 0.0
+  set count 0
+  set sram_pins {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sram_pins $pin
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set out [open $file_name w]
+  puts $out [format "Register leaves of core_clk: %d, mean arrival %.3f ns at the slow corner" $count $mean]
+  puts $out ""
+  puts $out [format "%-56s %10s %12s" "SRAM clock pin" "Arrival" "Ahead (ns)"]
+  foreach pin $sram_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    puts $out [format "%-56s %10.3f %12.3f" [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
   }
   close $out
   puts [read [open $file_name]]

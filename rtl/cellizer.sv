@@ -30,9 +30,14 @@ module cellizer
   output logic [32:0]  fifo_wr_data,
   output logic         fifo_wr_commit,
   input  logic         fifo_wr_full,
+  input  logic         fifo_wr_ready,
 
   output logic         dropped_event,
   output logic         queue_busy,
+  input  logic [8:0]   drop_query_path,
+  output logic         payload_queued,
+  output logic         queue_full_next,
+  output logic         transmit_flush,
 
   input  bist_req_t    bist_req_cell_assembly_0,
   input  bist_req_t    bist_req_cell_assembly_1,
@@ -43,6 +48,23 @@ module cellizer
   logic bist_hold;
 
   assign bist_hold = bist_req_cell_assembly_0.en | bist_req_cell_assembly_1.en;
+
+  // ---------------------------------------------------------------------------
+  // Transmit flush
+  // ---------------------------------------------------------------------------
+  // The FIFO stops taking entries while a line reset clears it. The stop
+  // that follows a core reset is not a flush, since the paths restart then.
+  logic ready_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen     <= 1'b0;
+      transmit_flush <= 1'b0;
+    end else begin
+      ready_seen     <= ready_seen | fifo_wr_ready;
+      transmit_flush <= ready_seen & ~fifo_wr_ready;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Cell queue
@@ -109,6 +131,7 @@ module cellizer
   // window has been overwritten in the RAM, so it is dropped here.
   logic                   first_byte;
   logic [QUEUE_DEPTH-1:0] overwritten;
+  logic [QUEUE_DEPTH-1:0] queued_for_query;
 
   assign first_byte = asm_write_valid & (asm_write_lane == 4'd0);
 
@@ -119,6 +142,7 @@ module cellizer
 
     assign written           = enqueue && tail_index == 4'(slot);
     assign overwritten[slot] = first_byte && data_pending[slot] && stored.path == asm_write_path;
+    assign queued_for_query[slot] = data_pending[slot] && stored.path == drop_query_path;
 
     clock_gate entry_gate (
       .clk         (clk),
@@ -147,12 +171,29 @@ module cellizer
         if (overwritten[slot] || (start_read && head_index == 4'(slot))) begin
           data_pending[slot] <= 1'b0;
         end
+
+        // A structure cell sent ahead of this data cell may have been
+        // flushed, so it is sent again
         if (start_struct && head_index == 4'(slot)) begin
           struct_pending[slot] <= 1'b0;
+        end else if (transmit_flush && data_pending[slot] && !overwritten[slot]) begin
+          struct_pending[slot] <= 1'b1;
         end
       end
     end
   end
+
+  // Queue state that the pointer interpreter needs for the byte it packs in
+  // this cycle, whose assembly write or window close follows in the next
+  logic       head_leaves;
+  logic [4:0] tail_next;
+  logic [4:0] head_next;
+
+  assign head_leaves     = head_valid & ~data_pending[head_index] & ~struct_pending[head_index];
+  assign tail_next       = tail + 5'(enqueue);
+  assign head_next       = head + 5'(head_leaves);
+  assign payload_queued  = |queued_for_query;
+  assign queue_full_next = ~bist_hold & ((tail_next - head_next) == 5'(QUEUE_DEPTH));
 
   // The head leaves once both of its cells have started or been dropped
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,7 +206,7 @@ module cellizer
       if (enqueue) begin
         tail <= tail + 5'd1;
       end
-      if (head_valid && !data_pending[head_index] && !struct_pending[head_index]) begin
+      if (head_leaves) begin
         head <= head + 5'd1;
       end
     end
@@ -272,22 +313,43 @@ module cellizer
   logic           load_cell;
   logic [143:0]   next_cell;
 
-  assign start_response = state == IDLE && resp_valid
+  assign start_response = state == IDLE && resp_valid && !transmit_flush
                        && (!(head_data || head_struct) || queue_turn_taken);
-  assign start_struct   = state == IDLE && !start_response && head_struct && !bist_hold;
+  assign start_struct   = state == IDLE && !start_response && head_struct && !bist_hold && !transmit_flush;
   assign start_read     = state == IDLE && !start_response && !head_struct && head_data
-                       && !asm_write_valid && !bist_hold;
+                       && !asm_write_valid && !bist_hold && !transmit_flush;
   assign resp_ready     = start_response;
 
-  assign fifo_wr_en     = state == SEND && !fifo_wr_full;
+  assign fifo_wr_en     = state == SEND && !fifo_wr_full && !transmit_flush;
   assign fifo_wr_data   = {entry_count == 3'd0, cell_words[143:112]};
   assign fifo_wr_commit = fifo_wr_en && entry_count == 3'd4;
+
+  // A data cell that has not reached the FIFO when a flush starts is
+  // dropped, because the structure cell ahead of it may have been flushed.
+  // Its path describes itself again at its next window. A cell with
+  // entries in the FIFO is finished, and the FIFO discards its rest.
+  logic building_data;
+  logic abandon;
+
+  assign abandon = transmit_flush && building_data && state != IDLE && entry_count == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      building_data <= 1'b0;
+    end else if (start_read) begin
+      building_data <= 1'b1;
+    end else if (start_struct || start_response || abandon) begin
+      building_data <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
       queue_turn_taken <= 1'b0;
       entry_count      <= 3'd0;
+    end else if (abandon) begin
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin

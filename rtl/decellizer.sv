@@ -14,6 +14,7 @@ module decellizer
   input  logic          fifo_rd_valid,
   input  logic [32:0]   fifo_rd_data,
   output logic          fifo_rd_en,
+  input  logic          fifo_rd_clear,
 
   // Control unit
   input  logic          ctl_ready,
@@ -300,11 +301,63 @@ module decellizer
   assign depth_after  = {1'b0, fields.write_pointer - seen_read_pointer} + {2'd0, window_bytes};
   assign overflow     = seen_running & (depth_after > 7'(STORE_BYTES));
   assign want_restart = (lost_any & seen_running)
+                      | fields.restart_due
                       | overflow
                       | (~seen_running & fields.phase_valid & fields.v5_valid & ~fields.alarm);
 
   assign cell_lost    = processing_number != cell_number;
   assign commit_ready = cell_complete & ~cell_lost & context_ready & (is_structure | store_ready);
+
+  // ---------------------------------------------------------------------------
+  // Receive flush
+  // ---------------------------------------------------------------------------
+  // A fabric reset clears the receive FIFO, which can take a structure cell
+  // with it. The cell group of every path is then cleared by blind writes, so
+  // each path sends AIS-V until its next structure cell. The sweep starts
+  // when the clear has ended, and one write every third cycle leaves the byte
+  // operations enough issue slots. Cells that arrive meanwhile are discarded,
+  // except control cells, so that the FIFO keeps draining. A clear during
+  // the context initialisation needs no sweep. A sweep can restart on top of
+  // a running one, so its first write also waits three cycles.
+  logic       sweep_pending;
+  logic       sweep_start;
+  logic       sweep_active;
+  logic [8:0] sweep_path;
+  logic [1:0] sweep_wait;
+  logic       sweep_issue;
+  logic       sweep_last;
+
+  assign sweep_start = (state == IDLE) & sweep_pending & ~fifo_rd_clear;
+  assign sweep_issue = sweep_active & (sweep_wait == 2'd0) & context_ready;
+  assign sweep_last  = sweep_path == 9'(PATH_LIMIT - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_pending <= 1'b0;
+      sweep_active  <= 1'b0;
+    end else begin
+      if (fifo_rd_clear & context_ready)
+        sweep_pending <= 1'b1;
+      else if (sweep_start)
+        sweep_pending <= 1'b0;
+
+      if (sweep_start)
+        sweep_active <= 1'b1;
+      else if (sweep_issue & sweep_last)
+        sweep_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
+      sweep_path <= 9'd0;
+      sweep_wait <= 2'd2;
+    end else if (sweep_issue) begin
+      sweep_path <= sweep_path + 1'b1;
+      sweep_wait <= 2'd2;
+    end else if (sweep_wait != 2'd0)
+      sweep_wait <= sweep_wait - 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // Controller
@@ -330,13 +383,13 @@ module decellizer
       else case (state)
         // The second entry holds the structure fields up to byte 5
         IDLE: begin
-          if (header_ready) begin
+          if (header_ready && !sweep_start) begin
             processing_number <= cell_number;
             vc12 <= path_vc12;
             header_crc_error_event <= ~crc_good;
             if (crc_good && cell_path == CTRL_PATH && cell_sequence == 3'd0)
               state <= CONTROL;
-            else if (crc_good && cell_path < 9'(PATH_LIMIT))
+            else if (crc_good && cell_path < 9'(PATH_LIMIT) && !sweep_active)
               state <= READ;
             else
               state <= DISCARD;
@@ -449,6 +502,7 @@ module decellizer
         fields.expected_sequence <= (cell_sequence == 3'd6) ? 3'd0 : cell_sequence + 1'b1;
         fields.restart_count     <= (restart_sum >= {1'b0, vt_bytes}) ? 8'(restart_sum - {1'b0, vt_bytes})
                                                                       : restart_sum[7:0];
+        fields.restart_due <= 1'b0;
         if (want_restart)
           fields.restart_request <= ~seen_restart_ack;
         if (relocated)
@@ -469,7 +523,7 @@ module decellizer
         if (alarm_new)
           fields.v5_valid <= 1'b0;
         if (lost_any && seen_running)
-          fields.restart_request <= ~seen_restart_ack;
+          fields.restart_due <= 1'b1;
         if (relocated)
           fields.ndf_request <= ~seen_ndf_ack;
       end
@@ -485,10 +539,12 @@ module decellizer
                       | ((state == DISCARD) & cell_complete & ~cell_lost)
                       | ((state == CONTROL) & cell_complete & ctl_ready & ~cell_lost);
 
-  assign cell_op_valid  = ((state == READ) & context_ready & ~cell_lost) | ((state == COMMIT) & commit_ready);
-  assign cell_op_write  = state == COMMIT;
-  assign cell_op_path   = cell_path;
-  assign cell_op_fields = fields;
+  assign cell_op_valid  = ((state == READ) & context_ready & ~cell_lost)
+                        | ((state == COMMIT) & commit_ready)
+                        | sweep_issue;
+  assign cell_op_write  = (state == COMMIT) | sweep_active;
+  assign cell_op_path   = sweep_active ? sweep_path : cell_path;
+  assign cell_op_fields = sweep_active ? '0 : fields;
 
   assign store_write    = (state == COMMIT) & commit_ready & ~is_structure;
   assign store_bank     = path_bank;

@@ -195,7 +195,17 @@ module egress_context
   // A younger operation on the same path one to three cycles behind an older
   // one has read a stale word, or at three cycles a word that the older write
   // met on the same edge. It takes the newest older result instead. The
-  // compares are made one cycle early so that the data stage only muxes.
+  // compares and their priority are settled one cycle early, so that the
+  // data stage only needs an AND-OR of one-hot selects.
+  logic          newer_result;
+  logic          newer_history_0;
+  logic          newer_history_1;
+  logic          data_from_read;
+
+  assign newer_result    = data_valid & (data_path == access_path);
+  assign newer_history_0 = result_valid & (result_path == access_path);
+  assign newer_history_1 = history_0_valid & (history_0_path == access_path);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_valid          <= 1'b0;
@@ -204,13 +214,15 @@ module egress_context
       data_from_result    <= 1'b0;
       data_from_history_0 <= 1'b0;
       data_from_history_1 <= 1'b0;
+      data_from_read      <= 1'b1;
     end else begin
       data_valid          <= access_valid;
       data_cell           <= access_cell;
       data_write          <= access_write;
-      data_from_result    <= data_valid & (data_path == access_path);
-      data_from_history_0 <= result_valid & (result_path == access_path);
-      data_from_history_1 <= history_0_valid & (history_0_path == access_path);
+      data_from_result    <= newer_result;
+      data_from_history_0 <= ~newer_result & newer_history_0;
+      data_from_history_1 <= ~newer_result & ~newer_history_0 & newer_history_1;
+      data_from_read      <= ~newer_result & ~newer_history_0 & ~newer_history_1;
     end
   end
 
@@ -224,16 +236,10 @@ module egress_context
 
   assign read_word = {context_rd_data_2, context_rd_data_1, context_rd_data_0};
 
-  always_comb begin
-    if (data_from_result)
-      data_word = result_word;
-    else if (data_from_history_0)
-      data_word = history_0_word;
-    else if (data_from_history_1)
-      data_word = history_1_word;
-    else
-      data_word = read_word;
-  end
+  assign data_word = ({96{data_from_result}}    & result_word)
+                   | ({96{data_from_history_0}} & history_0_word)
+                   | ({96{data_from_history_1}} & history_1_word)
+                   | ({96{data_from_read}}      & read_word);
 
   assign byte_data_word = data_word;
 

@@ -11,8 +11,11 @@ package egress_pkg;
   // Byte counts and the V5 position are kept modulo the VT size (104 or 140).
   // The mean depth is the depth left by the last cell less half a cell, which
   // the justification compares instead of the 16-byte sawtooth of the store.
+  // A structure cell that shows lost cells leaves the restart to the next
+  // data cell (restart_due), because the store restarts behind a landed cell.
   typedef struct packed {
-    logic [4:0]  spare;
+    logic [3:0]  spare;
+    logic        restart_due;
     logic [5:0]  mean_depth;
     logic [7:0]  restart_count;
     logic        ndf_request;

@@ -156,11 +156,48 @@ module fabric_rx_port
   // zeroed only while the line side of the count is clear.
   logic [CREDIT_BITS-1:0] credit_count;
 
+  // Credit blanking
+  // Pulses are not counted during a reset of either side nor in the 16
+  // fabric cycles after its release, when the fabric may still be returning
+  // credits of the old pool. After a fabric reset the blank runs from the
+  // local release, so that it does not depend on the handshake round trip.
+  // A clear still raised once that round trip is surely over comes from the
+  // line side, and the blank then runs from its end. The open flag is
+  // registered with the input flop, so the pulse of the last closed cycle is
+  // never counted.
+  localparam logic [4:0] OWN_BLANK   = 5'd15;
+  localparam logic [4:0] OWN_SETTLED = 5'd10;
+  localparam logic [3:0] LINE_BLANK  = 4'd9;
+
+  logic [4:0] own_count;
+  logic [3:0] line_count;
+  logic       credit_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_count   <= 5'd0;
+      line_count  <= LINE_BLANK;
+      credit_open <= 1'b0;
+    end else begin
+      if (own_count != OWN_BLANK) begin
+        own_count <= own_count + 5'd1;
+      end
+
+      if (credit_clear && own_count >= OWN_SETTLED) begin
+        line_count <= 4'd0;
+      end else if (line_count != LINE_BLANK) begin
+        line_count <= line_count + 4'd1;
+      end
+
+      credit_open <= ~credit_clear & (own_count == OWN_BLANK) & (line_count == LINE_BLANK);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (credit_zero) begin
       credit_count <= '0;
       credit_gray  <= '0;
-    end else if (credit_in && !credit_clear) begin
+    end else if (credit_in && credit_open && !credit_clear) begin
       credit_count <= credit_count + 1'b1;
       credit_gray  <= (credit_count + 1'b1) ^ ((credit_count + 1'b1) >> 1);
     end

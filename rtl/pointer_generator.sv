@@ -175,7 +175,22 @@ module pointer_generator
   logic       credit_available;
   logic       issue_vt;
 
-  assign vc12           = sts_mode[sts];
+  // The mode of the current STS-1 is looked up one byte ahead, which keeps
+  // the 12-way select off the path, bank and row sums. A write to sts_mode
+  // therefore takes effect one byte later.
+  logic [3:0] sts_following;
+
+  assign sts_following = last_sts ? 4'd0 : sts + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      vc12 <= 1'b0;
+    else if (advance)
+      vc12 <= sts_mode[sts_following];
+    else
+      vc12 <= sts_mode[sts];
+  end
+
   assign tributary      = vc12 ? tributary_21 : tributary_28;
   assign group          = vc12 ? group_21 : group_28;
   assign tributary_row  = vc12 ? {1'b0, tributary_21_row} : tributary_28_row;
@@ -248,6 +263,10 @@ module pointer_generator
   logic       data_valid;
   logic       data_context;
   slot_kind_t data_kind;
+  logic       data_v1;
+  logic       data_plain;
+  logic       data_v3;
+  logic       data_stuff;
   logic       data_vc12;
   logic [9:0] data_byte;
 
@@ -277,6 +296,10 @@ module pointer_generator
     access_vc12 <= issue_vc12;
     access_byte <= issue_byte;
     data_kind   <= access_kind;
+    data_v1     <= access_kind == SLOT_V1;
+    data_plain  <= access_kind == SLOT_DATA;
+    data_v3     <= access_kind == SLOT_V3;
+    data_stuff  <= access_kind == SLOT_STUFF;
     data_vc12   <= access_vc12;
     data_byte   <= access_byte;
   end
@@ -296,7 +319,8 @@ module pointer_generator
   logic        running;
   logic        store_empty;
   logic [7:0]  vt_bytes;
-  logic [8:0]  pointer_difference;
+  logic [8:0]  pointer_plain;
+  logic [7:0]  pointer_wrap;
   logic [7:0]  pointer_value;
   logic        new_data;
   logic        adjust_allowed;
@@ -308,6 +332,22 @@ module pointer_generator
   logic        underflow;
   logic        stopped;
   logic [7:0]  out_data;
+  logic [5:0]  restart_pointer;
+  logic [5:0]  restart_pointer_next;
+  logic [5:0]  line_pointer_next;
+  logic [5:0]  read_pointer_next;
+  logic [7:0]  restart_count_next;
+  logic [7:0]  line_count_next;
+  logic [7:0]  read_count_next;
+  logic        restart_count_fits;
+  logic        line_count_fits;
+  logic        v5_fits;
+  logic        restart_count_last;
+  logic        line_count_last;
+  logic        slot_open;
+  logic [7:0]  count_inverse;
+  logic [7:0]  wrap_sum;
+  logic [7:0]  wrap_carry;
 
   assign cell_fields = byte_data_word.cell_fields;
   assign line_fields = byte_data_word.line_fields;
@@ -325,23 +365,50 @@ module pointer_generator
   // behind the write pointer. The cell that asked for it has just landed, so
   // the store then swings around a mean depth of 16 between cells. It waits
   // one slot at V1, whose pointer needs the old read count.
-  assign restart      = (cell_fields.restart_request != line_fields.restart_ack) & (data_kind != SLOT_V1);
-  assign read_pointer = restart ? cell_fields.write_pointer - 6'(RESTART_DEPTH) : line_fields.read_pointer;
+  assign restart      = (cell_fields.restart_request != line_fields.restart_ack) & ~data_v1;
+  assign read_pointer = restart ? restart_pointer : line_fields.read_pointer;
   assign read_count   = restart ? cell_fields.restart_count : line_fields.read_count;
   assign store_empty  = ~restart & (cell_fields.write_pointer == line_fields.read_pointer);
 
+  // Both the restart and the stored pointer and count are stepped and
+  // checked side by side, and restart only selects the result. This keeps
+  // the count compare and increment off the restart decision.
+  assign restart_pointer      = cell_fields.write_pointer - 6'(RESTART_DEPTH);
+  assign restart_pointer_next = cell_fields.write_pointer - 6'(RESTART_DEPTH - 1);
+  assign line_pointer_next    = line_fields.read_pointer + 1'b1;
+  assign read_pointer_next    = restart ? restart_pointer_next : line_pointer_next;
+
+  assign restart_count_last = data_vc12 ? (cell_fields.restart_count == 8'd139) : (cell_fields.restart_count == 8'd103);
+  assign line_count_last    = data_vc12 ? (line_fields.read_count == 8'd139) : (line_fields.read_count == 8'd103);
+  assign restart_count_next = restart_count_last ? 8'd0 : cell_fields.restart_count + 1'b1;
+  assign line_count_next    = line_count_last ? 8'd0 : line_fields.read_count + 1'b1;
+  assign read_count_next    = restart ? restart_count_next : line_count_next;
+
+  assign restart_count_fits = data_vc12 ? (cell_fields.restart_count < 8'd140) : (cell_fields.restart_count < 8'd104);
+  assign line_count_fits    = data_vc12 ? (line_fields.read_count < 8'd140) : (line_fields.read_count < 8'd104);
+  assign v5_fits            = data_vc12 ? (cell_fields.v5_position < 8'd140) : (cell_fields.v5_position < 8'd104);
+
   // Counts kept under the other VT size (after an sts_mode write) stop the
   // path, so that every pointer sent lies inside the superframe.
-  assign counts_fit = (cell_fields.v5_position < vt_bytes) & (read_count < vt_bytes);
+  assign counts_fit = v5_fits & (restart ? restart_count_fits : line_count_fits);
   assign path_ok    = cell_fields.phase_valid & cell_fields.v5_valid & ~cell_fields.alarm & enable & counts_fit;
-  assign running    = restart ? path_ok : (line_fields.running & path_ok);
+  assign running    = path_ok & (restart | line_fields.running);
 
   // Offset of V5 from the slot after V2. The read count runs S - 1 bytes
   // ahead, for the bytes read between V1 and V2. No restart is taken at V1,
-  // so the stored count is used directly.
-  assign pointer_difference = {1'b0, cell_fields.v5_position} - {1'b0, line_fields.read_count};
-  assign pointer_value      = pointer_difference[8] ? pointer_difference[7:0] + vt_bytes
-                                                    : pointer_difference[7:0];
+  // so the stored count is used directly. The wrapped offset (V5 + size -
+  // count) goes through one carry-save step, and the 1 shifted into the
+  // carry is the +1 of the two's complement. The borrow of the plain
+  // difference selects between them.
+  assign count_inverse = ~line_fields.read_count;
+  assign wrap_sum      = cell_fields.v5_position ^ count_inverse ^ vt_bytes;
+  assign wrap_carry    = (cell_fields.v5_position & count_inverse)
+                       | (cell_fields.v5_position & vt_bytes)
+                       | (count_inverse & vt_bytes);
+
+  assign pointer_plain = {1'b0, cell_fields.v5_position} - {1'b0, line_fields.read_count};
+  assign pointer_wrap  = wrap_sum + {wrap_carry[6:0], 1'b1};
+  assign pointer_value = pointer_plain[8] ? pointer_wrap : pointer_plain[7:0];
 
   assign new_data       = line_fields.ndf_pending | line_fields.payload_ais
                         | (cell_fields.ndf_request != line_fields.ndf_ack);
@@ -355,6 +422,10 @@ module pointer_generator
     endcase
   end
 
+  assign slot_open = data_plain
+                   | (data_v3 & (line_fields.justification == JUSTIFY_NEGATIVE))
+                   | (data_stuff & (line_fields.justification != JUSTIFY_POSITIVE));
+
   always_comb begin
     next_fields              = line_fields;
     next_fields.read_pointer = read_pointer;
@@ -364,7 +435,6 @@ module pointer_generator
       next_fields.restart_ack = cell_fields.restart_request;
       next_fields.ndf_pending = 1'b1;
     end
-    data_slot = 1'b0;
     read_byte = 1'b0;
     underflow = 1'b0;
     out_data  = 8'hFF;
@@ -372,7 +442,6 @@ module pointer_generator
     case (data_kind)
       SLOT_V1: begin
         if (running) begin
-          next_fields.pointer     = pointer_value;
           next_fields.pointer_ais = 1'b0;
           next_fields.payload_ais = 1'b0;
           next_fields.ndf_pending = 1'b0;
@@ -409,21 +478,28 @@ module pointer_generator
       end
 
       SLOT_V3: begin
-        if (running && line_fields.justification == JUSTIFY_NEGATIVE)
-          data_slot = 1'b1;
-        else
+        if (line_fields.justification != JUSTIFY_NEGATIVE)
           out_data = 8'h00;
       end
 
       SLOT_V4: out_data = 8'h00;
 
-      default: begin
-        if (data_kind == SLOT_STUFF && line_fields.justification == JUSTIFY_POSITIVE)
+      SLOT_STUFF: begin
+        if (line_fields.justification == JUSTIFY_POSITIVE)
           out_data = 8'h00;
-        else
-          data_slot = running;
       end
+
+      default: ;
     endcase
+
+    // Slot decode registered a stage early, so only the justification and
+    // the running decision remain in this stage
+    data_slot = running & slot_open;
+
+    // The pointer is written even when the path does not run, because
+    // pointer_ais then blanks V2. This keeps it off the running decision.
+    if (data_v1)
+      next_fields.pointer = pointer_value;
 
     // An empty store at a data slot stops the path until a cell restarts it
     if (data_slot && store_empty) begin
@@ -434,17 +510,19 @@ module pointer_generator
 
     // A path that stops inside a superframe sends all ones up to the next
     // V1, even when a cell restarts it meanwhile. It keeps reading, so that
-    // the NDF pointer at that V1 is right.
-    stopped = (data_kind != SLOT_V1) & (~running | underflow);
+    // the NDF pointer at that V1 is right. A restart of a running path moves
+    // the read pointer away from the pointer already sent, so it is treated
+    // the same way from the restart slot on.
+    stopped = ~data_v1 & (~running | underflow | restart);
     if (stopped)
       next_fields.payload_ais = 1'b1;
-    if (data_kind != SLOT_V1 && data_kind != SLOT_V2 && (line_fields.payload_ais || !running))
+    if (data_kind != SLOT_V1 && data_kind != SLOT_V2 && (line_fields.payload_ais || restart || !running))
       out_data = 8'hFF;
-    hidden_byte = read_byte & line_fields.payload_ais;
+    hidden_byte = read_byte & (line_fields.payload_ais | restart);
 
     if (read_byte) begin
-      next_fields.read_pointer = read_pointer + 1'b1;
-      next_fields.read_count   = (read_count == vt_bytes - 8'd1) ? 8'd0 : read_count + 1'b1;
+      next_fields.read_pointer = read_pointer_next;
+      next_fields.read_count   = read_count_next;
     end
   end
 

@@ -9,6 +9,10 @@ module pointer_interpreter
   input  logic        test_enable,
   input  logic        ingress_enable,
   input  logic        struct_defer,
+  input  logic        payload_queued,
+  input  logic        queue_full_next,
+  input  logic        transmit_flush,
+  output logic [8:0]  drop_query_path,
 
   input  logic        vt_valid,
   input  logic [8:0]  vt_path,
@@ -47,7 +51,9 @@ module pointer_interpreter
   // ---------------------------------------------------------------------------
   // One 96-bit word per path, at word = path in the three macros. The
   // all-zero word is a path in LOP with no structure, which is what the
-  // sweep after reset and after BIST writes.
+  // sweep after reset and after BIST writes. Resync marks a path whose far
+  // end may hold a stale description, after a dropped payload or a flush of
+  // the transmit FIFO.
   localparam logic [1:0] LOP  = 2'd0;
   localparam logic [1:0] NORM = 2'd1;
   localparam logic [1:0] AIS  = 2'd2;
@@ -57,7 +63,8 @@ module pointer_interpreter
   localparam logic [1:0] JUSTIFY_NEGATIVE = 2'd2;
 
   typedef struct packed {
-    logic [14:0] spare;
+    logic [13:0] spare;
+    logic        resync;
     logic        struct_sent;
     logic        alarm_pending;
     logic        v5_again;
@@ -143,6 +150,51 @@ module pointer_interpreter
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Flush sweep
+  // ---------------------------------------------------------------------------
+  // After a flush of the transmit FIFO the resync bit is set in every word,
+  // one masked write in each cycle that the byte pipeline leaves port B
+  // free. A word that the next issue reads is skipped for a cycle, because
+  // a read and a write of one word on the same edge give no defined data.
+  // Bytes already in the pipeline would write their old word back over the
+  // bit, so every byte packed while the sweep runs, and for the length of
+  // the pipeline after it, marks itself.
+  localparam int RESYNC_BIT = 81;
+
+  logic       flush_active;
+  logic [8:0] flush_address;
+  logic       flush_write;
+  logic       flush_blocked;
+  logic [2:0] flush_tail;
+  logic       flush_recent;
+
+  assign flush_blocked = vt_valid && vt_path == flush_address;
+  assign flush_write   = flush_active && !pack_valid && !sweep_active && !bist_hold && !flush_blocked;
+  assign flush_recent  = flush_active || flush_tail != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_active  <= 1'b0;
+      flush_address <= 9'd0;
+      flush_tail    <= 3'd0;
+    end else begin
+      if (transmit_flush) begin
+        flush_active  <= 1'b1;
+        flush_address <= 9'd0;
+      end else if (flush_write) begin
+        flush_active  <= flush_address != 9'd511;
+        flush_address <= flush_address + 9'd1;
+      end
+
+      if (flush_active) begin
+        flush_tail <= 3'd7;
+      end else if (flush_tail != 3'd0) begin
+        flush_tail <= flush_tail - 3'd1;
+      end
+    end
+  end
+
   // Stage registers load only behind a valid byte
   logic issue_clk;
   logic fetch_clk;
@@ -188,7 +240,7 @@ module pointer_interpreter
 
   clock_gate write_gate (
     .clk         (clk),
-    .enable      (pack_valid | sweep_active),
+    .enable      (pack_valid | sweep_active | flush_write),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
@@ -207,15 +259,17 @@ module pointer_interpreter
 
   logic [31:0] read_data [3];
   logic        write_enable;
+  logic        write_resync_only;
   logic [8:0]  write_address;
   logic [95:0] write_data;
+  logic [31:0] write_mask;
 
   sram_2p_512x32 ingress_context_0 (
     .clk      (clk),
     .rd_en    (issue_valid),
     .rd_addr  (issue_byte.path),
     .rd_data  (read_data[0]),
-    .wr_en    (write_enable),
+    .wr_en    (write_enable & ~write_resync_only),
     .wr_addr  (write_address),
     .wr_data  (write_data[31:0]),
     .wr_mask  ('1),
@@ -228,7 +282,7 @@ module pointer_interpreter
     .rd_en    (issue_valid),
     .rd_addr  (issue_byte.path),
     .rd_data  (read_data[1]),
-    .wr_en    (write_enable),
+    .wr_en    (write_enable & ~write_resync_only),
     .wr_addr  (write_address),
     .wr_data  (write_data[63:32]),
     .wr_mask  ('1),
@@ -244,7 +298,7 @@ module pointer_interpreter
     .wr_en    (write_enable),
     .wr_addr  (write_address),
     .wr_data  (write_data[95:64]),
-    .wr_mask  ('1),
+    .wr_mask  (write_mask),
     .bist_req (bist_req_ingress_context_2),
     .bist_rsp (bist_rsp_ingress_context_2)
   );
@@ -586,6 +640,8 @@ module pointer_interpreter
   decode_t  pack_decoded;
   logic     pack_adjusted;
 
+  assign drop_query_path = pack_byte.path;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_valid <= 1'b0;
@@ -646,6 +702,7 @@ module pointer_interpreter
     packed_context         = current;
     packed_context.spare   = '0;
     packed_context.sending = sending;
+    packed_context.resync  = current.resync | flush_recent;
     byte_write             = 1'b0;
     window_done            = 1'b0;
     window_structure       = 1'b0;
@@ -697,13 +754,24 @@ module pointer_interpreter
       packed_context.count = packed_context.count + 5'd1;
     end
 
+    // The first byte of a window drops the last payload if it is still
+    // queued. The cellizer may start reading it in this very cycle, and the
+    // path then describes itself once more than needed.
+    if (byte_write && write_lane == 4'd0 && payload_queued) begin
+      packed_context.resync = 1'b1;
+    end
+
+    // A window after a drop or a flush is always described. A window that
+    // finds the queue full is dropped with its structure cell, so the next
+    // one is described instead.
     if (sending && d.window_end) begin
       window_done                   = 1'b1;
-      window_structure              = packed_context.struct_pending
+      window_structure              = packed_context.struct_pending || packed_context.resync
                                    || (packed_context.struct_v5 && !packed_context.struct_sent && !struct_defer);
       if (packed_context.struct_relocation && !window_structure) begin
         packed_context.relocated = 1'b1;
       end
+      packed_context.resync         = queue_full_next;
       packed_context.cell_sequence  = (current.cell_sequence == 3'd6) ? 3'd0 : current.cell_sequence + 3'd1;
       packed_context.struct_sent    = 1'b0;
     end
@@ -714,6 +782,13 @@ module pointer_interpreter
     if (current.sending && !sending && current.struct_sent) begin
       packed_context.cell_sequence = (current.cell_sequence == 3'd6) ? 3'd0 : current.cell_sequence + 3'd1;
       packed_context.struct_sent   = 1'b0;
+    end
+
+    // A path in alarm has no window to describe, so a resync goes out as
+    // its alarm at the next byte
+    if (packed_context.resync && current.state != NORM) begin
+      packed_context.resync        = 1'b0;
+      packed_context.alarm_pending = 1'b1;
     end
 
     alarm_structure = ingress_enable && current.alarm_pending && !struct_defer;
@@ -740,7 +815,7 @@ module pointer_interpreter
       struct_req_valid <= 1'b0;
       pointer_event    <= 1'b0;
     end else begin
-      write_enable     <= sweep_active | pack_valid;
+      write_enable     <= sweep_active | pack_valid | flush_write;
       asm_write_valid  <= pack_valid & byte_write;
       cell_done_valid  <= pack_valid & window_done;
       struct_req_valid <= pack_valid & (window_structure | early_structure | alarm_structure);
@@ -749,8 +824,10 @@ module pointer_interpreter
   end
 
   always_ff @(posedge write_clk) begin
-    write_address      <= sweep_active ? sweep_address : pack_byte.path;
-    write_data         <= sweep_active ? 96'd0 : packed_context;
+    write_resync_only  <= !sweep_active && !pack_valid;
+    write_address      <= sweep_active ? sweep_address : pack_valid ? pack_byte.path : flush_address;
+    write_data         <= sweep_active ? 96'd0 : pack_valid ? 96'(packed_context) : 96'(1) << RESYNC_BIT;
+    write_mask         <= (sweep_active || pack_valid) ? 32'hFFFF_FFFF : 32'(1) << (RESYNC_BIT - 64);
     asm_write_path     <= pack_byte.path;
     asm_write_lane     <= write_lane;
     asm_write_data     <= pack_byte.data;

@@ -168,6 +168,10 @@ module vtsar_core
   logic [31:0] struct_req_info;
   logic        pointer_event;
   logic        queue_busy;
+  logic [8:0]  drop_query_path;
+  logic        payload_queued;
+  logic        queue_full_next;
+  logic        transmit_flush;
 
   pointer_interpreter pointer_interpreter (
     .clk                        (core_clk),
@@ -175,6 +179,10 @@ module vtsar_core
     .test_enable                (test_enable),
     .ingress_enable             (ingress_enable),
     .struct_defer               (queue_busy),
+    .payload_queued             (payload_queued),
+    .queue_full_next            (queue_full_next),
+    .transmit_flush             (transmit_flush),
+    .drop_query_path            (drop_query_path),
     .vt_valid                   (vt_valid),
     .vt_path                    (vt_path),
     .vt_slot                    (vt_slot),
@@ -213,6 +221,7 @@ module vtsar_core
   logic         cell_wr_en;
   logic         cell_wr_commit;
   logic         cell_wr_full;
+  logic         cell_wr_ready;
   logic         dropped_event;
 
   // The first-entry flag is not needed on transmit, where cells start only
@@ -243,8 +252,13 @@ module vtsar_core
     .fifo_wr_data             (cell_wr_data),
     .fifo_wr_commit           (cell_wr_commit),
     .fifo_wr_full             (cell_wr_full),
+    .fifo_wr_ready            (cell_wr_ready),
     .dropped_event            (dropped_event),
     .queue_busy               (queue_busy),
+    .drop_query_path          (drop_query_path),
+    .payload_queued           (payload_queued),
+    .queue_full_next          (queue_full_next),
+    .transmit_flush           (transmit_flush),
     .bist_req_cell_assembly_0 (bist_req_cell_assembly_0),
     .bist_req_cell_assembly_1 (bist_req_cell_assembly_1),
     .bist_rsp_cell_assembly_0 (bist_rsp_cell_assembly_0),
@@ -271,7 +285,7 @@ module vtsar_core
     .wr_commit   (cell_wr_commit),
     .wr_abort    (1'b0),
     .wr_data     (cell_wr_data[31:0]),
-    .wr_ready    (),
+    .wr_ready    (cell_wr_ready),
     .wr_full     (cell_wr_full),
     .wr_zero     (),
     .rd_clk      (line_clk),
@@ -432,6 +446,7 @@ module vtsar_core
     .fifo_rd_valid          (~rx_rd_empty),
     .fifo_rd_data           (rx_rd_data),
     .fifo_rd_en             (rx_rd_en),
+    .fifo_rd_clear          (~rx_rd_ready),
     .ctl_ready              (ctl_ready),
     .ctl_valid              (ctl_valid),
     .ctl_payload            (ctl_payload),

@@ -1,0 +1,149 @@
+..
+   -----------------------------------------------------------------------------
+   runs.rst : flow runs of vtsar_chip and their figures
+   -----------------------------------------------------------------------------
+
+==================================
+Flow runs of vtsar_chip
+==================================
+
+1 Runs
+======
+
+Every run was made from the working tree on top of commit ``71ebd5c``, with
+the flow changes not yet committed. Timing is at the slow corner with the
+5% derate, hold at the worst of the slow and fast corners. Placement runs
+use planned clock latencies (register leaves 1.0 ns after the pin, SRAM
+clocks 0.9 ns ahead of them). Area is standard cells and macros, and
+utilization is that area over the core less the keep-out. The table lists
+each run that decided something, with the record that explains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS core / line / fabric (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+     - Record
+   * - as found
+     - 2026-12-23
+     - 71ebd5c
+     - placement
+     - -2.277 / -0.661 / 4.937
+     - -3.875
+     - -0.306
+     - 
+     - 
+     - 2,308,016
+     - place_repair.rst
+   * - place1
+     - 2026-12-23
+     - 71ebd5c
+     - placement
+     - 0.158 / 0.014 / 4.927
+     - 0
+     - -0.285
+     - 
+     - 
+     - 2,306,359
+     - place_repair.rst
+   * - place2
+     - 2026-12-23
+     - 71ebd5c
+     - placement
+     - 0.158 / -0.166 / 4.927
+     - -0.166
+     - -0.285
+     - 
+     - 
+     - 2,306,214
+     - place_repair.rst
+   * - place3
+     - 2026-12-23
+     - 71ebd5c
+     - placement
+     - 0.158 / 0.036 / 4.927
+     - 0
+     - -0.285
+     - 
+     - 
+     - 2,306,160
+     - place_repair.rst
+   * - place4
+     - 2026-12-23
+     - 71ebd5c
+     - placement
+     - 0.561 / 0.178 / 4.897
+     - 0
+     - -0.296
+     - 
+     - 
+     - 2,320,533
+     - place_repair.rst
+   * - cts1
+     - 2026-12-23
+     - 71ebd5c
+     - clock tree
+     - -0.141 / -0.010 / 3.899
+     - -0.294
+     - 0.050
+     - 
+     - 
+     - 2,418,881
+     - cts1.rst
+   * - grt1
+     - 2026-12-23
+     - 71ebd5c
+     - global route
+     - -0.896 / -0.653 / 3.895
+     - -13.430
+     - -0.140
+     - 0
+     - 
+     - 
+     - grt.rst
+   * - grt2
+     - 2026-12-23
+     - 71ebd5c
+     - global route
+     - -0.176 / 0.056 / 3.895
+     - -0.286
+     - 0.030
+     - 0
+     - 
+     - 
+     - grt.rst
+   * - route1
+     - 2026-12-23
+     - 71ebd5c
+     - detailed route
+     - -0.845 / 0.081 / 4.066
+     - -17.463
+     - -0.063
+     - 0
+     - 0
+     - 2,435,813
+     - route1.rst
+   * - eco3
+     - 2026-12-23
+     - 71ebd5c
+     - detailed route, final views
+     - -0.064 / 0.082 / 3.855
+     - -0.318
+     - 0.004
+     - 0
+     - 0
+     - 2,438,905
+     - route1.rst
+
+The placement runs reach 53% utilization, the clock tree 55% and the
+routed runs 56%. Stages up to the clock tree ran at 5 threads and the later
+ones at 8 (``FLOW_THREADS``). The DRC count is the router's own. The kit's
+deck was run only in the sign-off run.
