@@ -8,13 +8,17 @@ Trunkfish-VTSAR design review
 The plan was reviewed before any design work (findings R1 to R12), and the
 revised plan was reviewed again (findings R13 to R17). Each finding below
 gives the failing case, its severity, the fix now in the specification (or
-the reason for none), and the test or run that covers it. Bench runs are
-named by their ``+test=`` plusarg. None of the covering tests and runs has
-been run yet, and the status column will be updated as they are.
+the reason for none), the test or run that covers it, and its status. Every
+fix is in the design. Bench runs are named by their ``+test=`` plusarg, and
+their status is that of the five runs at commit ``02f3e74``, which all
+pass. The RTL has changed since, and the bench has not been run on it. The Murphi results are those of the last ``make model`` run, and the
+flow runs are described in the run records under ``runs/``. A check that
+has not been run is marked so, and no status is inferred from another
+check. The specification, section 12, lists the same results by check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 24 20 10
+   :widths: 5 27 8 22 20 18
 
    * - ID
      - Failing case
@@ -30,9 +34,10 @@ been run yet, and the status column will be updated as they are.
      - serious
      - Windows spread by path number, a queue of completed paths, and a
        payload that cannot leave within one round is dropped and counted.
-     - ``workload`` and ``vc12`` (equal pointers, no payload lost),
-       ``review_cases`` (credit stall, losses counted)
-     - not run
+     - ``workload`` (336 paths from equal pointers and aligned STS-1s),
+       ``vc12`` (252 paths), ``control_faults`` (credit stall of
+       several windows, drops counted)
+     - passes (336 and 252 paths carried)
 
    * - R2
      - After an NDF, a lost cell or a far-end core reset, the egress has no
@@ -42,8 +47,10 @@ been run yet, and the status column will be updated as they are.
      - Structure cells carry the V5 position and the alarm state. The
        egress counts 104 or 140 bytes and sends AIS-V until it has
        structure.
-     - Murphi link model, ``pointer_events``, ``cell_faults``, ``resets``
-     - not run
+     - Murphi link model, ``pointer_events``, ``control_faults`` (lost
+       cells, every path described again after the credit stall),
+       ``resets``
+     - passes, link model without error in 3,575,904 states
 
    * - R3
      - A fabric reset clears the credit count while it holds 5 (Gray 0111),
@@ -52,8 +59,9 @@ been run yet, and the status column will be updated as they are.
      - serious
      - Both ends of the credit count restart from zero under the reset
        handshake, and the fabric restores its pool after the release.
-     - Murphi link model, ``resets``
-     - not run
+     - Murphi link model (link faults 1 and 7), ``resets`` (pool of 8
+       after each reset)
+     - passes, both seeded faults found
 
    * - R4
      - A core reset mid-cell leaves a runt on the fabric bus, and waiting
@@ -61,9 +69,11 @@ been run yet, and the status column will be updated as they are.
      - serious
      - Two words per fabric FIFO entry (a cell is 5 entries), cells start
        only when whole, and the receive side commits whole cells.
-     - ``resets`` (core reset in each cycle of a cell), ``workload`` built
-       with ``CDC_FIFO_DEPTH`` 8 and 32
-     - not run
+     - ``resets`` (core reset swept over a control cell's round trip
+       without traffic, and at a random word of a response cell in
+       traffic), Murphi link model (link faults 2 and 3), ``workload`` at
+       ``CDC_FIFO_DEPTH`` 8 and 32
+     - passes at depth 16, depths 8 and 32 not run
 
    * - R5
      - A byte operation issued 3 cycles after a cell operation on the same
@@ -73,8 +83,10 @@ been run yet, and the status column will be updated as they are.
      - Whole-word forwarding from the newest older result, write-back of
        the own group only, and an SRAM model that returns unknown data on
        that collision.
-     - Murphi pipeline model, ``review_cases`` (distances 1, 2 and 3)
-     - not run
+     - Murphi pipeline model (forwarding off, two sources, search off),
+       ``vc12`` (cells retimed so that byte and cell operations on one
+       path come a few core cycles apart)
+     - passes, forwarding-off variant fails in 171 states
 
    * - R6
      - At depth 8 the egress FIFO's refill loop takes 7.3 to 9 byte times,
@@ -83,8 +95,8 @@ been run yet, and the status column will be updated as they are.
      - minor
      - A skid buffer keeps only the synchronizer round trip in the loop,
        and the depth is 8, 16 or 32.
-     - ``workload`` built with ``CDC_FIFO_DEPTH`` 8, no underrun
-     - not run
+     - ``workload`` at ``CDC_FIFO_DEPTH`` 8, no underrun
+     - not run (depth 16 passes)
 
    * - R7
      - With the SRAM clock 0.5 ns early, about 1,400 DIN and BM pins fail
@@ -92,8 +104,10 @@ been run yet, and the status column will be updated as they are.
      - serious
      - SRAM clocks 0.8 to 1.0 ns ahead of the register leaves, hold
        checked at both corners.
-     - flow placed timing, sign-off timing at the slow and fast corners
-     - not run
+     - flow clock tree (run cts1), routed timing (run eco3), sign-off
+       timing at both corners
+     - hold passes at cts1 and routed (+0.004 ns), SRAM advance fails
+       for 3 of 11 macros at cts1 (0.76 to 1.24 ns), sign-off not run
 
    * - R8
      - At 10 pF the egress output path left 1.15 ns for the clock, and the
@@ -101,8 +115,11 @@ been run yet, and the status column will be updated as they are.
      - serious
      - ``sg13g2_IOPadOut30mA`` on the egress outputs, a buffer at the clock
        pad and 1.1 ns from the ``line_clk`` pin to the egress registers.
-     - flow placed timing, sign-off timing of the egress ports
-     - not run
+     - flow placed timing (run place4), clock tree (run cts1), routed
+       timing (run eco3), sign-off timing of the egress ports
+     - outputs pass (+0.178 ns placed, +0.05 ns at cts1, line clock
+       +0.082 ns routed), egress clock fails the 1.1 ns target (1.28 ns
+       routed), sign-off not run
 
    * - R9
      - Macros on the east edge left 588 um of rows for 11 egress pads
@@ -110,8 +127,8 @@ been run yet, and the status column will be updated as they are.
      - serious
      - No macro on the east edge, the egress contexts moved to the south
        edge west of the keep-out.
-     - floorplan check, flow placed timing
-     - not run
+     - floorplan check, flow placed timing (run place4)
+     - passes, egress outputs +0.178 ns placed
 
    * - R10
      - A 100 um pin channel with 40 um halos keeps 20 um of rows, while a
@@ -119,8 +136,9 @@ been run yet, and the status column will be updated as they are.
      - serious
      - Channels of at least 120 um with halos of at most 10 um on the pin
        edges, sized to 60 % row use.
-     - floorplan check, flow placed density and congestion
-     - not run
+     - floorplan check, flow placed density, global route congestion
+       (run grt2)
+     - passes, utilization 53 %, no overflow
 
    * - R11
      - A grid that drops 18 mV passes 1.6 % of 1.2 V but drops 2.08 % of
@@ -147,7 +165,7 @@ been run yet, and the status column will be updated as they are.
      - Structure cells carry the data path number with sequence 7, and
        only control and response cells use path 511.
      - Murphi link model, ``workload``, ``pointer_events``
-     - not run
+     - fix in the design, passes
 
    * - R14
      - Three lost cells in a row fill 48 bytes into a 32-byte elastic
@@ -156,8 +174,9 @@ been run yet, and the status column will be updated as they are.
      - serious
      - No fill. ``w5`` advances by the lost windows' valid bytes, the store
        restarts at a mean depth of 16 and the new V5 goes out with NDF.
-     - ``cell_faults``, ``review_cases``
-     - not run
+     - ``control_faults`` (four lost cells in a row on one path, credit
+       stall)
+     - fix in the design, passes
 
    * - R15
      - A core reset while the transmit port is sending a cell clears the
@@ -165,8 +184,8 @@ been run yet, and the status column will be updated as they are.
      - serious
      - FIFO storage has no reset, the port finishes its cell from storage
        before it acknowledges, and the core writes nothing until then.
-     - ``resets``, Murphi link model
-     - not run
+     - ``resets``, Murphi link model (link faults 2 and 3)
+     - fix in the design, passes, both seeded faults found
 
    * - R16
      - Windows that start at a byte offset move with each justification,
@@ -175,8 +194,9 @@ been run yet, and the status column will be updated as they are.
      - serious
      - Windows of 16 slots aligned to a running slot count, independent of
        justifications.
-     - ``pointer_events``, ``review_cases``
-     - not run
+     - ``pointer_events`` (justifications and NDF from the script),
+       ``workload``
+     - fix in the design, passes
 
    * - R17
      - March C- writes whole words, so a stuck bit mask passes BIST while
@@ -185,5 +205,7 @@ been run yet, and the status column will be updated as they are.
      - serious
      - A masked-write pass after March C- with the masks 0x5555... and
        0xAAAA....
-     - ``bist``
-     - not run
+     - BIST unit bench (ignored mask bit), ``control_faults`` (BIST by
+       pin and by register)
+     - fix in the design, passes (unit bench fail mask 0x718, first in
+       element 14), one mutant of ``memory_bist`` survives

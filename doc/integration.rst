@@ -163,7 +163,8 @@ operation. At power-up the sequence below applies.
 #. Release the resets in any order.
 #. From 16 ``fabric_clk`` cycles (206 ns) after the later of the
    ``line_rst_n`` and ``fabric_rst_n`` releases, let the fabric return its
-   credit pool. The same applies after any later reset of either domain.
+   credit pool, one credit per free buffer (interface document, section
+   5.2). The same applies after any later reset of either domain.
 #. Set ``sts_mode`` by a control cell if any STS-1 carries VC-12. Both
    directions are enabled from reset, with every STS-1 in VT1.5.
 

@@ -207,6 +207,15 @@ VT1.5 offsets     VC-12 offsets     Slots
                                     (VC-12: 1 to 35)
 ================  ================  ===================================
 
+Offsets count data bytes, so a justification moves them. In a superframe
+with a positive justification the stuff slot 2S+1 is empty, and the byte at
+offset 26 (VC-12: 35) is the next data byte after it, in slot 56 (VC-12:
+74). Every later offset of that superframe falls one data byte later than
+the table shows. In a superframe with a negative justification V3 carries
+the byte at offset 26 (VC-12: 35), and every later offset falls one data
+byte earlier. Consecutive V5 bytes therefore stay exactly 104 (VC-12: 140)
+data bytes apart.
+
 3.5 Ingress pointer interpretation
 ----------------------------------
 
@@ -300,7 +309,8 @@ Path        Sequence    Word 0
 A payload window is 16 consecutive slots of one path. Let ``N`` be 108 (VT1.5)
 or 144 (VC-12) and ``sfcount`` the STS-1's superframe count (4 bits). The
 count is 0 after a core reset and steps by one at the J1 of every frame of
-phase 0 while the STS-1's phase is valid. The window closes after slot ``s``
+phase 0 while the STS-1's phase is valid. It is kept when the STS-1 loses
+its alignment (section 9). The window closes after slot ``s``
 when ``(sfcount * N + s + path) mod 16`` is 15, and the next window starts
 with the following slot. Because ``4 * N`` is a multiple of 16, the windows
 run on without a break across superframes. For example, path 17 of a VT1.5
@@ -338,9 +348,8 @@ Byte    Content
 4       justification in that window: 0 none, 1 positive, 2 negative
 ======  =====================================================================
 
-A path in NORM describes a window in a structure cell that is queued with the
-window's data cell and leaves just ahead of it. This happens in the cases
-below.
+A path in NORM describes a window in a structure cell, which leaves ahead of
+the window's data cell, in the cases below.
 
 * The window contains V5, and V5 has been relocated since the path's last
   structure cell (start of service, NDF, a new pointer, a return from
@@ -349,6 +358,19 @@ below.
   the empty stuff slot).
 * The window contains V5, and the path number modulo 16 equals the STS-1's
   superframe count modulo 16 (rotation).
+* The path's last payload was dropped (section 4.5), or the transmit FIFO
+  was flushed by a line reset after the path's last cell. V5 is then also
+  described at the next window that holds it.
+
+The structure cell is normally queued with the data cell when the window
+closes. A relocation is described earlier when it can be. Once the pointer
+has fixed V5, the structure cell is queued alone at the first byte of the
+window with V5 at which the queue holds fewer than 8 entries, and the data
+cell follows when the window closes. In a superframe with a justification
+the relocation is described at the window end instead. A path that leaves
+service after such an early description, before its window closes, skips
+that window's sequence number, so the far end counts one lost cell and does
+not apply the description to the next window.
 
 A path sends a structure cell with its alarm at the byte at which it enters
 LOP or AIS, and again in rotation at its V2 slot while it stays there. Such a
@@ -357,8 +379,9 @@ cell names the sequence of the path's next data cell and has bytes 2 to 4 at
 window with V5.
 
 While the cell queue holds 8 entries or more, a rotation cell is skipped, a
-relocation waits for the next window with V5, and an alarm cell waits for a
-later byte of the path. A justification is always described.
+relocation waits (to the next window with V5 if its own window closes
+first), and an alarm cell waits for a later byte of the path. A
+justification and the description after a drop or a flush are always sent.
 
 4.4 Control and response cells
 ------------------------------
@@ -378,7 +401,15 @@ Byte    Control cell                                  Response cell
 7       0                                             status: 0 ok, 1 bad address or opcode
 ======  ============================================  ==============================================
 
-A control cell carries sequence 0. A cell on path 511 with any other sequence is discarded without a response.
+A cell on path 511 with a sequence other than 0 is discarded without a
+response and without a count.
+
+A control cell is taken only when the control unit can execute it. Until
+then it waits, and no further cell is read from ``fabric_rx_fifo``, so every
+control cell gets exactly one response. A response waits for a credit like
+any other cell. During a long credit stall the received cells therefore
+back up in ``fabric_rx_fifo``, and cells that find it full are dropped and
+counted (section 5.1).
 
 4.5 Cell queue and drops
 ------------------------
@@ -388,8 +419,10 @@ data cell, a structure cell or both. Queued cells leave in order, and
 response cells take turns with them when both wait. A payload that has not
 been read out when its path writes the first byte of its next window is
 dropped and counted in ``dropped_payloads``. A window that finds the queue
-full is dropped and counted in the same way. The sequence number of a
-dropped payload is not reused, so the far end counts it as a lost cell.
+full is dropped with its structure cell and counted in the same way. The
+sequence number of a dropped payload is not reused, so the far end counts
+it as a lost cell, and the path's next window is described by a structure
+cell (section 4.3).
 
 5 Fabric bus
 ============
@@ -406,7 +439,10 @@ parity over ``data[15:0]``. Between cells the transmit port drives ``valid``,
 The receive port drops a cell that has a parity error in any word, a ``soc``
 in mid-cell or a missing word (``valid`` = 0 before the ninth word), and a
 cell that finds ``fabric_rx_fifo`` full. Each such cell is counted once in
-``fabric_rx_errors``. A ``soc`` in mid-cell starts a new cell, and words with
+``fabric_rx_errors``. The FIFO can fill while the egress is held up, as by
+a control cell that waits for its response (section 4.4), by a BIST run or
+by the context sweep after a core reset. A ``soc`` in mid-cell starts a new
+cell, and words with
 ``valid`` = 1 outside a cell are ignored. A cell whose header CRC fails is
 dropped and counted in ``header_crc_errors``. Cells on paths 336 to 510 are
 discarded without a count.
@@ -423,12 +459,16 @@ starts a cell only while it holds at least one credit, and a cell uses one
 credit when it starts.
 
 The credit count starts at zero after a reset of the line or of the fabric
-domain, at both of its ends. After it releases either reset, the fabric
-restores its pool by returning one credit per cell buffer that it holds for
-this chip (the testbench fabric model holds 8). Credit pulses are counted
-only from 16 ``fabric_clk`` cycles (206 ns) after the release of
-``line_rst_n`` or ``fabric_rst_n``, and pulses that arrive during a reset or
-earlier are lost. A core reset does not touch the credit count.
+domain, at both of its ends. The fabric returns no credit while either reset
+is asserted. After it releases either reset, the fabric restores its pool
+by returning one credit per free cell buffer that it holds for this chip
+(the testbench fabric model holds 8), and then one credit per buffer as the
+buffer empties. A cell that the fabric is still receiving at the release
+counts as holding a buffer, because returning a credit for it as well would
+leave the chip one credit too many. Credit pulses during either reset and in
+the first 16 ``fabric_clk`` cycles (206 ns) after its release are lost, so
+the fabric must return its pool from the seventeenth cycle on. A core reset
+does not touch the credit count.
 
 6 Egress reassembly
 ===================
@@ -442,17 +482,24 @@ count, and a 32-byte elastic store. A structure cell sets the expected
 sequence, the window description, the alarm state and, when it shows V5,
 the V5 position. A structure cell whose first byte is not 0x5A or whose first
 slot is out of range is discarded. One whose VC-12 flag differs from
-``sts_mode`` for the STS-1 puts the path in AIS-V. Data cells of a path that
-has had no structure cell since the core reset are discarded.
+``sts_mode`` for the STS-1 puts the path in AIS-V. A path has no structure
+after a core reset and after a fabric reset, which can flush a structure
+cell from ``fabric_rx_fifo``. Its data cells are then discarded, and it is
+sent as AIS-V until its next structure cell arrives.
 
 A data cell with the expected sequence writes its valid bytes into the store,
 the count following from the window's first slot and justification. A data or
 structure cell whose sequence is ahead of the expected one by ``g`` (1 to 6)
 shows ``g`` lost cells, each counted in ``sequence_errors``. No fill is stored.
 The byte count advances by the valid bytes of the lost windows (taken from
-their first slots, without justification), the store restarts, and the new
-V5 position is sent with NDF. A cell that would fill the store beyond 32
-bytes also restarts it. A restart places the read pointer 24 bytes behind the
+their first slots, without justification), the store restarts behind the
+next data cell, and the new V5 position is sent with NDF. Seven or more lost
+cells can leave no sequence gap, so a structure cell without an alarm whose
+first slot differs from the expected one also shows lost windows. The byte
+count then advances by the SPE slots between the two, without
+justification, and the store restarts in the same way. A cell that would
+fill the store beyond 32 bytes also restarts it. A restart places the read
+pointer 24 bytes behind the
 write pointer once the cell has landed, so the depth swings around 16.
 
 6.2 Egress pointer and justification
@@ -472,11 +519,25 @@ sent in 4 superframes.
 6.3 AIS-V
 ---------
 
-A path is sent as AIS-V when it has no structure, when its structure shows
-AIS-V or LOP-V, while ``enable`` bit 1 is clear, and after an underflow. An
-underflow is a read at depth 0, and it is counted in ``egress_underflows``.
-After an underflow or a disable the path stays in AIS-V until its next data
-cell restarts the store, and its first pointer then carries NDF.
+A path is stopped, and sent as AIS-V, in the cases below.
+
+* It has no structure (section 6.1).
+* Its structure shows AIS-V or LOP-V.
+* ``enable`` bit 1 is clear.
+* Its V5 position or read count does not fit the VT size of its STS-1,
+  which can happen after a write to ``sts_mode``. Every pointer sent
+  therefore lies in 0 to 103 (VC-12: 0 to 139).
+* It has underflowed. An underflow is a read at depth 0, and it is counted
+  in ``egress_underflows``.
+
+A path that is stopped, underflows or restarts inside a superframe sends all
+ones in every slot up to its next V1, even when a cell starts it again
+meanwhile. V2 still completes the pointer word that V1 began, so a pointer
+word is never torn. The path keeps reading its store unseen, so its read
+count stays right, and its next V1 carries the pointer with NDF. A path
+that enters service, after its first structure and data cells, therefore
+starts sending at the next V1. After an underflow or a disable the path
+stays in AIS-V until its next data cell restarts the store.
 
 7 Registers
 ===========
@@ -534,14 +595,19 @@ of ``bist_control``. A start during a run is ignored. A run tests every macro
 with March C-, through port A of every macro and again through port B of the
 two-port macros, and then with a masked-write pass. The masked pass writes 0,
 writes ones under the bit mask 0x5555..., reads every word and expects
-0x5555..., then repeats with the mask 0xAAAA.... A run takes 13,316 core
-cycles (114 us), and the contexts are cleared in the 512 core cycles after
-it.
+0x5555..., then repeats with the mask 0xAAAA.... A run takes 13,318 core
+cycles (about 114.2 us) from the fall of ``bist_done`` to its rise, and the
+contexts are cleared in the 512 core cycles after it.
 
 A start clears ``bist_done``, ``bist_fail`` and the failing macro bits. At the
 end of the run ``bist_done`` rises and ``bist_fail`` shows whether any macro
 failed, and both hold until the next start. The register shows the same
 result and the failing macros.
+
+The two outputs are driven from core registers through 4 mA pads, which
+take about 10 ns into 10 pF. They are therefore timed over two core cycles
+(17.1 ns), and neither changes on two consecutive core cycles. They are
+read as levels.
 
 No traffic is carried during a run. Ingress bytes are dropped, the cell
 queue is emptied, and the egress bus sends idle bytes (all 0, ``parity`` 1)
@@ -555,7 +621,10 @@ alignment are kept.
 ====================
 
 Each reset pin is active low and is asserted asynchronously. Its minimum
-length is given below. It is derived in the specification, section 5.
+length is given below. It is derived in the specification, section 5, as
+the time that the other domains take to acknowledge the flush of every
+crossing that the reset touches. A line or fabric reset must not be
+released before that acknowledgement.
 
 ================  ===========  ====================================================
 Reset             Minimum      Clears
@@ -579,8 +648,8 @@ takes transfers again.
      - Transfer in the first cycle after release, and later
    * - ingress bus
      - ``line_rst_n``
-     - dropped, and bytes are taken again from at most 12 line cycles after
-       the release
+     - dropped, and bytes are used again from the first frame start
+       (``c1j1`` with ``spe`` at 0) after the release
    * - ingress bus
      - ``core_rst_n``
      - dropped, and bytes are used again once the contexts are cleared,
@@ -588,7 +657,11 @@ takes transfers again.
    * - fabric receive bus
      - ``fabric_rst_n``
      - dropped, and a cell whose ``soc`` comes within 13 fabric cycles of the
-       release can be dropped without a count
+       release can be dropped without a count. Every path is sent as AIS-V
+       until its next structure cell (section 6.1), and data and structure
+       cells taken from the FIFO in about 1,010 core cycles (8.7 us) after
+       the flush are discarded without a count, while control cells are
+       answered
    * - fabric receive bus
      - ``core_rst_n``
      - dropped, and cells are taken into the FIFO again from at most 8
@@ -599,9 +672,20 @@ takes transfers again.
      - ``line_rst_n`` or ``fabric_rst_n``
      - not counted, nor any pulse in the first 16 fabric cycles
 
-After the ingress reopens, each STS-1 realigns at the next J1 and the
-frame start, and the interleave of the bytes around the gap can be wrong
-for the rest of that frame. After a core reset the egress bus sends idle
+Apart from the waits given in the table, every port takes transfers again
+within 200 ns of the last release.
+
+A frame start that does not come exactly 9,720 bytes after the previous one
+shows that ingress bytes were lost, as in a line reset. Every STS-1 then
+loses its alignment and keeps only its superframe count, and its paths drop
+to LOP. Each STS-1 aligns again at its next J1 and two consecutive H4 values
+(section 3.2), and each path returns to NORM with an NDF or three identical
+pointers (section 3.5). A line reset also flushes ``fabric_tx_fifo``, which
+can take a structure cell with it. A data cell that has not reached the FIFO
+when the flush starts is dropped without a count, and every path describes its next window
+in a structure cell (section 4.3).
+
+After a core reset the egress bus sends idle
 bytes until the contexts are cleared and then starts a frame at row 0, and
 after a line reset it resumes at an arbitrary frame position and marks the
 next frame start with ``c1j1``. During a line reset the egress and fabric
@@ -666,24 +750,27 @@ write never meet in one cycle.
 11.4 Configuration against traffic
 ----------------------------------
 
-A write to ``sts_mode`` takes effect at the next byte of each STS-1 in both
-directions. The paths of a changed STS-1 then see pointers of the wrong
+A write to ``sts_mode`` takes effect at the next byte of each STS-1 in the
+ingress, and at most one bus byte later in the egress. The paths of a changed STS-1 then see pointers of the wrong
 size and fall to LOP after eight superframes at most, the far end sends
 them as AIS-V once their structure cells show the other mode, and they
-return as their new pointers are accepted. A write to ``enable`` takes
+return as their new pointers are accepted. At the egress, a path of a
+changed STS-1 whose V5 position or read count does not fit the new VT size
+is stopped from its next byte (section 6.3). A write to ``enable`` takes
 effect at the next byte of each path. A path that loses ingress enable drops
 its open window and sends nothing, and when it comes back it joins at the
 next window and describes V5 again. A path that loses egress enable is sent
-as AIS-V and resumes with NDF after its next data cell. A counter event in
+as AIS-V from its next byte and resumes with NDF after its next data cell.
+A counter event in
 the same cycle as the read that clears the counter is kept, so the read
 returns the count without it and the counter restarts at 1.
 
 11.5 Resets against transfers
 -----------------------------
 
-A credit pulse during a reset of the line or fabric domain is not counted,
-and neither is one in the 16 ``fabric_clk`` cycles after its release. A reset
-of the line domain cuts off a cell on the fabric transmit bus, which the
+Credit pulses around a reset of the line or fabric domain are lost as
+section 5.2 gives. A reset of the line domain cuts off a cell on the fabric
+transmit bus, which the
 fabric must drop as a cell with a missing word. A core or fabric reset lets a
 started transmit cell finish. A cell on the fabric receive bus that is partly
 received when the fabric or core reset is asserted is dropped.

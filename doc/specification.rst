@@ -125,14 +125,24 @@ RAM until its cell is read out. If the path writes the first byte of its
 next window before that, the payload is dropped and counted (register
 ``dropped_payloads``) instead of being overwritten, and its sequence number
 is skipped, so the far end sees a lost cell. A window that finds the queue
-full is dropped and counted in the same way. At full load payloads are
-dropped only while the fabric withholds credits.
+full is dropped with its structure cell and counted in the same way. At
+full load payloads are dropped only while the fabric withholds credits.
+After a drop the path describes its next window in a structure cell,
+because seven drops in a row would otherwise wrap the sequence number
+unseen.
 
 Structure cells that the far end can do without are held back while the
-queue holds 8 entries or more. A rotation cell is then skipped, a relocation
-waits for the next window with V5, and an alarm waits. A justification is
-always described, because the far end needs it to count the bytes of the
-window. Note that when every path of aligned STS-1s justifies in the same
+queue holds 8 entries or more. A rotation cell is then skipped, a
+relocation waits, and an alarm waits. A justification and the description
+after a drop or a flush are always sent, because the far end needs them to
+place the bytes of the window. A relocation is queued alone, ahead of its
+data cell, at the first byte of the window with V5 at which the queue has
+room, once the pointer has fixed V5. When every path starts in the same
+superframe, relocations left to the window ends would come at up to 42
+cells a round for 16 rounds, more than the fabric takes, and many would
+wait a whole superframe. In a superframe with a justification the
+relocation is left to the window end, where the window is described anyway.
+Note that when every path of aligned STS-1s justifies in the same
 superframe, the windows that hold the justification carry two cells each for
 16 rounds, and the queue can fill. The few windows that then find it full
 are dropped and counted (an estimate from a queue model, not from the RTL).
@@ -198,14 +208,21 @@ Unit                        Clock         Function
 The pins are captured in flops with no logic in front of them. The next
 stage checks odd parity over data, ``spe`` and ``c1j1`` and writes
 ``{parity_error, c1j1, spe, data}`` (11 bits) into ``ingress_fifo``, one entry
-per line cycle. Each entry is published at once.
+per line cycle from the first frame start after a reset. Each entry is
+published at once. The core cannot see the bytes lost in a line reset, and
+without the wait it would count the bytes after the gap into the wrong
+STS-1 and SPE column up to the next frame start.
 
 2.2 Demapper
 ------------
 
 The demapper pops ``ingress_fifo`` whenever it is not empty and passes each
 byte through five stages (entry, STS-1 interleave, SPE position, column
-decode, path and slot). The frame start restarts the interleave count. For
+decode, path and slot). The frame start restarts the interleave count, and
+bytes ahead of the first frame start after a reset are not used. A frame
+start that does not come exactly 9,720 bytes after the previous one shows
+lost bytes. It clears the state of every STS-1 except its superframe count,
+so each STS-1 waits for its next J1 and two H4 values again. For
 each STS-1 it keeps the SPE row and column of the next byte, counted from
 J1, the last H4, the superframe phase and a 4-bit superframe count, and the
 bytes of one STS-1 are 12 bus bytes apart, so this state needs no
@@ -228,6 +245,16 @@ issues assembly writes, window completions (``cell_done``) and structure
 requests to the cellizer, and a pulse for each accepted pointer event. The
 all-zero context word is a path in LOP with no structure.
 
+A path whose far end may hold a stale description carries a resync bit, and
+its next window is always described in a structure cell. The bit is set by
+the first byte of a window whose previous payload is still queued, since
+the cellizer drops that payload, and in every word by a flush of
+``fabric_tx_fifo``. The flush sets it with one masked write in each cycle
+that the byte pipeline leaves port B free, skipping for a cycle the word
+that the next issue reads. Every byte packed while the flush runs, and for
+the length of the pipeline after it, sets its own bit too, because it would
+otherwise write its old word back over the bit.
+
 2.4 Cellizer
 ------------
 
@@ -240,6 +267,13 @@ count, adds the header and its CRC-4, and writes 5 entries into
 ``fabric_tx_fifo``, committing on the fifth. A structure cell is built from the
 queue entry without a read, and a response cell from the control unit's
 payload. Responses and queued cells take turns when both wait.
+
+The cellizer takes a stop of ``fabric_tx_fifo`` after it has once been ready
+as a flush by a line reset (the stop after a core reset is not, because
+every path restarts then). A data cell that has no entry in the FIFO yet is
+dropped, because the structure cell ahead of it may have been flushed, and
+every queued data cell gets its structure cell again. A cell with entries in
+the FIFO is finished, and the FIFO discards its rest.
 
 2.5 Fabric transmit and receive ports
 -------------------------------------
@@ -257,17 +291,44 @@ aborted, which takes the FIFO's write pointer back to the last commit, so
 its entries are never published. Such drops cross to the core as toggles of
 one signal. The port also counts credit pulses in a Gray count.
 
+Credit pulses are not counted during a reset of either end of the count, nor
+for 16 fabric cycles after its release, when the fabric may still be
+returning credits of the old pool. After a fabric reset the blank runs from
+the local release, so it does not depend on the handshake round trip. A
+clear that is still raised when that round trip must be over comes from the
+line side, and the blank then runs for 10 cycles from its end. The open flag
+is registered together with the input flop, so the pulse of the last closed
+cycle is never counted.
+
 2.6 Decellizer
 --------------
 
 The decellizer collects the 5 entries of a cell, checks the header CRC and
 sorts the cell by its header. Path 511 goes to the control unit, a data path
 with sequence 7 is a structure cell, a data path with sequence 0 to 6 is a
-data cell, and paths 336 to 510 are discarded. For a structure or data cell
+data cell, and paths 336 to 510 are discarded, as is a cell on path 511
+with a sequence other than 0. A control cell is held, and the receive FIFO
+is not read, until the control unit asserts ``ctl_ready``, so every control
+cell is answered exactly once. For a structure or data cell
 it issues a read of the path's context, computes the window's byte count
 from the window's first slot and justification (one step per lost window on
 a sequence gap), and issues a write of the new cell group together with the
-store write of the payload.
+store write of the payload. A structure cell that shows lost cells leaves
+the store restart to the next data cell, because the store restarts behind
+a landed cell. A structure cell whose window does not start at the expected
+slot also shows lost windows, and three more cycles count the SPE slots
+between the two, which covers runs of seven or more lost cells that leave no
+sequence gap.
+
+A fabric reset clears ``fabric_rx_fifo``, which can take a structure cell
+with it. The decellizer then clears the cell group of every path, so each
+path is sent as AIS-V until its next structure cell. The sweep starts when
+the clear has ended and issues one blind cell group write every third
+cycle, which leaves the byte operations enough issue slots, so the 336
+paths take about 1,010 core cycles (8.7 us). Data and structure cells read
+meanwhile are discarded, and control cells are executed, so that the FIFO
+keeps draining. A clear during the context sweep after a core reset needs
+no sweep of its own, and a clear during a sweep starts it again.
 
 2.7 Egress context pipeline
 ---------------------------
@@ -331,6 +392,16 @@ for it has landed, so the store swings around a mean depth of 16 between
 cells. A restart is asked for after lost cells, when a cell would overfill
 the store, and by the first data cell of a path that is not running.
 
+A path runs while it has structure without an alarm, is enabled, and has a
+V5 position and read count that fit the VT size of its STS-1. The last
+condition stops a path whose counts were kept under the other size after an
+``sts_mode`` write, so every pointer sent lies inside the superframe. A path
+that stops, underflows or restarts inside a superframe sends all ones up to
+its next V1, even when a cell starts it again meanwhile, because a restart
+moves the read pointer away from the pointer already sent. It keeps reading
+unseen, so that the NDF pointer at that V1 is right. V2 still carries the
+low byte of the word that V1 began.
+
 2.9 Control unit and memory BIST
 --------------------------------
 
@@ -338,9 +409,18 @@ The control unit takes control cells from the decellizer in arrival order,
 executes each on the registers and hands one response to the cellizer. The
 event counters take single-cycle pulses from the
 core units and the fabric drop toggle through a synchronizer, saturate at
-0xFFFFFFFF, and clear when read. ``memory_bist`` drives every macro through
-the BIST side of its wrapper multiplexer, with one set of request registers
-for all wrappers. The macros' own BIST ports are tied inactive.
+0xFFFFFFFF, and clear when read. The control unit drops ``ctl_ready`` from
+the cycle in which it takes a control cell until its response has been
+handed to the cellizer.
+
+``memory_bist`` drives every macro through the BIST side of its wrapper
+multiplexer. One set of request registers holds the element, address and
+operation. Each macro has its own launch registers for the test enable
+(about 150 multiplexer selects per macro), the data pattern and the mask,
+and the copies are kept from being merged in synthesis. The read check takes
+three registered steps, which summarise each read at the macro, register
+the verdict of each macro between the macro and the center, and collect the
+failing macros. The macros' own BIST ports are tied inactive.
 
 3 Memories
 ==========
@@ -458,6 +538,27 @@ Register banks with a common enable (FIFO entries, pipeline stages, queue
 entries, BIST) are gated by ``clock_gate``, which wraps ``sg13g2_slgcp_1``. Its
 test enable is ``scan_enable | test_mode``, so every gate is open in test.
 
+4.5 Timing exceptions
+---------------------
+
+The functional mode has the timing exceptions below. Every other path is
+timed in one cycle of its clock, and the port budgets of the interface
+document count from the clock pin.
+
+========================================  ==========================================  =============================================
+Paths                                     Exception                                   Reason
+========================================  ==========================================  =============================================
+``bist_done``, ``bist_fail``              setup over 2 core cycles, hold on the       the 4 mA pads take about 10 ns into 10 pF,
+                                          launching edge                              and neither output changes on consecutive
+                                                                                      core cycles (RTL assertion)
+``fabric_rx_data[7:0]`` to core and       max delay 12.86 ns                          with ``scan_enable`` at 0 these paths reach
+line registers                                                                        scan inputs only
+reset pins                                max delay of one own-clock period, no       asynchronous assertion, synchronized release
+                                          hold check
+crossings between the three clocks        max delay 8.573 ns, no hold check           Gray pointers and synchronizers, bits kept
+                                                                                      within one capture cycle of each other
+========================================  ==========================================  =============================================
+
 5 Resets
 ========
 
@@ -494,19 +595,28 @@ Reset               Effect
 ``line_rst_n``      The ingress, egress and fabric transmit ports and the line
                     side of their FIFOs clear. A cell on the fabric transmit bus
                     is cut off. Both ends of the credit count restart from zero.
-                    The core drops a partial cell write to ``fabric_tx_fifo`` and
-                    stalls its egress output until the crossings reopen, so
-                    the egress bus resumes at an arbitrary frame position.
+                    The core drops a partial cell write to ``fabric_tx_fifo``
+                    and any data cell not yet in it, and every path describes
+                    its next window in a structure cell. The core stalls its
+                    egress output until the crossings reopen, so the egress
+                    bus resumes at an arbitrary frame position. Ingress bytes
+                    are taken again from the next frame start, and every
+                    STS-1 realigns.
 ``fabric_rst_n``    The fabric receive port and its side of ``fabric_rx_fifo``
                     clear, a partly received cell is dropped, and both ends of
                     the credit count restart from zero. A cell already started
-                    on the fabric transmit bus is finished first.
+                    on the fabric transmit bus is finished first. The egress
+                    clears the structure of every path, which then sends
+                    AIS-V until its next structure cell.
 ==================  ===========================================================
 
-After the release the core relies on the next frame start and two H4
-values to align each STS-1, and on three identical pointers or one NDF to
-take each path back into service. The egress discards a path's data cells
-until its first structure cell arrives.
+After a core or line reset each STS-1 is aligned again at the next frame
+start, J1 and two H4 values, and each path returns to service with one NDF
+or three identical pointers. At the egress a path is without structure
+after a core or fabric reset, and its data cells are discarded until its
+next structure cell arrives. Every flush that can lose a structure cell is
+thus followed by a new description or by AIS-V, never by data placed under
+an old V5.
 
 5.2 Minimum reset length
 ------------------------
@@ -574,7 +684,9 @@ the reset touches.
 The other crossings that a reset touches have no cell to finish and take
 at most 77.2 ns, within these figures. The specified minimum lengths are
 rounded up from the totals, as the table below shows. Shorter pulses are not
-specified.
+specified. The Murphi link model (section 11) relies on the line and fabric
+resets lasting until their flush is acknowledged, and on the fabric
+returning no credit while either is asserted (rule L8).
 
 ================  ===========  ===========================
 Reset             Minimum      Cycles of its own clock
@@ -615,7 +727,10 @@ Full scan uses muxed-D flops (``sg13g2_sdfrbp``) in 8 chains that the flow
 stitches: chains 0 to 5 in the core domain, 6 in the line domain and 7 in the
 fabric domain. Chain ``n`` enters on ``fabric_rx_data[n]`` and leaves on
 ``fabric_tx_data[n]`` through ``scan_mux``. No chain ends on the first stage
-of a synchronizer.
+of a synchronizer. Every output register is placed at its pad and must
+drive little else, so the output registers of a chain are linked pad to
+pad in ring order, one pad pitch apart, and the chain's own scan-out
+register ends that run.
 
 7.2 Memory BIST
 ---------------
@@ -627,7 +742,8 @@ The masked pass writes a background, writes its inverse under the bit mask
 the mask 0xAAAA.... It exists because March C- writes whole words and would
 never see a bit-mask fault, while the cell assembly RAM and the egress
 context depend on masked writes. The 18 march elements take 13,312 core
-cycles (114 us) for all macros in parallel, and the context sweep follows.
+cycles for all macros in parallel, and with the launch and check stages a
+run lasts 13,318 core cycles (about 114.2 us). The context sweep follows.
 The run is started by ``bist_start`` or a control cell, and the result
 appears on ``bist_done`` and ``bist_fail`` and in register ``bist_control``.
 Operation is specified in the interface document, section 8.
@@ -768,11 +884,219 @@ the plan review (Trunkfish-VTSAR design review).
 * ``CDC_FIFO_DEPTH`` is 8, 16 or 32, and the fabric FIFOs carry two words
   per entry so that a whole cell fits at depth 8.
 
-11 Status of verification
+11 Murphi models
+================
+
+Two Murphi models are checked with Rumur on 2 threads (``make model``), and
+the full description is kept with them in ``model/README.rst``. The fabric
+link model follows cells, credits and flushes from the cellizer of one chip
+to the egress of another, one transfer at a time. The egress pipeline model
+follows the egress context loop one core clock at a time. The sizes are cut
+to the smallest at which the requests of interest can meet, and the results
+of the last run are given below.
+
+====================  =========================================  ==========================  ===========  =======  =======================
+Model                 Checks                                     Size against the chip       States       Time     Result
+====================  =========================================  ==========================  ===========  =======  =======================
+``fabric_link``       credits never exceeded or counted twice,   pool 2 (8), 2 cells in      3,575,904    57.1 s   no error, liveness
+                      whole and unmixed cells, no data under a   the transmit FIFO, 2                              proved
+                      stale structure, every loss seen in the    entries per cell (5),
+                      sequence, data keep flowing                sequence modulo 3 (7),
+                                                                 1 data path (336)
+``egress_pipeline``   each operation sees the newest line and    2 paths, store of 4 bytes   3,391,008    41.9 s   no error
+                      cell group, a colliding read is never      (32), cells of 2 bytes
+                      used, a byte read sees its cell's write,   (16)
+                      depth in range, no pending-write overflow
+====================  =========================================  ==========================  ===========  =======  =======================
+
+Every rule that the models forced has a seeded variant that removes it, and
+each variant must fail. All ten fail as intended: with forwarding off
+(R5) the pipeline model fails in 171 states, with two forwarding sources
+instead of three in 517, and with the pending-write search off in 453,
+where a byte read comes before its cell's write has landed. The seven link
+variants fail in 232 to 2,191,895 states. The rules are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Rule
+     - Statement
+     - Where
+   * - L1
+     - a dropped payload makes its path describe its next window in a
+       structure cell, because seven drops in a row would wrap the
+       sequence unseen
+     - pointer interpreter, section 2.3
+   * - L2
+     - after a flush of ``fabric_tx_fifo`` by a line reset every path
+       sends a structure cell before its next data cell
+     - pointer interpreter and cellizer, sections 2.3 and 2.4
+   * - L3
+     - after a flush of ``fabric_rx_fifo`` every path is without
+       structure at the egress and is sent as AIS-V until its next
+       structure cell
+     - decellizer, section 2.6
+   * - L4
+     - a side keeps its last view of the other side's pointer or credit
+       count until it acknowledges the flush, and both restart from zero
+       at the acknowledgement
+     - ``cdc_fifo`` and the credit count, section 5
+   * - L5
+     - on a core reset the transmit port finishes its started cell before
+       it acknowledges, and the core writes nothing before that
+     - section 5.1
+   * - L6
+     - a fabric reset clears the credits of the line side too, under the
+       handshake
+     - section 5.1
+   * - L7
+     - after a line or fabric reset the fabric returns one credit per
+       free buffer, counting a cell that it is receiving as holding one
+     - interface document, section 5.2
+   * - L8
+     - the line and fabric resets last until the flush is acknowledged,
+       and the fabric returns no credit while either is asserted
+     - section 5.2
+   * - E1
+     - a store restart is a toggle in the cell group, answered by the
+       next byte operation, which alone writes the read pointer
+     - section 2.8
+   * - E2
+     - forwarding takes the result register and two written results,
+       newest first
+     - section 2.7
+   * - E3
+     - byte reads search the pending cell writes
+     - section 2.7
+   * - E4
+     - whole-word write-back would also pass with complete forwarding, so
+       the mask is kept but forwarding is what keeps the loop correct
+     - section 2.7
+   * - E5
+     - a cell that would overflow the store asks for a restart
+     - section 2.8
+   * - E6
+     - two pending cell writes are enough at the chip's issue rates
+     - section 2.7
+
+Note that with L1 to L3 every lost cell starts a new description, so the
+egress meets a sequence gap only through errors on the receive link. A run
+of seven or more errored cells of one path is then seen only at the path's
+next structure cell, at the latest with its rotation 16 superframes later.
+
+The models leave out the points below, which are left to the testbench.
+
+* The link model has one data path and control cells. With two data paths
+  the safety checks found no error in 197.9 million states (30 minutes on 2
+  threads), and the liveness proof was stopped, so two-path liveness is not
+  checked.
+* One reset or flush at a time, and the flush handshake as one request and
+  one acknowledgement without synchronizer delays.
+* One control cell in flight, and a fabric that holds delivery while the
+  receive FIFO is full.
+* Parity, framing, header CRC, payload bytes, alarms and the V5 position
+  itself, and in the pipeline model the expected sequence, pointer value,
+  justification and counts, which travel in the same two groups as the
+  fields kept.
+* In the pipeline model an underflow has no later restart, and the three
+  store banks are one port.
+
+12 Status of verification
 =========================
 
-Nothing has been run yet. The testbench runs, the Murphi models of the
-fabric link and of the egress context pipeline, the flow's placed timing,
-the floorplan check and the sign-off checks are listed in the design review
-with the finding that each covers. Their results, and what the Murphi models
-found and had to decide, will be entered here when they have been run.
+The checks that have been run are listed below with their latest result.
+Bench runs are named by their ``+test=`` plusarg, flow runs by the names of
+their run records, and timing is at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 46
+
+   * - Check
+     - Tool
+     - Run or commit
+     - Result
+   * - bench: ``workload``, ``vc12``, ``pointer_events``, ``control_faults``,
+       ``resets +seed=1``
+     - Verilator, sign-off bench step
+     - ``02f3e74``
+     - passes, 5 of 5 in about 24 s, 336 paths carried in VT1.5 and 252
+       in VC-12
+   * - coverage
+     - sign-off
+     - run of 17:02
+     - passes
+   * - mutants
+     - sign-off
+     - run of 17:02
+     - passes, with five survivors noted: a stuck bit of the pointer
+       interpreter's pack stage, the clock gate test enable, the
+       ``test_mode`` input of ``reset_sync``, the demapper's framed flag and
+       the BIST second operation
+   * - fabric link model
+     - Rumur
+     - ``make model``
+     - passes, 3,575,904 states in 57.1 s, liveness proved with one data
+       path
+   * - egress pipeline model
+     - Rumur
+     - ``make model``
+     - passes, 3,391,008 states in 41.9 s
+   * - seeded model variants
+     - Rumur
+     - ``make model``
+     - each of the ten fails as intended, forwarding off in 171 states
+       (R5), pending-write search off in 453 states (early read), the
+       seven link faults in 232 to 2,191,895 states
+   * - BIST masked pass
+     - unit bench of ``memory_bist``
+     - not recorded
+     - passes, an ignored mask bit that March C- alone misses is found
+       (fail mask 0x718, first in element 14)
+   * - BIST at the chip pins
+     - ``control_faults``
+     - ``02f3e74``
+     - passes, run by pin and by register
+   * - floorplan check
+     - flow
+     - place4
+     - passes (macros, keep-out, pin sides, 8 chains)
+   * - placed timing with planned latencies
+     - OpenROAD
+     - place4
+     - passes, WNS core +0.561 ns, line +0.178 ns, fabric +4.897 ns,
+       egress outputs +0.178 ns, fabric transmit +0.246 ns, utilization
+       53 %
+   * - clock tree
+     - OpenROAD
+     - cts1
+     - fails, core -0.141 ns and line -0.010 ns (2 endpoints each), hold
+       passes at both corners, egress register clock 1.34 ns from the pin
+       against 1.1 ns, 3 of 11 SRAM clocks outside 0.8 to 1.0 ns
+   * - global route
+     - OpenROAD
+     - grt2
+     - fails, core -0.176 ns on the BIST status outputs, line +0.056 ns,
+       fabric +3.895 ns, hold +0.030 ns, no overflow and no antenna
+       violation
+   * - routed timing, extracted
+     - OpenROAD, OpenRCX
+     - route1, eco3
+     - fails, eco3 core -0.064 ns at 8 endpoints, line +0.082 ns, fabric
+       +3.855 ns, hold +0.004 ns at both corners, no router violation, 17
+       nets over the antenna limit, egress register clock 1.28 ns from the
+       pin against 1.1 ns, utilization 56 %. The netlist predates the
+       latest ``decellizer`` and ``vtsar_core`` changes
+
+The checks below have not been run.
+
+* The bench on the RTL after commit ``02f3e74``, which adds the BIST read
+  check in three steps (``dc89e75``), the structure and flush rules L1 to L3
+  of section 11 and the credit window after resets (``69159fe``), and the
+  count of lost windows from a structure cell's first slot.
+* ``workload`` and ``vc12`` at ``CDC_FIFO_DEPTH`` 8 and 32.
+* Sign-off timing at both corners, and routed timing of the current RTL.
+* Power, IR drop and electromigration (section 9).
+* The sign-off electrical check, DRC and LVS.
+* Liveness of the link model with two data paths.
