@@ -150,7 +150,10 @@ are dropped and counted (an estimate from a queue model, not from the RTL).
 1.5 Clock-crossing FIFO depth
 -----------------------------
 
-``CDC_FIFO_DEPTH`` is a parameter of ``vtsar_core`` (8, 16 or 32, planned 16).
+``CDC_FIFO_DEPTH`` is a parameter of ``vtsar_core`` (8, 16 or 32). It was
+planned at 16 and is set to 32, which brings the first synthesis nearest the
+planned 31,000 logic cells: 26,801 at depth 16 and 30,526 at depth 32
+(runs/fifo_depth32.rst, RTL with the pipelined BIST compare).
 Gray pointers need a power of two, and a fabric FIFO must hold one whole cell
 of 5 entries, which sets the lower bound. Throughput does not depend on the
 depth within that range, for the reasons below.
@@ -1095,7 +1098,7 @@ The checks below have not been run.
   check in three steps (``dc89e75``), the structure and flush rules L1 to L3
   of section 11 and the credit window after resets (``69159fe``), and the
   count of lost windows from a structure cell's first slot.
-* ``workload`` and ``vc12`` at ``CDC_FIFO_DEPTH`` 8 and 32.
+* ``workload`` and ``vc12`` at ``CDC_FIFO_DEPTH`` 8 and 16 (the default, 32, is what every other run uses).
 * Sign-off timing at both corners, and routed timing of the current RTL.
 * Power, IR drop and electromigration (section 9).
 * The sign-off electrical check, DRC and LVS.

@@ -115,8 +115,9 @@ LAYOUT_GDS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2
 # The SRAM abstracts name bit cells whose layout is inside the SRAM views.
 SRAM_BITKIT  = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# The full Activ and GatPoly fill takes over half an hour on this die, so
-# it is left out unless asked for.
+# The kit's Activ and GatPoly fill can take over half an hour on a die of
+# this size, so it is left out unless asked for. The metal fill took five
+# minutes.
 FLOW_FILL_ARGS ?= -rd no_activ
 
 # The technology file finds its LEFs relative to the DEF's folder, so it is

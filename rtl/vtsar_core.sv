@@ -5,7 +5,7 @@ module vtsar_core
   import vtsar_pkg::*;
   import egress_pkg::*;
 #(
-  parameter int CDC_FIFO_DEPTH = 16
+  parameter int CDC_FIFO_DEPTH = 32
 ) (
   input  logic [7:0]  ingress_data,
   input  logic        ingress_parity,
