@@ -32,7 +32,7 @@ OPENROAD = $(FLOW_ENV) FLOW_SDC=$(abspath $(FLOW_SDC)) openroad -exit -no_init -
 
 FLOW_SETTINGS = flow/settings.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan place cts grt route flow-final flow-timing flow-check flow-check-cases flow-images flow-ci flow-clean
+.PHONY: synth floorplan place cts grt route flow-final flow-final-image flow-timing flow-check flow-check-cases flow-images flow-ci flow-clean
 
 synth:      $(FLOW_RESULTS)/1_synth.v
 floorplan:  $(FLOW_RESULTS)/2_4_power.odb
@@ -186,3 +186,7 @@ flow-ci:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Picture of the routed, sealed and filled chip
+flow-final-image: $(FLOW_RESULTS)/6_final.gds
+	klayout -zz -nc -rx -r scripts/gds_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=doc/images/routed.png

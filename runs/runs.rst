@@ -142,6 +142,17 @@ each run that decided something, with the record that explains it.
      - 0
      - 2,438,905
      - route1.rst
+   * - ci1
+     - 2026-12-23
+     - 198bfc9
+     - placement (CI flow from a clean clone, CDC_FIFO_DEPTH 32)
+     - 0.168 / 0.173 / 4.975
+     - 0
+     - -0.315
+     -
+     -
+     - 2,458,457
+     - fifo_depth32.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later

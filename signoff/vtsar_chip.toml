@@ -169,3 +169,32 @@ reason = "The 10 pF board load is above the 4 mA pad's own limits at the slow co
 [[timing.macro_pin]]
 name   = ["u_pad_bist_fail/pad"]
 reason = "The 10 pF board load is above the 4 mA pad's own limits at the slow corner (0.66 pF, 1.2 ns) and inside its delay tables, which reach 10 pF."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "line_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "test_mode takes each reset straight from its pin past the synchronizer, so the shift mode holds the resets static"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "line_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is asserted asynchronously and released through the two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.*.wr_published_gray", "u_core.*.rd_published_gray", "u_core.*.wr_published[4]", "u_core.fabric_rx_port.credit_gray", "u_core.fabric_rx_port.error_toggle", "u_core.*handshake.a_request", "u_core.*handshake.a_acknowledge", "u_core.*handshake.b_request", "u_core.*handshake.b_acknowledge"]
+reason = "Gray-coded FIFO pointers and credit count, event toggles and reset handshake levels, each captured by a two-flop sync_cell; wr_published[4] is the pointer's top bit, which synthesis shares between the binary and the Gray count"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.*.gen_entry[*].word"]
+reason = "FIFO entries are read only once the synchronized write pointer, published after the whole entry or cell was written, covers them"
+
+# Scan added in the layout
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+stage  = "layout"
+reason = "flops are replaced by scan flops and stitched into eight chains after synthesis, and the scan-out multiplexer inputs are rewired then"

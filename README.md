@@ -1,0 +1,93 @@
+# Trunkfish-VTSAR
+
+Trunkfish-VTSAR is an STS-12 VT1.5/VC-12 fabric segmentation-and-reassembly
+chip in IHP SG13G2. It sits between an STS-12 framer (8-bit Telecom bus at
+77.76 MHz) and a cell switch fabric (16-bit bus with credit flow control) on a
+grooming-shelf line card. On ingress it interprets the V1/V2 pointer of each of
+the 336 VT1.5 (or 252 VC-12) paths and packs their bytes into 18-byte cells; on
+egress it writes the cells into per-path elastic stores, regenerates the
+pointers and maps the paths onto the outgoing Telecom bus. The core runs at
+116.64 MHz with 11 SRAM macros inside a 90-pad ring.
+
+![vtsar_chip, routed with seal ring and fill](doc/images/routed.png)
+
+The chip is **not signed off**. The function checks (bench, coverage,
+mutants), the Murphi models and the flow through placement pass; the routed
+back end and the whole sign-off run are open (see the status below and
+`signoff/pending`).
+
+## Targets and results
+
+The table lists each target of the specification against the measured figure,
+with the commit and run that gave it.
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Paths carried at full load | 336 VT1.5 | 336 (`FIGURE carried_paths`), 252 VC-12 | 198bfc9, `signoff --only bench`, runs workload and vc12 |
+| Bench runs | all pass | 4 of 5 pass, `control_faults` fails | 198bfc9, `signoff --only bench` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (not judged since) | 02f3e74, `signoff --only coverage,mutants` |
+| Line and branch coverage | 90% | 97.5%, 96.0% (not judged since) | 02f3e74, same run |
+| Murphi models | no error in 5 min | link 3,575,904 states, 57 s; pipeline 3,391,008 states, 42 s | fdb86c2, `make model` |
+| Logic cells at first synthesis | about 31,000 | 31,614 (`CDC_FIFO_DEPTH` 32) | 198bfc9, CI flow run |
+| Utilization after placement | 53% | 53.89% | 198bfc9, CI flow run |
+| Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.168, line +0.173, fabric +4.975 ns | 198bfc9, `make flow-timing` after the CI flow run |
+| Egress output budget | 6.2 ns | +0.173 ns slack (placed) | 198bfc9, same run |
+| Fabric transmit output budget | 5.2 ns | +0.428 ns slack (placed) | 198bfc9, same run |
+| Routed setup WNS, slow corner (sign-off extraction) | >= 0 | core -0.709 ns at 68 endpoints | run eco3 on the RTL of 16:43, `runs/route1.rst`, `runs/signoff_full1.rst` |
+| Routed hold WNS | >= 0 | -0.005 ns (func, fast), -2.58 ns (shift, scan-in) | same |
+| Router violations | 0 | 0 | same |
+| Line port register spread | 500 ps | 0.73 ns | same |
+| Static IR drop | 1.6% (17.3 mV) | not measured (workload failed on that netlist) | same |
+| Supply electromigration | 0.336 x DCCURRENTDENSITY | not measured | |
+| DRC, LVS | clean | not finished | |
+
+Figures at placement use planned clock latencies (registers 1.0 ns after the pin, SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty views at each corner.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants) and the flow through global placement with its checks, printing a pass count |
+| `make bench` | the testbench runs under Verilator, one by one, with times |
+| `make model` | the two Murphi models and their failing variants (installs `rumur`; outside CI) |
+| `make synth`, `make place` | the flow up to synthesis or placement, a database per stage in `build/flow/` |
+| `make flow-final` | the back end to a routed, filled and sealed GDS |
+| `make signoff` | the whole flow from a clean checkout and the full `signoff run` |
+
+`build/` holds every result and can be a link to a cache folder. Nothing in it
+is committed.
+
+The project needs these tools, all installed on the build machine or by
+`.ci/run`: `signoff` (the project's sign-off command; only its SIGNOFF PASS
+signs the design off), OpenROAD and OpenROAD-flow-scripts with the
+ihp-sg13g2 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
+KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and the Debian package `rumur`
+for the models.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `vtsar_chip` is the pad ring around `vtsar_core` |
+| `tb/` | the self-checking testbench, the reference model and the SRAM simulation models |
+| `model/` | Murphi models of the fabric link and the egress context loop |
+| `constraints/` | SDC by mode (`func`, `shift`), arranged by clock and interface |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages |
+| `scripts/` | the floorplan check, cell count, pictures and the CI script |
+| `signoff/` | the sign-off configuration, the limits and the pending list |
+| `doc/` | specification, interface, integration notes and the design review table |
+| `runs/` | the run table and the records of runs that decided something |
+| `tests/cases/` | test inputs the project writes itself |
+
+## Status
+
+The chip is not signed off. What is closed and what is open:
+
+* Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI.
+* Open in the function: run `control_faults` fails. After a long credit stall, paths that drop eight or more payloads in a row lose their V5 position at the egress, so the structure cell sent after a drop must let the egress resynchronize its byte count. Mutants and coverage are not judged while that run fails.
+* Open in the back end: the routed layout (runs eco3 and the first whole sign-off run) was made from the RTL of 16:43 and must be rebuilt on the current RTL. It misses setup by 0.709 ns at sign-off extraction, shift-mode hold on the scan inputs, antenna, slew and capacitance limits and the line port register spread; DRC, LVS, IR drop and electromigration have no figure yet. Each miss is a row of `signoff/pending`.
+* The project's own scripts for scan shift, BIST and the four-state run on the final netlist, supply electromigration, clock trunks and clock targets are not written yet (rows without a colon in `signoff/pending`).
+* The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
+* The routing check counts the I/O cells' TopMetal2 bond pads as signal routing above Metal5. That row starts with `tool:`; the router's own report stands in for it and shows every signal wire on Metal1 to Metal5.
+
+Run records and the run table are in `runs/`.
