@@ -11,7 +11,12 @@ gives the failing case, its severity, the fix now in the specification (or
 the reason for none), the test or run that covers it, and its status. Every
 fix is in the design. Bench runs are named by their ``+test=`` plusarg, and
 their status is that of the five runs at commit ``02f3e74``, which all
-pass. The RTL has changed since, and the bench has not been run on it. The Murphi results are those of the last ``make model`` run, and the
+passed. At commit ``198bfc9``, with the longer credit stall and the model
+cases added to the bench, four runs pass and ``control_faults`` fails:
+after a stall in which a path drops eight or more payloads in a row, its
+V5 is misplaced at the egress (57 paths), and a structure cell after a drop
+breaks the window alignment of STS-1 2. That failure is listed in
+``signoff/pending`` and bears on R14. The Murphi results are those of the last ``make model`` run, and the
 flow runs are described in the run records under ``runs/``. A check that
 has not been run is marked so, and no status is inferred from another
 check. The specification, section 12, lists the same results by check.
@@ -176,7 +181,9 @@ check. The specification, section 12, lists the same results by check.
        restarts at a mean depth of 16 and the new V5 goes out with NDF.
      - ``control_faults`` (four lost cells in a row on one path, credit
        stall)
-     - fix in the design, passes
+     - fix in the design; passed at ``02f3e74``, fails at ``198bfc9`` for
+       runs of eight or more lost cells, whose structure cell does not yet
+       resynchronize the egress byte count
 
    * - R15
      - A core reset while the transmit port is sending a cell clears the

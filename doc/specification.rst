@@ -1026,6 +1026,11 @@ their run records, and timing is at the slow corner.
      - ``02f3e74``
      - passes, 5 of 5 in about 24 s, 336 paths carried in VT1.5 and 252
        in VC-12
+   * - bench, same runs with the model cases and a 660 us credit stall
+     - Verilator, sign-off bench step
+     - ``198bfc9``
+     - 4 of 5 pass; ``control_faults`` fails (V5 misplaced on 57 paths after
+       eight or more drops in a row, listed in ``signoff/pending``)
    * - coverage
      - sign-off
      - run of 17:02
@@ -1094,10 +1099,10 @@ their run records, and timing is at the slow corner.
 
 The checks below have not been run.
 
-* The bench on the RTL after commit ``02f3e74``, which adds the BIST read
-  check in three steps (``dc89e75``), the structure and flush rules L1 to L3
-  of section 11 and the credit window after resets (``69159fe``), and the
-  count of lost windows from a structure cell's first slot.
+* Coverage and mutants on the RTL after commit ``02f3e74``, which the
+  sign-off does not judge while ``control_faults`` fails.
+* The count of lost windows from a structure cell's first slot, which is
+  described in the interface document but not yet in the RTL.
 * ``workload`` and ``vc12`` at ``CDC_FIFO_DEPTH`` 8 and 16 (the default, 32, is what every other run uses).
 * Sign-off timing at both corners, and routed timing of the current RTL.
 * Power, IR drop and electromigration (section 9).
