@@ -422,7 +422,10 @@ dropped and counted in ``dropped_payloads``. A window that finds the queue
 full is dropped with its structure cell and counted in the same way. The
 sequence number of a dropped payload is not reused, so the far end counts
 it as a lost cell, and the path's next window is described by a structure
-cell (section 4.3).
+cell (section 4.3). The structure cell of an entry whose payload is dropped
+stays queued and leaves in its turn. While credits are withheld it can
+therefore leave more than a superframe after its window, and its first slot
+then names a window that many superframes back.
 
 5 Fabric bus
 ============
@@ -491,16 +494,18 @@ A data cell with the expected sequence writes its valid bytes into the store,
 the count following from the window's first slot and justification. A data or
 structure cell whose sequence is ahead of the expected one by ``g`` (1 to 6)
 shows ``g`` lost cells, each counted in ``sequence_errors``. No fill is stored.
-The byte count advances by the valid bytes of the lost windows (taken from
-their first slots, without justification), the store restarts behind the
-next data cell, and the new V5 position is sent with NDF. Seven or more lost
-cells can leave no sequence gap, so a structure cell without an alarm whose
-first slot differs from the expected one also shows lost windows. The byte
-count then advances by the SPE slots between the two, without
-justification, and the store restarts in the same way. A cell that would
-fill the store beyond 32 bytes also restarts it. A restart places the read
-pointer 24 bytes behind the
-write pointer once the cell has landed, so the depth swings around 16.
+The byte count advances by the valid bytes of the lost windows, the store
+restarts behind the next data cell, and the new V5 position is sent with
+NDF. Seven or more lost cells can leave no sequence gap, so a structure cell
+without an alarm whose first slot differs from the expected one also shows
+lost windows, and the store restarts in the same way. Only the sequence gap
+is counted in ``sequence_errors``. In both cases the byte count advances by
+the SPE slots from the expected first slot to the first slot of the next
+window. A justification is counted only in the first lost window, where a
+structure cell can have described it. A cell that would fill the store
+beyond 32 bytes also restarts it. A restart places the read pointer 24 bytes
+behind the write pointer once the cell has landed, so the depth swings
+around 16.
 
 6.2 Egress pointer and justification
 ------------------------------------

@@ -314,14 +314,36 @@ with a sequence other than 0. A control cell is held, and the receive FIFO
 is not read, until the control unit asserts ``ctl_ready``, so every control
 cell is answered exactly once. For a structure or data cell
 it issues a read of the path's context, computes the window's byte count
-from the window's first slot and justification (one step per lost window on
-a sequence gap), and issues a write of the new cell group together with the
-store write of the payload. A structure cell that shows lost cells leaves
-the store restart to the next data cell, because the store restarts behind
-a landed cell. A structure cell whose window does not start at the expected
-slot also shows lost windows, and three more cycles count the SPE slots
-between the two, which covers runs of seven or more lost cells that leave no
-sequence gap.
+from the window's first slot and justification, and issues a write of the
+new cell group together with the store write of the payload. A structure
+cell that shows lost cells leaves the store restart to the next data cell,
+because the store restarts behind a landed cell.
+
+Lost windows are shown by a sequence gap, or by a structure cell whose
+window does not start at the expected slot, which covers runs of seven or
+more lost cells that leave no sequence gap. Three more cycles count them,
+whatever their number. The first finds the first slot of the next window
+(from the structure cell, or 16 slots on per lost cell), the second its SPE
+index (the slot less the V1 to V4 slots before it), and the third adds the
+difference to the expected slot's index to the byte count, modulo the VT
+size. A justification described for the first lost window moves the
+expected slot's index by one. The counter pulses for the sequence gap run
+alongside.
+
+The table below gives the core cycles that a cell takes in the decellizer, from
+the cycle in which its second FIFO entry is seen to its write, with the 3
+cycles that the collector then takes to read the next header. One cell per
+9 fabric cycles is 13.5 core cycles, so a structure cell with lost windows
+and the data cell behind it (25 cycles) still keep up with the fabric at its
+full rate.
+
+==============================================  ===========
+Cell                                            Core cycles
+==============================================  ===========
+data or structure cell                          12
+structure cell with lost windows                13
+data cell with lost windows                     15
+==============================================  ===========
 
 A fabric reset clears ``fabric_rx_fifo``, which can take a structure cell
 with it. The decellizer then clears the cell group of every path, so each
@@ -1028,9 +1050,17 @@ their run records, and timing is at the slow corner.
        in VC-12
    * - bench, same runs with the model cases and a 660 us credit stall
      - Verilator, sign-off bench step
-     - ``198bfc9``
-     - 4 of 5 pass; ``control_faults`` fails (V5 misplaced on 57 paths after
-       eight or more drops in a row, listed in ``signoff/pending``)
+     - after ``7eaadc1``, lost windows counted by first slot
+     - 4 of 5 pass, 82 s of runs in all against the 40 s allowed.
+       ``control_faults`` fails only where the testbench places a structure
+       cell held through the stall one superframe late (path 83 at
+       2414.427 us, listed in ``signoff/pending``). No V5 is misplaced, no
+       cell is dropped at the receive FIFO, and ``sequence_errors`` reads as
+       expected
+   * - ``workload`` and ``vc12`` at ``CDC_FIFO_DEPTH`` 8 and 16
+     - Verilator, ``make bench-depth``
+     - after ``7eaadc1``
+     - pass
    * - coverage
      - sign-off
      - run of 17:02
@@ -1101,9 +1131,6 @@ The checks below have not been run.
 
 * Coverage and mutants on the RTL after commit ``02f3e74``, which the
   sign-off does not judge while ``control_faults`` fails.
-* The count of lost windows from a structure cell's first slot, which is
-  described in the interface document but not yet in the RTL.
-* ``workload`` and ``vc12`` at ``CDC_FIFO_DEPTH`` 8 and 16 (the default, 32, is what every other run uses).
 * Sign-off timing at both corners, and routed timing of the current RTL.
 * Power, IR drop and electromigration (section 9).
 * The sign-off electrical check, DRC and LVS.

@@ -171,7 +171,9 @@ module decellizer
     IDLE,
     READ,
     LATCH,
-    WINDOW_FLAGS,
+    SPAN_END,
+    SPAN_INDEX,
+    SPAN_COUNT,
     WINDOW_COUNT,
     WINDOW_UPDATE,
     FINISH,
@@ -194,13 +196,11 @@ module decellizer
   logic        seen_running;
   logic        seen_restart_ack;
   logic        seen_ndf_ack;
-  logic [2:0]  lost_remaining;
+  logic [2:0]  lost_pulses;
   logic        lost_any;
   logic        relocated;
 
   logic [7:0]  flags_phase;
-  logic [7:0]  flags_write_count;
-  logic [3:0]  flags_v5_index;
   logic        window_has_v;
   logic        window_has_v3;
   logic        window_has_stuff;
@@ -235,43 +235,57 @@ module decellizer
   // A window is 16 slots from its first slot phase. It loses one byte for a
   // V1..V4 slot inside it, gains V3 on a negative justification and loses the
   // stuff slot on a positive one.
-  assign flags_phase       = (state == LATCH) ? result.cell_fields.window_phase : fields.window_phase;
-  assign flags_write_count = (state == LATCH) ? result.cell_fields.write_count  : fields.write_count;
-  assign flags_v5_index    = (state == LATCH) ? result.cell_fields.v5_index     : fields.v5_index;
+  logic [7:0] span_end;
+  logic       phase_has_v;
+  logic       phase_has_v3;
+  logic       phase_has_stuff;
 
-  always_ff @(posedge clk) begin
-    if ((state == LATCH && cell_result_valid) || state == WINDOW_FLAGS) begin
-      if (vc12) begin
-        window_has_v     <= (flags_phase == 8'd0)
-                          | ((flags_phase >= 8'd21)  & (flags_phase <= 8'd36))
-                          | ((flags_phase >= 8'd57)  & (flags_phase <= 8'd72))
-                          | ((flags_phase >= 8'd93)  & (flags_phase <= 8'd108))
-                          | (flags_phase >= 8'd129);
-        window_has_v3    <= (flags_phase >= 8'd57) & (flags_phase <= 8'd72);
-        window_has_stuff <= (flags_phase >= 8'd58) & (flags_phase <= 8'd73);
-      end else begin
-        window_has_v     <= (flags_phase == 8'd0)
-                          | ((flags_phase >= 8'd12)  & (flags_phase <= 8'd27))
-                          | ((flags_phase >= 8'd39)  & (flags_phase <= 8'd54))
-                          | ((flags_phase >= 8'd66)  & (flags_phase <= 8'd81))
-                          | (flags_phase >= 8'd93);
-        window_has_v3    <= (flags_phase >= 8'd39) & (flags_phase <= 8'd54);
-        window_has_stuff <= (flags_phase >= 8'd40) & (flags_phase <= 8'd55);
-      end
-      if (flags_phase + 8'd16 >= superframe_slots)
-        window_next_phase <= flags_phase + 8'd16 - superframe_slots;
-      else
-        window_next_phase <= flags_phase + 8'd16;
-      v5_candidate <= {1'b0, flags_write_count} + {5'd0, flags_v5_index};
+  assign flags_phase = (state == LATCH) ? result.cell_fields.window_phase : span_end;
+
+  always_comb begin
+    if (vc12) begin
+      phase_has_v     = (flags_phase == 8'd0)
+                      | ((flags_phase >= 8'd21)  & (flags_phase <= 8'd36))
+                      | ((flags_phase >= 8'd57)  & (flags_phase <= 8'd72))
+                      | ((flags_phase >= 8'd93)  & (flags_phase <= 8'd108))
+                      | (flags_phase >= 8'd129);
+      phase_has_v3    = (flags_phase >= 8'd57) & (flags_phase <= 8'd72);
+      phase_has_stuff = (flags_phase >= 8'd58) & (flags_phase <= 8'd73);
+    end else begin
+      phase_has_v     = (flags_phase == 8'd0)
+                      | ((flags_phase >= 8'd12)  & (flags_phase <= 8'd27))
+                      | ((flags_phase >= 8'd39)  & (flags_phase <= 8'd54))
+                      | ((flags_phase >= 8'd66)  & (flags_phase <= 8'd81))
+                      | (flags_phase >= 8'd93);
+      phase_has_v3    = (flags_phase >= 8'd39) & (flags_phase <= 8'd54);
+      phase_has_stuff = (flags_phase >= 8'd40) & (flags_phase <= 8'd55);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == WINDOW_COUNT) begin
+    if ((state == LATCH && cell_result_valid) || state == SPAN_INDEX) begin
+      window_has_v     <= phase_has_v;
+      window_has_v3    <= phase_has_v3;
+      window_has_stuff <= phase_has_stuff;
+      if (flags_phase + 8'd16 >= superframe_slots)
+        window_next_phase <= flags_phase + 8'd16 - superframe_slots;
+      else
+        window_next_phase <= flags_phase + 8'd16;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LATCH && cell_result_valid)
+      v5_candidate <= {1'b0, result.cell_fields.write_count} + {5'd0, result.cell_fields.v5_index};
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WINDOW_COUNT)
       window_bytes <= 5'd16
                     - {4'd0, window_has_v}
                     + {4'd0, (fields.window_justification == JUSTIFY_NEGATIVE) & window_has_v3}
                     - {4'd0, (fields.window_justification == JUSTIFY_POSITIVE) & window_has_stuff};
+    if (state == WINDOW_COUNT || state == SPAN_END) begin
       if (v5_candidate >= {1'b0, vt_bytes})
         v5_new <= 8'(v5_candidate - {1'b0, vt_bytes});
       else
@@ -285,14 +299,81 @@ module decellizer
   // ---------------------------------------------------------------------------
   // Latched context checks
   // ---------------------------------------------------------------------------
+  logic [2:0] sequence_gap;
+  logic       phase_moved;
+  logic       window_lost;
+
   assign target_sequence     = is_structure ? structure_flags[2:0] : cell_sequence;
   assign sequence_difference = {1'b0, target_sequence} - {1'b0, result.cell_fields.expected_sequence};
+  assign sequence_gap        = sequence_difference[3] ? 3'(sequence_difference + 4'd7) : sequence_difference[2:0];
+
+  // Seven or more lost cells can wrap the sequence, so a structure cell
+  // without an alarm also shows lost windows by its first slot
+  assign phase_moved = is_structure & ~alarm_new & (structure_phase != result.cell_fields.window_phase);
+  assign window_lost = (sequence_gap != 3'd0) | phase_moved;
 
   // The phase must lie in the superframe, because the window count steps it
   // by 16 with a single wrap
   assign structure_good = (structure_kind == STRUCT_KIND) & (structure_phase < superframe_slots);
 
   assign alarm_new = structure_flags[4] | structure_flags[5] | (structure_flags[6] != vc12);
+
+  // ---------------------------------------------------------------------------
+  // Lost windows
+  // ---------------------------------------------------------------------------
+  // The lost windows run from the expected first slot to the first slot of
+  // the next window, which the structure cell gives or the sequence gap
+  // steps by 16 slots each. Their bytes are the SPE slots between the two,
+  // the difference of two SPE indices modulo the VT size, so one pass covers
+  // any number of windows. Only the first lost window was described, so its
+  // justification moves the start index by one.
+  logic [2:0] v_slots;
+  logic       index_down;
+  logic       index_up;
+  logic [7:0] phase_index;
+  logic [7:0] start_index;
+  logic [7:0] end_index;
+  logic [2:0] lost_cells;
+  logic [8:0] stepped_sum;
+  logic [7:0] stepped_phase;
+  logic [8:0] base_difference;
+  logic [7:0] span_base;
+  logic [8:0] span_sum;
+
+  always_comb begin
+    if (vc12)
+      v_slots = 3'(flags_phase != 8'd0) + 3'(flags_phase > 8'd36) + 3'(flags_phase > 8'd72) + 3'(flags_phase > 8'd108);
+    else
+      v_slots = 3'(flags_phase != 8'd0) + 3'(flags_phase > 8'd27) + 3'(flags_phase > 8'd54) + 3'(flags_phase > 8'd81);
+  end
+
+  assign index_down  = (state == LATCH) & (result.cell_fields.window_justification == JUSTIFY_NEGATIVE) & phase_has_v3;
+  assign index_up    = (state == LATCH) & (result.cell_fields.window_justification == JUSTIFY_POSITIVE) & phase_has_stuff;
+  assign phase_index = flags_phase - {5'd0, v_slots} - {7'd0, index_down} + {7'd0, index_up};
+
+  assign stepped_sum     = {1'b0, fields.window_phase} + {2'd0, lost_cells, 4'd0};
+  assign stepped_phase   = (stepped_sum >= {1'b0, superframe_slots}) ? 8'(stepped_sum - {1'b0, superframe_slots})
+                                                                       : stepped_sum[7:0];
+  assign base_difference = {1'b0, fields.write_count} - {1'b0, start_index};
+  assign span_sum        = {1'b0, span_base} + {1'b0, end_index};
+
+  always_ff @(posedge clk) begin
+    case (state)
+      LATCH: if (cell_result_valid) begin
+        start_index <= phase_index;
+        lost_cells  <= sequence_gap;
+      end
+
+      SPAN_END: begin
+        span_end  <= (is_structure & ~alarm_new) ? structure_phase : stepped_phase;
+        span_base <= base_difference[8] ? 8'(base_difference + {1'b0, vt_bytes}) : base_difference[7:0];
+      end
+
+      SPAN_INDEX: end_index <= phase_index;
+
+      default: ;
+    endcase
+  end
 
   // ---------------------------------------------------------------------------
   // Restart and overflow
@@ -369,14 +450,21 @@ module decellizer
       sequence_error_event   <= 1'b0;
       ctl_valid              <= 1'b0;
       processing_number      <= 1'b0;
-      lost_remaining         <= 3'd0;
+      lost_pulses            <= 3'd0;
       lost_any               <= 1'b0;
       relocated              <= 1'b0;
       vc12                   <= 1'b0;
     end else begin
       header_crc_error_event <= 1'b0;
-      sequence_error_event   <= 1'b0;
+      sequence_error_event   <= lost_pulses != 3'd0;
       ctl_valid              <= 1'b0;
+
+      // One counter pulse per cell lost by sequence
+      if (state == LATCH && cell_result_valid && result.cell_fields.phase_valid
+          && !(is_structure && !structure_good) && window_lost)
+        lost_pulses <= sequence_gap;
+      else if (lost_pulses != 3'd0)
+        lost_pulses <= lost_pulses - 1'b1;
 
       if (state != IDLE && cell_lost)
         state <= IDLE;
@@ -401,42 +489,48 @@ module decellizer
             state <= LATCH;
         end
 
-        // Data cells wait for a structure cell. A sequence gap counts the
-        // lost windows through the same byte count before the cell itself.
+        // Data cells wait for a structure cell. Lost windows are counted
+        // before the cell's own window.
         LATCH: begin
           lost_any  <= 1'b0;
           relocated <= 1'b0;
           if (!cell_result_valid)
             state <= LATCH;
           else if (!result.cell_fields.phase_valid) begin
-            lost_remaining <= 3'd0;
             if (is_structure && structure_good)
               state <= APPLY;
             else
               state <= DISCARD;
-          end else begin
-            lost_remaining <= sequence_difference[3] ? 3'(sequence_difference + 4'd7)
-                                                     : sequence_difference[2:0];
-            if (is_structure && !structure_good)
-              state <= DISCARD;
-            else
-              state <= WINDOW_COUNT;
-          end
+          end else if (is_structure && !structure_good)
+            state <= DISCARD;
+          else if (window_lost)
+            state <= SPAN_END;
+          else
+            state <= WINDOW_COUNT;
         end
 
-        WINDOW_FLAGS: state <= WINDOW_COUNT;
+        SPAN_END: state <= SPAN_INDEX;
+
+        SPAN_INDEX: begin
+          if (fields.v5_pending && fields.v5_valid && v5_new != fields.v5_position)
+            relocated <= 1'b1;
+          state <= SPAN_COUNT;
+        end
+
+        SPAN_COUNT: begin
+          lost_any <= 1'b1;
+          if (is_structure)
+            state <= APPLY;
+          else
+            state <= WINDOW_COUNT;
+        end
 
         WINDOW_COUNT: state <= WINDOW_UPDATE;
 
         WINDOW_UPDATE: begin
           if (fields.v5_pending && fields.v5_valid && v5_new != fields.v5_position)
             relocated <= 1'b1;
-          if (lost_remaining != 3'd0) begin
-            sequence_error_event <= 1'b1;
-            lost_any             <= 1'b1;
-            lost_remaining       <= lost_remaining - 1'b1;
-            state <= WINDOW_FLAGS;
-          end else if (is_structure)
+          if (is_structure)
             state <= APPLY;
           else
             state <= FINISH;
@@ -483,9 +577,24 @@ module decellizer
         seen_ndf_ack      <= result.line_fields.ndf_ack;
       end
 
-      // Account one window, lost or carried
+      // The first lost window places a described V5
+      SPAN_INDEX: begin
+        fields.window_justification <= JUSTIFY_NONE;
+        fields.v5_pending           <= 1'b0;
+        if (fields.v5_pending) begin
+          fields.v5_position <= v5_new;
+          fields.v5_valid    <= 1'b1;
+        end
+      end
+
+      SPAN_COUNT: begin
+        fields.write_count  <= (span_sum >= {1'b0, vt_bytes}) ? 8'(span_sum - {1'b0, vt_bytes}) : span_sum[7:0];
+        fields.window_phase <= span_end;
+      end
+
+      // Account the cell's own window
       WINDOW_UPDATE: begin
-        if (lost_remaining != 3'd0 || !is_structure) begin
+        if (!is_structure) begin
           fields.write_count          <= count_new;
           fields.window_phase         <= window_next_phase;
           fields.window_justification <= JUSTIFY_NONE;

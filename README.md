@@ -24,7 +24,7 @@ with the commit and run that gave it.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Paths carried at full load | 336 VT1.5 | 336 (`FIGURE carried_paths`), 252 VC-12 | 198bfc9, `signoff --only bench`, runs workload and vc12 |
-| Bench runs | all pass | 4 of 5 pass, `control_faults` fails | 198bfc9, `signoff --only bench` |
+| Bench runs | all pass, 40 s in all | 4 of 5 pass, `control_faults` fails on the testbench's window placement; 82 s | after 7eaadc1, `signoff --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (not judged since) | 02f3e74, `signoff --only coverage,mutants` |
 | Line and branch coverage | 90% | 97.5%, 96.0% (not judged since) | 02f3e74, same run |
 | Murphi models | no error in 5 min | link 3,575,904 states, 57 s; pipeline 3,391,008 states, 42 s | fdb86c2, `make model` |
@@ -84,7 +84,7 @@ for the models.
 The chip is not signed off. What is closed and what is open:
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI.
-* Open in the function: run `control_faults` fails. After a long credit stall, paths that drop eight or more payloads in a row lose their V5 position at the egress, so the structure cell sent after a drop must let the egress resynchronize its byte count. Mutants and coverage are not judged while that run fails.
+* Open in the function: run `control_faults` fails. The testbench places a structure cell's window in the last superframe, while a structure cell whose payload was dropped in the 660 us credit stall leaves up to 600 us after its window (interface section 4.5). The egress itself now counts the lost windows from the structure cell's first slot and keeps V5 in place. Mutants and coverage are not judged while that run fails, and the five runs take 82 s against the 40 s allowed.
 * Open in the back end: the routed layout (runs eco3 and the first whole sign-off run) was made from the RTL of 16:43 and must be rebuilt on the current RTL. It misses setup by 0.709 ns at sign-off extraction, shift-mode hold on the scan inputs, antenna, slew and capacitance limits and the line port register spread; DRC, LVS, IR drop and electromigration have no figure yet. Each miss is a row of `signoff/pending`.
 * The project's own scripts for scan shift, BIST and the four-state run on the final netlist, supply electromigration, clock trunks and clock targets are not written yet (rows without a colon in `signoff/pending`).
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
