@@ -132,7 +132,11 @@ dict for {clock pad} $root_pads {
 # Line port clocks
 # =============================================================================
 # Each group of at most eight port registers along its pad edge gets one
-# buffer on the line trunk.
+# buffer. Buffers near the pad hang on the trunk. Those more than
+# line_trunk_reach east of it, on the east edge and the east half of the
+# north edge, hang on one repeater, because a single trunk net across the
+# die reached them with a 1.8 ns slew.
+set port_buffers {}
 set port_buffer_index 0
 foreach {name clock_pins} $port_groups {
   set placed [lmap iterm $clock_pins {list $iterm {*}[[$iterm getInst] getLocation]}]
@@ -152,13 +156,45 @@ foreach {name clock_pins} $port_groups {
     incr port_buffer_index
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [dict get $trunks line_clk]
     [$buffer findITerm X] connect $net
     foreach entry $members {
       [lindex $entry 0] connect $net
     }
+    lappend port_buffers [list $buffer $x $y]
   }
 }
+
+foreach iterm [[dict get $trunks line_clk] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trunk_buffer [$iterm getInst]
+  }
+}
+lassign [$trunk_buffer getLocation] trunk_x trunk_y
+set reach [expr {round($line_trunk_reach * $dbu)}]
+set far_buffers {}
+foreach entry $port_buffers {
+  lassign $entry buffer x y
+  if {abs($x - $trunk_x) > $reach} {
+    lappend far_buffers $entry
+  } else {
+    [$buffer findITerm A] connect [dict get $trunks line_clk]
+  }
+}
+if {[llength $far_buffers]} {
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $far_buffers {lindex $entry 1}]] / [llength $far_buffers]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $far_buffers {lindex $entry 2}]] / [llength $far_buffers]}]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_buffer] line_clk_repeater]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block line_clk_far]
+  $far_net setSigType CLOCK
+  [$repeater findITerm A] connect [dict get $trunks line_clk]
+  [$repeater findITerm X] connect $far_net
+  foreach entry $far_buffers {
+    [[lindex $entry 0] findITerm A] connect $far_net
+  }
+}
+puts "Line port buffers: [llength $port_buffers], [llength $far_buffers] behind the repeater"
 estimate_parasitics -placement
 
 # =============================================================================
@@ -261,6 +297,21 @@ dict for {inst pins} $by_inst {
     }
     set local_delay [expr {$local_delay + $measured - $best_prediction}]
   }
+
+  # The buffer's size then moves the pins by some tens of picoseconds.
+  set best_size  [[$buffer getMaster] getName]
+  set best_error [expr {abs([arrival [get_pins $pin_name]] - $target)}]
+  foreach size $sram_clock_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set error [expr {abs([arrival [get_pins $pin_name]] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_size  $size
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best_size]
+  puts [format "%s: %s, %.3f ns from the target" $pin_name $best_size $best_error]
 }
 
 # The trunk runs from the pad through its buffer to the first level of the
@@ -268,6 +319,9 @@ dict for {inst pins} $by_inst {
 dict for {clock pad} $root_pads {
   assign_ndr -ndr clock_trunk -net [[[$pad findITerm p2c] getNet] getName]
   assign_ndr -ndr clock_trunk -net [[dict get $trunks $clock] getName]
+}
+if {[$block findNet line_clk_far] ne "NULL"} {
+  assign_ndr -ndr clock_trunk -net line_clk_far
 }
 
 # =============================================================================

@@ -18,10 +18,8 @@ set block [ord::get_db_block]
 # =============================================================================
 # Extraction
 # =============================================================================
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/5_3_eco_before.spef
-read_spef $results/5_3_eco_before.spef
+extract_corners $results/5_3_eco_before
+report_timing_summary $reports/5_3_timing_before.txt "Routed, extracted as for sign-off, before repair"
 
 # =============================================================================
 # Repair
@@ -36,6 +34,8 @@ global_route -start_incremental
 # Hold is repaired in the functional and in the shift values of the test
 # pins. With the pins free, repair starts on the scan enable pins, which
 # no mode times, and gives up there.
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 1 [get_ports {test_mode scan_enable}]
@@ -66,6 +66,7 @@ detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+route_antennas $reports/5_3_eco_drc.rpt
 
 filler_placement $fill_cells
 global_connect

@@ -29,10 +29,7 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+extract_corners $results/6_final
 report_timing_summary $reports/6_timing.txt "Routed, extracted, slow and fast corners"
 report_port_registers $reports/6_port_registers.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_electrical.txt

@@ -8,6 +8,7 @@
 FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_SDC     ?= constraints/func/vtsar_chip.sdc
+FLOW_SHIFT_SDC ?= constraints/shift/vtsar_chip.sdc
 FLOW_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/vtsar_chip
@@ -28,9 +29,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_ENV = FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) FLOW_REPORTS=$(abspath $(FLOW_REPORTS))
-OPENROAD = $(FLOW_ENV) FLOW_SDC=$(abspath $(FLOW_SDC)) openroad -exit -no_init -threads $(FLOW_THREADS)
+OPENROAD = $(FLOW_ENV) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) openroad -exit -no_init -threads $(FLOW_THREADS)
 
-FLOW_SETTINGS = flow/settings.tcl $(FLOW_SDC)
+FLOW_SETTINGS = flow/settings.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 
 .PHONY: synth floorplan place cts grt route flow-final flow-final-image flow-timing flow-check flow-check-cases flow-images flow-ci flow-clean
 
@@ -43,10 +44,41 @@ route:      $(FLOW_RESULTS)/5_2_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 
 # =============================================================================
+# Content stamps
+# =============================================================================
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp holding the checksums of its scripts, and the
+# stamp is rewritten only when they differ. Outputs of earlier stages count
+# by date, since a stage only rewrites them when it runs.
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+
+STAGE_INPUTS_synth      = $(FLOW_RTL) flow/config.mk $(FLOW_SDC)
+STAGE_INPUTS_floorplan  = flow/floorplan.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_pad_ring   = flow/pad_ring.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_macros     = flow/macros.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_power      = flow/power.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_gpl        = flow/global_place.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_scan       = flow/scan.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_place      = flow/place.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_cts        = flow/cts.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_shift_hold = flow/shift_hold.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_grt        = flow/grt.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_route      = flow/route.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco        = flow/eco.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
+
+.PHONY: flow-stamp-check
+.PRECIOUS: $(FLOW_STAMPS)/%.sum
+$(FLOW_STAMPS)/%.sum: flow-stamp-check
+	@mkdir -p $(FLOW_STAMPS)
+	@{ echo "threads $(FLOW_THREADS)"; sha256sum $(STAGE_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# =============================================================================
 # Synthesis
 # =============================================================================
 # Yosys's ABC can hang with a long TMPDIR.
-$(FLOW_RESULTS)/1_synth.v: $(FLOW_RTL) flow/config.mk $(FLOW_SDC)
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sum
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	TMPDIR=/tmp $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
@@ -56,46 +88,49 @@ $(FLOW_RESULTS)/1_synth.v: $(FLOW_RTL) flow/config.mk $(FLOW_SDC)
 # =============================================================================
 # Floorplan
 # =============================================================================
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.v flow/floorplan.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.v $(FLOW_STAMPS)/floorplan.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/2_1_floorplan.log flow/floorplan.tcl
 
-$(FLOW_RESULTS)/2_2_pad_ring.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/pad_ring.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/2_2_pad_ring.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STAMPS)/pad_ring.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/2_2_pad_ring.log flow/pad_ring.tcl
 
-$(FLOW_RESULTS)/2_3_macros.odb: $(FLOW_RESULTS)/2_2_pad_ring.odb flow/macros.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/2_3_macros.odb: $(FLOW_RESULTS)/2_2_pad_ring.odb $(FLOW_STAMPS)/macros.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/2_3_macros.log flow/macros.tcl
 
-$(FLOW_RESULTS)/2_4_power.odb: $(FLOW_RESULTS)/2_3_macros.odb flow/power.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/2_4_power.odb: $(FLOW_RESULTS)/2_3_macros.odb $(FLOW_STAMPS)/power.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/2_4_power.log flow/power.tcl
 
 # =============================================================================
 # Placement
 # =============================================================================
-$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_4_power.odb flow/global_place.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_4_power.odb $(FLOW_STAMPS)/gpl.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/3_1_global_place.log flow/global_place.tcl
 
-$(FLOW_RESULTS)/3_2_scan.odb: $(FLOW_RESULTS)/3_1_global_place.odb flow/scan.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/3_2_scan.odb: $(FLOW_RESULTS)/3_1_global_place.odb $(FLOW_STAMPS)/scan.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/3_2_scan.log flow/scan.tcl
 
-$(FLOW_RESULTS)/3_3_place.odb: $(FLOW_RESULTS)/3_2_scan.odb flow/place.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/3_3_place.odb: $(FLOW_RESULTS)/3_2_scan.odb $(FLOW_STAMPS)/place.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/3_3_place.log flow/place.tcl
 
 # =============================================================================
 # Clock tree and routing
 # =============================================================================
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place.odb flow/cts.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_3_place.odb $(FLOW_STAMPS)/cts.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/shift_hold.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/4_2_shift_hold.log flow/shift_hold.tcl
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_2_shift_hold.odb $(FLOW_STAMPS)/grt.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_1_grt.log flow/grt.tcl
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_2_route.log flow/route.tcl
 
-$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco.odb flow/final.tcl $(FLOW_SETTINGS)
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
@@ -122,7 +157,8 @@ FLOW_FILL_ARGS ?= -rd no_activ
 
 # The technology file finds its LEFs relative to the DEF's folder, so it is
 # generated for the results folder. Cell views are merged, then the kit's
-# seal ring is added at the die edge and the metal fill inside it.
+# seal ring is added at the die edge, the keep-out is marked as no-fill for
+# every layer, and the kit's fill goes inside the ring.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_BUILD)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -138,8 +174,11 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 	  -rd input=$(abspath $(FLOW_RESULTS))/6_1_merged.gds -rd output=$(abspath $(FLOW_RESULTS))/6_2_sealed.gds \
 	  > $(FLOW_LOGS)/6_2_seal.log 2>&1
+	klayout -zz -r scripts/keep_out_nofill.py -rd def_file=$(abspath $(FLOW_RESULTS))/6_final.def \
+	  -rd input=$(abspath $(FLOW_RESULTS))/6_2_sealed.gds -rd output=$(abspath $(FLOW_RESULTS))/6_3_marked.gds \
+	  > $(FLOW_LOGS)/6_3_nofill.log 2>&1
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) $(FLOW_FILL_ARGS) \
-	  $(abspath $(FLOW_RESULTS))/6_2_sealed.gds > $(FLOW_LOGS)/6_3_fill.log 2>&1
+	  $(abspath $(FLOW_RESULTS))/6_3_marked.gds > $(FLOW_LOGS)/6_4_fill.log 2>&1
 	test -s $@
 
 # =============================================================================

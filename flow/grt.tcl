@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
-read_db $results/4_cts.odb
+read_db $results/4_2_shift_hold.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -24,5 +24,6 @@ detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+route_antennas $reports/5_2_route_drc.rpt
 
 write_db $results/5_2_route.odb

@@ -144,13 +144,18 @@ proc report_timing_summary {file_name title} {
 set clock_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_pad_buffer     sg13g2_buf_16
 set sram_clock_buffer    sg13g2_buf_8
+set sram_clock_sizes     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set port_clock_buffer    sg13g2_buf_8
+set line_trunk_reach     1000.0
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set sram_advance_min     0.8
 set sram_advance_max     1.0
 set hold_margin          0.05
+# A wider shift margin would pad every chain link that is near zero: 0.2 ns
+# put in 6,086 hold buffers.
+set shift_hold_margin    0.05
 
 # Clock arrival of the registers behind each interface, against their clock's
 # mean over all its port registers
@@ -241,6 +246,60 @@ set clock_layer_min      Metal4
 set antenna_diode        sg13g2_antennanp
 set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction as sign-off makes it: via resistance from the technology LEF,
+# where setRC.tcl has a tenth of it for estimates, the nominal rules, and
+# capacitance scaled by the spread of the kit's other rule sets.
+set capacitance_scale    {slow 1.12 fast 0.88}
+
+proc extract_corners {spef_base} {
+  set lef [open $::platform_dir/lef/sg13g2_tech.lef]
+  set text [read $lef]
+  close $lef
+  set tech [ord::get_db_tech]
+  set cut ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^LAYER (\w+)} $line -> name]} {
+      set cut ""
+      set layer $name
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+      set cut $layer
+    } elseif {$cut ne "" && [regexp {^\s*RESISTANCE\s+([\d.]+)} $line -> ohms]} {
+      [$tech findLayer $cut] setResistance $ohms
+      set cut ""
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_base.spef
+  set source [open $spef_base.spef]
+  set spef [read $source]
+  close $source
+  foreach {corner scale} $::capacitance_scale {
+    set scaled [open $spef_base.$corner.spef w]
+    puts -nonewline $scaled [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
+    close $scaled
+    read_spef -corner $corner $spef_base.$corner.spef
+  }
+}
+
+# Antenna repair on the detailed route: each round places diodes and routes
+# the touched nets again, until check_antennas is clean.
+set antenna_rounds       4
+
+proc route_antennas {drc_report} {
+  for {set round 0} {$round < $::antenna_rounds} {incr round} {
+    set violations [check_antennas]
+    puts "Antenna round $round: $violations nets"
+    if {$violations == 0} {
+      return
+    }
+    repair_antennas $::antenna_diode -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
+  puts "Antenna nets after $::antenna_rounds rounds: [check_antennas]"
+}
 
 # =============================================================================
 # Scan
