@@ -17,9 +17,12 @@ signoff-ci:
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout, with the project's own netlist checks
 signoff: flow-final
-	signoff run $(CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
@@ -27,3 +30,4 @@ clean:
 include flow/flow.mk
 include model/model.mk
 include tb/tb.mk
+include tb/netlist.mk

@@ -773,6 +773,43 @@ The run is started by ``bist_start`` or a control cell, and the result
 appears on ``bist_done`` and ``bist_fail`` and in register ``bist_control``.
 Operation is specified in the interface document, section 8.
 
+7.3 Netlist checks
+------------------
+
+Scan shift, memory BIST and the reset state are checked on the netlist
+written from the final database (``make netlist-checks``), because the
+sign-off checks do not trace scan chains. The three benches run in Icarus on
+the kit's cell models and the project's SRAM models. Their flop and latch
+outputs are given a delay of 0.1 ns in a run-time copy of the cell models,
+because with zero delay a flop behind more clock buffers takes the new value
+of the flop before it. The table below gives what each check drives and
+what it requires.
+
+==================  ==========================================================  ============================================================
+Check               Stimulus                                                    Requirement
+==================  ==========================================================  ============================================================
+``scan-shift``      ``test_mode`` and ``scan_enable`` at 1, resets at 1, all    every chain's output follows its input exactly L cycles
+                    three clocks at 25 MHz, a flush of zeros, a walking one     later, L being the chain's flop count, before and after one
+                    through 8 bytes and 64 random bits on each scan input       capture cycle with ``scan_enable`` at 0, which must leave
+                                                                                some flop other than 0
+``bist-netlist``    functional clocks, resets for 400 ns, ``bist_start`` 5 us   ``bist_done`` within 13,318 to 13,326 core cycles of the
+                    later                                                       start pin, ``bist_fail`` at 0, both held for 600 cycles
+``four-state``      functional clocks, resets for 400 ns, idle inputs for       no output other than the two data buses is X or Z at any
+                    10 us                                                       edge of ``core_clk`` or ``line_clk`` after the release
+==================  ==========================================================  ============================================================
+
+The chain lengths are counted in the netlist by following the scan data
+from each ``fabric_rx_data[n]`` pad through buffers to the next flop's
+``SCD`` pin and on to the scan-out multiplexer. Every scan flop must be in
+exactly one chain, and where the scan stage's log is present its lengths
+must agree. The count from the pin to ``bist_done`` includes the start
+synchronizer, since ``bist_done`` is already low after reset.
+``make netlist-checks-cases`` runs the checks on four inputs made from the
+good netlist, each of which must fail: chain 3 with the scan data of its
+100th flop cut, the same flop with its scan enable tied low, a stuck output
+bit in the model of ``elastic_store_1`` (``tests/cases/sram_stuck_bit.sed``)
+and resets that are never asserted.
+
 8 Floorplan
 ===========
 
@@ -1126,6 +1163,17 @@ their run records, and timing is at the slow corner.
        nets over the antenna limit, egress register clock 1.28 ns from the
        pin against 1.1 ns, utilization 56 %. The netlist predates the
        latest ``decellizer`` and ``vtsar_core`` changes
+
+   * - scan shift, memory BIST and four-state reset on the netlist
+       (section 7.3)
+     - Icarus 13, kit cell models
+     - ``6_final.odb`` of the flow run on ``7eaadc1``
+     - passes, 8 chains of 983 (5), 982, 540 and 1,207 flops shift out
+       after exactly their length, ``bist_done`` 13,323 core cycles after
+       the start pin with ``bist_fail`` at 0, no unknown control output in
+       10 us after the resets. The four bad inputs fail as intended. The
+       same results were seen on the placed, clock tree and global route
+       databases of that run
 
 The checks below have not been run.
 

@@ -40,6 +40,7 @@ with the commit and run that gave it.
 | Static IR drop | 1.6% (17.3 mV) | not measured (workload failed on that netlist) | same |
 | Supply electromigration | 0.336 x DCCURRENTDENSITY | not measured | |
 | DRC, LVS | clean | not finished | |
+| Scan shift, memory BIST, four-state reset on the final netlist | pass | pass (8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us) | 7eaadc1, `make netlist-checks` on that run's `6_final.odb` |
 
 Figures at placement use planned clock latencies (registers 1.0 ns after the pin, SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty views at each corner.
 
@@ -50,6 +51,8 @@ Figures at placement use planned clock latencies (registers 1.0 ns after the pin
 | `make ci` | the test command: sign-off function checks (lock, design, bench, mutants) and the flow through global placement with its checks, printing a pass count |
 | `make bench` | the testbench runs under Verilator, one by one, with times |
 | `make model` | the two Murphi models and their failing variants (installs `rumur`; outside CI) |
+| `make netlist-checks` | scan shift through all 8 chains, memory BIST and the four-state reset run (Icarus) on the netlist written from `6_final.odb`, or on `NETLIST_DB=` or `NETLIST=` |
+| `make netlist-checks-cases` | the same checks on four bad inputs made from that netlist, each of which must fail |
 | `make synth`, `make place` | the flow up to synthesis or placement, a database per stage in `build/flow/` |
 | `make flow-final` | the back end to a routed, filled and sealed GDS |
 | `make signoff` | the whole flow from a clean checkout and the full `signoff run` |
@@ -86,7 +89,7 @@ The chip is not signed off. What is closed and what is open:
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI.
 * Open in the function: run `control_faults` fails. The testbench places a structure cell's window in the last superframe, while a structure cell whose payload was dropped in the 660 us credit stall leaves up to 600 us after its window (interface section 4.5). The egress itself now counts the lost windows from the structure cell's first slot and keeps V5 in place. Mutants and coverage are not judged while that run fails, and the five runs take 82 s against the 40 s allowed.
 * Open in the back end: the routed layout (runs eco3 and the first whole sign-off run) was made from the RTL of 16:43 and must be rebuilt on the current RTL. It misses setup by 0.709 ns at sign-off extraction, shift-mode hold on the scan inputs, antenna, slew and capacitance limits and the line port register spread; DRC, LVS, IR drop and electromigration have no figure yet. Each miss is a row of `signoff/pending`.
-* The project's own scripts for scan shift, BIST and the four-state run on the final netlist, supply electromigration, clock trunks and clock targets are not written yet (rows without a colon in `signoff/pending`).
+* The scan shift, BIST and four-state scripts (`make netlist-checks`) pass on the final netlist of the flow run on 7eaadc1 and catch their four bad inputs. That layout is not signed off, so they must be repeated on the next one. The scripts for supply electromigration, clock trunks and clock targets are not written yet (rows without a colon in `signoff/pending`).
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
 * The routing check counts the I/O cells' TopMetal2 bond pads as signal routing above Metal5. That row starts with `tool:`; the router's own report stands in for it and shows every signal wire on Metal1 to Metal5.
 
