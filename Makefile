@@ -11,7 +11,7 @@ all: ci
 
 # Fast checks on the sources
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
 # Everything CI runs, with a pass count
 ci:

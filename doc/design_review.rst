@@ -16,7 +16,10 @@ cases added to the bench, four runs pass and ``control_faults`` fails:
 after a stall in which a path drops eight or more payloads in a row, its
 V5 is misplaced at the egress (57 paths), and a structure cell after a drop
 breaks the window alignment of STS-1 2. That failure is listed in
-``signoff/pending`` and bears on R14. The Murphi results are those of the last ``make model`` run, and the
+``signoff/pending`` and bears on R14. After ``7eaadc1``, with the lost
+windows counted from the structure cell's first slot and the testbench
+placing a structure cell held through the stall in its own superframe, all
+five runs pass. The Murphi results are those of the last ``make model`` run, and the
 flow runs are described in the run records under ``runs/``. A check that
 has not been run is marked so, and no status is inferred from another
 check. The specification, section 12, lists the same results by check.

@@ -1085,30 +1085,35 @@ their run records, and timing is at the slow corner.
      - ``02f3e74``
      - passes, 5 of 5 in about 24 s, 336 paths carried in VT1.5 and 252
        in VC-12
-   * - bench, same runs with the model cases and a 660 us credit stall
+   * - bench, same runs with the model cases, a 660 us credit stall, lost
+       justified windows and withheld frame starts
      - Verilator, sign-off bench step
      - after ``7eaadc1``, lost windows counted by first slot
-     - 4 of 5 pass, 82 s of runs in all against the 40 s allowed.
-       ``control_faults`` fails only where the testbench places a structure
-       cell held through the stall one superframe late (path 83 at
-       2414.427 us, listed in ``signoff/pending``). No V5 is misplaced, no
-       cell is dropped at the receive FIFO, and ``sequence_errors`` reads as
-       expected
+     - passes, 5 of 5, 336 paths carried in VT1.5 and 252 in VC-12. The
+       runs simulate 16.9 ms and took 87 s of CPU time in all, against the
+       40 s allowed (row ``bench_seconds`` in ``signoff/pending``)
+   * - seeded RTL faults: no justification in the first lost window, a gap
+       of five lost cells counted short, bytes used ahead of the first
+       frame start
+     - Verilator, ``make bench-faults``
+     - after ``7eaadc1``
+     - each fails its run (``pointer_events``, ``control_faults``,
+       ``resets``)
    * - ``workload`` and ``vc12`` at ``CDC_FIFO_DEPTH`` 8 and 16
      - Verilator, ``make bench-depth``
      - after ``7eaadc1``
      - pass
    * - coverage
-     - sign-off
-     - run of 17:02
-     - passes
+     - sign-off, ``-j 4``
+     - after ``7eaadc1``, same run as the bench
+     - passes, 97.9 % of lines and 96.8 % of branches
    * - mutants
-     - sign-off
-     - run of 17:02
-     - passes, with five survivors noted: a stuck bit of the pointer
-       interpreter's pack stage, the clock gate test enable, the
-       ``test_mode`` input of ``reset_sync``, the demapper's framed flag and
-       the BIST second operation
+     - sign-off, ``-j 4``
+     - after ``7eaadc1``, same run as the bench
+     - passes, 29 of 30 and 20 of 20 control mutants. The survivor inverts
+       the clock of entry 16 of ``fabric_tx_fifo``, whose inputs come from
+       flops and hold through the cycle, so the entry takes the same word
+       half a cycle early and no zero-delay simulation can tell it apart
    * - fabric link model
      - Rumur
      - ``make model``
@@ -1177,8 +1182,6 @@ their run records, and timing is at the slow corner.
 
 The checks below have not been run.
 
-* Coverage and mutants on the RTL after commit ``02f3e74``, which the
-  sign-off does not judge while ``control_faults`` fails.
 * Sign-off timing at both corners, and routed timing of the current RTL.
 * Power, IR drop and electromigration (section 9).
 * The sign-off electrical check, DRC and LVS.

@@ -26,7 +26,7 @@ step() {
   grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)' "build/ci/$name.log" | sed 's/^/        /' || true
 }
 
-step function  signoff run signoff/vtsar_chip.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step function  signoff run signoff/vtsar_chip.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 step flow      make --no-print-directory flow-ci FLOW_THREADS=6
 
 echo "ci: $passed passed, $failed failed"

@@ -24,9 +24,9 @@ with the commit and run that gave it.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Paths carried at full load | 336 VT1.5 | 336 (`FIGURE carried_paths`), 252 VC-12 | 198bfc9, `signoff --only bench`, runs workload and vc12 |
-| Bench runs | all pass, 40 s in all | 4 of 5 pass, `control_faults` fails on the testbench's window placement; 82 s | after 7eaadc1, `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (not judged since) | 02f3e74, `signoff --only coverage,mutants` |
-| Line and branch coverage | 90% | 97.5%, 96.0% (not judged since) | 02f3e74, same run |
+| Bench runs | all pass, 40 s in all | 5 of 5 pass; 87 s of runs in all (66 s on a lighter load) | after 7eaadc1, `signoff --only bench,coverage,mutants -j 4` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | after 7eaadc1, same run |
+| Line and branch coverage | 90% | 97.9%, 96.8% | after 7eaadc1, same run |
 | Murphi models | no error in 5 min | link 3,575,904 states, 57 s; pipeline 3,391,008 states, 42 s | fdb86c2, `make model` |
 | Logic cells at first synthesis | about 31,000 | 31,614 (`CDC_FIFO_DEPTH` 32) | 198bfc9, CI flow run |
 | Utilization after placement | 53% | 53.89% | 198bfc9, CI flow run |
@@ -48,8 +48,9 @@ Figures at placement use planned clock latencies (registers 1.0 ns after the pin
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants) and the flow through global placement with its checks, printing a pass count |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) and the flow through global placement with its checks, printing a pass count |
 | `make bench` | the testbench runs under Verilator, one by one, with times |
+| `make bench-faults` | each seeded RTL fault of `tests/cases/*.patch` on a copy of `rtl/`, which its bench run must fail (outside CI) |
 | `make model` | the two Murphi models and their failing variants (installs `rumur`; outside CI) |
 | `make netlist-checks` | scan shift through all 8 chains, memory BIST and the four-state reset run (Icarus) on the netlist written from `6_final.odb`, or on `NETLIST_DB=` or `NETLIST=` |
 | `make netlist-checks-cases` | the same checks on four bad inputs made from that netlist, each of which must fail |
@@ -87,7 +88,7 @@ for the models.
 The chip is not signed off. What is closed and what is open:
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI.
-* Open in the function: run `control_faults` fails. The testbench places a structure cell's window in the last superframe, while a structure cell whose payload was dropped in the 660 us credit stall leaves up to 600 us after its window (interface section 4.5). The egress itself now counts the lost windows from the structure cell's first slot and keeps V5 in place. Mutants and coverage are not judged while that run fails, and the five runs take 82 s against the 40 s allowed.
+* Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
 * Open in the back end: the routed layout (runs eco3 and the first whole sign-off run) was made from the RTL of 16:43 and must be rebuilt on the current RTL. It misses setup by 0.709 ns at sign-off extraction, shift-mode hold on the scan inputs, antenna, slew and capacitance limits and the line port register spread; DRC, LVS, IR drop and electromigration have no figure yet. Each miss is a row of `signoff/pending`.
 * The scan shift, BIST and four-state scripts (`make netlist-checks`) pass on the final netlist of the flow run on 7eaadc1 and catch their four bad inputs. That layout is not signed off, so they must be repeated on the next one. The scripts for supply electromigration, clock trunks and clock targets are not written yet (rows without a colon in `signoff/pending`).
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
