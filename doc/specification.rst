@@ -1067,6 +1067,11 @@ The models leave out the points below, which are left to the testbench.
 12 Status of verification
 =========================
 
+The RTL is frozen at commit ``8deb38d``: every bench run passes on it, with
+coverage and mutants above their limits, and the back end is built from it.
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
+
 The checks that have been run are listed below with their latest result.
 Bench runs are named by their ``+test=`` plusarg, flow runs by the names of
 their run records, and timing is at the slow corner.
