@@ -17,11 +17,13 @@ signoff-ci:
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Whole sign-off from a clean checkout, with the project's own netlist checks
+# Whole sign-off from a clean checkout, then the project's own netlist and
+# layout checks on its results
 signoff: flow-final
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 clean:
@@ -31,3 +33,4 @@ include flow/flow.mk
 include model/model.mk
 include tb/tb.mk
 include tb/netlist.mk
+include flow/checks.mk

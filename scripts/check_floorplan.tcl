@@ -3,8 +3,7 @@
 # -----------------------------------------------------------------------------
 # openroad -exit -no_init scripts/check_floorplan.tcl, with FLOW_DB set to the
 # placed database and, for a test case, FLOW_DEF to placements laid over it.
-set flow_dir [file join [file dirname [info script]] .. flow]
-source [file join $flow_dir settings.tcl]
+source [file join [file dirname [info script]] own_checks.tcl]
 
 read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
@@ -24,20 +23,6 @@ foreach lib $slow_libs {
 }
 read_sdc [file join $flow_dir .. constraints func vtsar_chip.sdc]
 
-set failures {}
-proc check {condition message} {
-  global failures
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "PASS $message"
-  } else {
-    puts "FAIL $message"
-    lappend failures $message
-  }
-}
-proc um {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
 proc overlaps {a b} {
   return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
@@ -50,20 +35,7 @@ set die  [$block getDieArea]
 # =============================================================================
 # Standard cells and macros over the core less the keep-out, after placement
 # and before the clock tree: 53%, held within one point.
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set keep_out_area [expr {250.0 * 250.0}]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {($cell_area + $macro_area) / ($core_area - $keep_out_area)}]
+set utilization [lindex [core_utilization $block] 3]
 check {abs($utilization - 0.53) <= 0.01} [format "utilization %.2f%% (target 53%% +/- 1)" [expr {100 * $utilization}]]
 check {abs([$core dx] - [$core dy]) <= 4 * $dbu} [format "core is square (%.2f x %.2f um)" [um [$core dx]] [um [$core dy]]]
 

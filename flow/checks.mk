@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# checks.mk : the project's own layout checks and their failing cases
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Inputs
+# =============================================================================
+# The checks read the final database and the sign-off run's IR and SPEF
+# files. They build nothing, so a missing input fails its check.
+CHECK_WORK    ?= build/checks
+CHECK_THREADS ?= 2
+CHECK_DB      ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_PLACED  ?= $(FLOW_RESULTS)/3_3_place.odb
+SIGNOFF_OUT   ?= build/signoff/vtsar_chip
+CHECK_SPEF    ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+TECH_LEF       = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+CHECK_OPENROAD = CHECK_WORK=$(abspath $(CHECK_WORK)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) \
+  openroad -exit -no_init -threads $(CHECK_THREADS)
+
+OWN_CHECKS = supply-em clock-trunks clock-targets utilization
+
+.PHONY: own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addprefix case-,$(OWN_CHECKS))
+
+# =============================================================================
+# Checks
+# =============================================================================
+# Every check runs, and the count of misses decides.
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
+
+# Straps, rails and via arrays come from the database, currents from the
+# sign-off run's IR analysis of each supply net.
+SUPPLY_SHAPES = $(CHECK_WORK)/supply_shapes.tsv
+WRITE_SHAPES  = CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SHAPES=$(abspath $(SUPPLY_SHAPES)) \
+  $(CHECK_OPENROAD) scripts/supply_shapes.tcl > $(CHECK_WORK)/supply_shapes.log 2>&1 \
+  || { tail -5 $(CHECK_WORK)/supply_shapes.log; exit 1; }
+
+check-supply-em:
+	mkdir -p $(CHECK_WORK)
+	$(WRITE_SHAPES)
+	set -o pipefail; python3 scripts/check_supply_em.py --lef $(TECH_LEF) --shapes $(SUPPLY_SHAPES) \
+	  $(SIGNOFF_OUT)/ir | tee $(CHECK_WORK)/supply_em.log
+
+check-clock-trunks:
+	mkdir -p $(CHECK_WORK)
+	set -o pipefail; CHECK_DB=$(abspath $(CHECK_DB)) $(CHECK_OPENROAD) scripts/check_clock_trunks.tcl \
+	  | tee $(CHECK_WORK)/clock_trunks.log | grep -Ev '^\[INFO|^\[WARNING RCX'
+
+check-clock-targets:
+	mkdir -p $(CHECK_WORK)
+	set -o pipefail; CHECK_DB=$(abspath $(CHECK_DB)) $(CHECK_OPENROAD) scripts/check_clock_targets.tcl \
+	  | tee $(CHECK_WORK)/clock_targets.log | grep -Ev '^\[INFO|^\[WARNING RCX'
+
+check-utilization:
+	mkdir -p $(CHECK_WORK)
+	set -o pipefail; CHECK_DB=$(abspath $(CHECK_PLACED)) $(CHECK_OPENROAD) scripts/check_utilization.tcl \
+	  | tee $(CHECK_WORK)/utilization.log | grep -Ev '^\[INFO'
+	set -o pipefail; CHECK_REPORT_ONLY=1 CHECK_DB=$(abspath $(CHECK_DB)) $(CHECK_OPENROAD) scripts/check_utilization.tcl \
+	  | tee -a $(CHECK_WORK)/utilization.log | grep -Ev '^\[INFO'
+
+# =============================================================================
+# Failing cases
+# =============================================================================
+# Each check must fail on its bad input, for the reason that the input
+# carries.
+own-checks-cases: $(addprefix case-,$(OWN_CHECKS))
+	@echo "Every own check failed on its bad input"
+
+case-supply-em:
+	mkdir -p $(CHECK_WORK)/case_supply_em
+	$(WRITE_SHAPES)
+	python3 tests/cases/supply_current_raised.py $(SIGNOFF_OUT)/ir $(CHECK_WORK)/case_supply_em \
+	  > $(CHECK_WORK)/case_supply_em/raised.txt
+	! python3 scripts/check_supply_em.py --lef $(TECH_LEF) --shapes $(SUPPLY_SHAPES) $(CHECK_WORK)/case_supply_em \
+	  > $(CHECK_WORK)/case_supply_em.log 2>&1
+	grep "^FAIL Metal1 " $(CHECK_WORK)/case_supply_em.log | grep -qF "$$(cat $(CHECK_WORK)/case_supply_em/raised.txt)"
+	@echo "Raised supply current caught: $$(cat $(CHECK_WORK)/case_supply_em/raised.txt)"
+
+case-clock-trunks:
+	mkdir -p $(CHECK_WORK)
+	! CHECK_CASE=$(abspath tests/cases/clock_trunk_single_width.tcl) CHECK_DB=$(abspath $(CHECK_DB)) \
+	  $(CHECK_OPENROAD) scripts/check_clock_trunks.tcl > $(CHECK_WORK)/case_clock_trunks.log 2>&1
+	grep -Eq "^FAIL core_clk net [^ ]+ at double width: 2 of 2 segments narrower" $(CHECK_WORK)/case_clock_trunks.log
+	@echo "Single-width clock trunk caught"
+
+case-clock-targets:
+	mkdir -p $(CHECK_WORK)
+	! CHECK_CASE=$(abspath tests/cases/clock_targets_shifted.tcl) CHECK_DB=$(abspath $(CHECK_DB)) \
+	  $(CHECK_OPENROAD) scripts/check_clock_targets.tcl > $(CHECK_WORK)/case_clock_targets.log 2>&1
+	sed -n 's/^Case: \([^ ]*\) .*/\1/p' $(CHECK_WORK)/case_clock_targets.log > $(CHECK_WORK)/case_clock_targets.pins
+	test $$(wc -l < $(CHECK_WORK)/case_clock_targets.pins) -eq 2
+	while read -r pin; do grep -F "$$pin" $(CHECK_WORK)/case_clock_targets.log | grep -q '^FAIL' || exit 1; \
+	done < $(CHECK_WORK)/case_clock_targets.pins
+	@echo "Shifted egress and SRAM clocks caught"
+
+case-utilization:
+	mkdir -p $(CHECK_WORK)
+	! CHECK_CASE=$(abspath tests/cases/utilization_extra_cells.tcl) CHECK_DB=$(abspath $(CHECK_PLACED)) \
+	  $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECK_WORK)/case_utilization.log 2>&1
+	grep -Eq "^FAIL utilization 5[6-9]\.[0-9]+% of 3_3_place.odb" $(CHECK_WORK)/case_utilization.log
+	@echo "Extra cells on the placed database caught"

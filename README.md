@@ -37,8 +37,12 @@ with the commit and run that gave it.
 | Routed hold WNS | >= 0 | -0.005 ns (func, fast), -2.58 ns (shift, scan-in) | same |
 | Router violations | 0 | 0 | same |
 | Line port register spread | 500 ps | 0.73 ns | same |
-| Static IR drop | 1.6% (17.3 mV) | not measured (workload failed on that netlist) | same |
-| Supply electromigration | 0.336 x DCCURRENTDENSITY | not measured | |
+| Static IR drop | 1.6% (17.3 mV) | VDD 0.72% (7.83 mV), VSS 0.66% at 84.9 mW | flow run at 52ece2d, `signoff --only power,ir` on its `6_final.odb` |
+| Supply electromigration | 0.336 x DCCURRENTDENSITY | 0.940 of it at worst (Metal1 rail, 0.316 mA/um), vias 0.165 at most | same run, `make check-supply-em` |
+| Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.042 mA at most against 0.336 mA; width missed at the pin tapers and on a repair buffer's net of the core trunk | same run, `make check-clock-trunks` |
+| SRAM clock advance | 0.8 to 1.0 ns | 0.770 to 1.166 ns, 11 of 17 pins outside | same run, `make check-clock-targets` |
+| Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.429 ns (board driver and pad included) | same run and check |
+| Utilization | 53% after placement | 53.89% at placement; 57.43% on the final layout with the clock tree, repair buffers and diodes (reported) | same run, `make check-utilization` |
 | DRC, LVS | clean | not finished | |
 | Scan shift, memory BIST, four-state reset on the final netlist | pass | pass (8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us) | 7eaadc1, `make netlist-checks` on that run's `6_final.odb` |
 
@@ -56,7 +60,9 @@ Figures at placement use planned clock latencies (registers 1.0 ns after the pin
 | `make netlist-checks-cases` | the same checks on four bad inputs made from that netlist, each of which must fail |
 | `make synth`, `make place` | the flow up to synthesis or placement, a database per stage in `build/flow/` |
 | `make flow-final` | the back end to a routed, filled and sealed GDS |
-| `make signoff` | the whole flow from a clean checkout and the full `signoff run` |
+| `make signoff` | the whole flow from a clean checkout, the full `signoff run` and the own layout checks |
+| `make own-checks` | supply electromigration, clock trunks, clock targets and utilization on `6_final.odb` and the sign-off run's IR and SPEF files |
+| `make own-checks-cases` | the same checks on four bad inputs made from those files, each of which must fail |
 
 `build/` holds every result and can be a link to a cache folder. Nothing in it
 is committed.
