@@ -19,11 +19,12 @@ check_placement -verbose
 # =============================================================================
 # Detailed route
 # =============================================================================
+# Antennas are repaired in the ECO stage, which routes every net again with
+# the rows free of fill.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-route_antennas $reports/5_2_route_drc.rpt
 
 write_db $results/5_2_route.odb

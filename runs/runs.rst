@@ -153,6 +153,28 @@ each run that decided something, with the record that explains it.
      -
      - 2,458,457
      - fifo_depth32.rst
+   * - run3
+     - 2026-12-23
+     - 7eaadc1, scripts of 52ece2d and later
+     - sizing ECO, final views (no GDS)
+     - -0.036 / 0.418 / 3.399
+     - -0.211
+     - 0.007
+     - 0
+     - 0
+     - 2,620,980
+     - eco_size.rst
+   * - release1
+     - 2026-12-23
+     - 8deb38d (RTL freeze)
+     - first ECO round (antenna rounds)
+     - -2.617 / -0.324 / 3.562 (routed, before repair)
+     - -107.579
+     - -0.994
+     - 0
+     - 0
+     - 
+     - eco_size.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later
