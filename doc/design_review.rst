@@ -112,10 +112,11 @@ check. The specification, section 12, lists the same results by check.
      - serious
      - SRAM clocks 0.8 to 1.0 ns ahead of the register leaves, hold
        checked at both corners.
-     - flow clock tree (run cts1), routed timing (run eco3), sign-off
-       timing at both corners
-     - hold passes at cts1 and routed (+0.004 ns), SRAM advance fails
-       for 3 of 11 macros at cts1 (0.76 to 1.24 ns), sign-off not run
+     - flow clock tree, routed timing and ``make check-clock-targets``
+       (run3), sign-off timing at both corners
+     - hold passes routed (+0.007 ns, run3), SRAM advance fails for 11
+       of 17 clock pins (0.770 to 1.166 ns, run3 after its first ECO
+       round), sign-off not run on the frozen RTL
 
    * - R8
      - At 10 pF the egress output path left 1.15 ns for the clock, and the
@@ -125,9 +126,10 @@ check. The specification, section 12, lists the same results by check.
        pad and 1.1 ns from the ``line_clk`` pin to the egress registers.
      - flow placed timing (run place4), clock tree (run cts1), routed
        timing (run eco3), sign-off timing of the egress ports
-     - outputs pass (+0.178 ns placed, +0.05 ns at cts1, line clock
-       +0.082 ns routed), egress clock fails the 1.1 ns target (1.28 ns
-       routed), sign-off not run
+     - outputs pass (line clock +0.418 ns routed, run3 after the sizing
+       ECO), egress registers 0.859 to 0.943 ns after the ``line_clk``
+       edge at the port in the same run (1.429 ns before the port clock
+       buffers were upsized), sign-off not run on the frozen RTL
 
    * - R9
      - Macros on the east edge left 588 um of rows for 11 egress pads
