@@ -10,8 +10,10 @@ Flow runs of vtsar_chip
 1 Runs
 ======
 
-Every run was made from the working tree on top of commit ``71ebd5c``, with
-the flow changes not yet committed. Timing is at the slow corner with the
+The runs up to eco3 were made from the working tree on top of commit
+``71ebd5c``, with the flow changes not yet committed. Later runs name their
+RTL commit, and run3 and release1 use the back-end scripts of
+``runs/eco_size.rst``. Timing is at the slow corner with the
 5% derate, hold at the worst of the slow and fast corners. Placement runs
 use planned clock latencies (register leaves 1.0 ns after the pin, SRAM
 clocks 0.9 ns ahead of them). Area is standard cells and macros, and
