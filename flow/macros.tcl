@@ -138,4 +138,15 @@ foreach row [$block getRows] {
   }
 }
 
+# A row shorter than the TopMetal1 strap pitch can lie between two straps of
+# its net, so its followpins reach no via stack. Such rows, as between the
+# egress context stack and the keep-out, hold no cells.
+set row_length_min 75.6
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < round($row_length_min * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 write_db $results/2_3_macros.odb
