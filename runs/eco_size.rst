@@ -140,3 +140,20 @@ round when this record was written. A net on which ``repair_antennas`` could
 place no diode was left after four rounds. Its sizing ECO, final views, GDS
 and the whole sign-off run were not made. None of the figures here comes
 from a sign-off run, and the GDS of run3 was not written.
+
+6 Grid check in CI
+==================
+
+The CI flow on the frozen RTL (6 threads, as release1) stopped in its own
+grid check::
+
+   [WARNING PSM-0039] Unconnected instance place22239/VSS at location (2254.037um, 589.982um).
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The rows between the egress context stack and the keep-out are 49.4 um
+long. The TopMetal1 straps of each net lie 75.6 um apart, and the one
+nearest these rows overlaps their east end by 0.48 um only, too little for a
+via stack, so their followpins reach no strap. A buffer placed there had no
+supply. ``flow/macros.tcl`` now removes every row shorter than the strap
+pitch. run3 and release1 were placed before that change and keep the rows,
+so release1 keeps the unconnected buffer.
