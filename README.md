@@ -95,7 +95,7 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI, with coverage and mutants.
 * Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
-* Open in the back end: no layout of the frozen RTL has reached a GDS or a sign-off run yet. Run release1 (frozen RTL) was in its first ECO round at the end of this work. Run3, on the RTL of 7eaadc1 with the same scripts, reached -0.036 ns of setup at 13 core endpoints after the sizing ECO, with hold, antenna and router checks clean and the line port registers within 0.205 ns of their mean, by the flow's own extraction made as sign-off's (`runs/eco_size.rst`). Slew and capacitance still miss on 104 core pins, the clock trunks taper to single width at their pins and behind one repair buffer, and 11 of 17 SRAM clock pins lie outside 0.8 to 1.0 ns. DRC and LVS have no figure on a current layout, and the GDS lacks Activ and GatPoly fill. Each miss is a row of `signoff/pending`.
+* Open in the back end: no layout of the frozen RTL has reached a GDS or a sign-off run yet. Run release1 (frozen RTL) was in its first ECO round at the end of this work. Run3, on the RTL of 7eaadc1 with the same scripts, reached -0.036 ns of setup at 13 core endpoints after the sizing ECO, with hold, antenna and router checks clean and the line port registers within 0.205 ns of their mean, by the flow's own extraction made as sign-off's (`runs/eco_size.rst`). Slew and capacitance still miss on 104 core pins, the clock trunks taper to single width at their pins and behind one repair buffer, and 11 of 17 SRAM clock pins lie outside 0.8 to 1.0 ns. DRC and LVS have no figure on a current layout, and the GDS lacks Activ and GatPoly fill. Run3 and release1 were placed before short rows beside the keep-out were removed, so release1 has one buffer whose supply rail reaches no strap (`runs/eco_size.rst`); the next run starts from the corrected floorplan. Each miss is a row of `signoff/pending`.
 * The scan shift, BIST and four-state scripts (`make netlist-checks`) pass on the final netlist of run3 and catch their four bad inputs. The layout checks (`make own-checks`) ran on run3's first ECO round: supply electromigration passes at 0.940 of the limit, clock trunks and clock targets miss. Both must be repeated on the release layout.
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
 * The routing check counts the I/O cells' TopMetal2 bond pads as signal routing above Metal5. That row starts with `tool:`; the router's own report stands in for it and shows every signal wire on Metal1 to Metal5.
