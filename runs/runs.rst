@@ -177,6 +177,17 @@ each run that decided something, with the record that explains it.
      - 0
      - 
      - eco_size.rst
+   * - ci2
+     - 2026-12-24
+     - c81acff (frozen RTL, rows beside the keep-out removed)
+     - placement (CI flow from a clean clone, 6 threads)
+     - 0.462 / 0.172 / 4.998
+     - 0
+     - -0.325
+     -
+     -
+     -
+     - eco_size.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later

@@ -29,10 +29,10 @@ with the commit and run that gave it.
 | Line and branch coverage | 90% | 97.9%, 96.8% | 9de0a6c, same run |
 | Murphi models | no error in 5 min | link 3,575,904 states, 57 s; pipeline 3,391,008 states, 42 s | fdb86c2, `make model` |
 | Logic cells at synthesis | about 31,000 | 32,055 (`CDC_FIFO_DEPTH` 32) | 8deb38d (RTL freeze), run release1 |
-| Utilization after placement | 53% | 53.89% | 198bfc9, CI flow run |
-| Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.168, line +0.173, fabric +4.975 ns | 198bfc9, `make flow-timing` after the CI flow run |
-| Egress output budget | 6.2 ns | +0.173 ns slack (placed) | 198bfc9, same run |
-| Fabric transmit output budget | 5.2 ns | +0.428 ns slack (placed) | 198bfc9, same run |
+| Utilization after placement | 53% | 53.87% | c81acff (frozen RTL), CI flow run |
+| Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.462, line +0.172, fabric +4.998 ns | c81acff, `flow/timing.tcl` on the CI flow run's placed database |
+| Egress output budget | 6.2 ns | +0.172 ns slack (placed) | c81acff, same run |
+| Fabric transmit output budget | 5.2 ns | +0.488 ns slack (placed) | c81acff, same run |
 | Routed setup WNS, slow corner | >= 0 | core -0.036 ns at 13 endpoints, line +0.418, fabric +3.399 (flow extraction made as sign-off's; no sign-off run yet) | run3 (RTL of 7eaadc1) after the sizing ECO, `runs/eco_size.rst` |
 | Routed hold WNS | >= 0 | +0.007 ns (func); shift repaired before routing (-3.275 ns before repair), not read after it | same |
 | Router violations, antenna nets | 0 | 0, 0 | same |
