@@ -316,12 +316,27 @@ dict for {inst pins} $by_inst {
 
 # The trunk runs from the pad through its buffer to the first level of the
 # tree and to the port clock buffers.
+# The tree builder's wire repeaters (wire*) on a root net, and the line
+# clock's repeater, continue the trunk: each net up to the first level of
+# tree, port or SRAM clock buffers carries the rule.
 dict for {clock pad} $root_pads {
-  assign_ndr -ndr clock_trunk -net [[[$pad findITerm p2c] getNet] getName]
-  assign_ndr -ndr clock_trunk -net [[dict get $trunks $clock] getName]
-}
-if {[$block findNet line_clk_far] ne "NULL"} {
-  assign_ndr -ndr clock_trunk -net line_clk_far
+  set pending [list [[$pad findITerm p2c] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    puts "Trunk net of $clock: [$net getName]"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match clkbuf_* [$inst getName]]
+          && ![regexp {^(port|sram)_clock_buffer_} [$inst getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
 }
 
 # =============================================================================

@@ -2,6 +2,7 @@
 # eco_size.tcl : sizing ECO on the routed database
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] sram_trim.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
@@ -40,7 +41,7 @@ foreach inst [$block getInsts] {
 # =============================================================================
 # Repair by sizing
 # =============================================================================
-# Only gate sizes are changed, so every net keeps its extracted
+# Setup is repaired by gate sizes only, so every net keeps its extracted
 # wires. Buffers added on estimated wires in the first ECO round were given
 # long routes and ended up slower than the paths they mended.
 remove_fillers
@@ -99,6 +100,10 @@ foreach check {-max_slew -max_capacitance} {
 }
 puts "Drivers upsized for slew and capacitance: $upsized"
 
+# Drivers already at their largest size get a buffer on the extracted wire.
+repair_design
+
+trim_sram_clocks 0
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100
 
 # =============================================================================
@@ -108,10 +113,11 @@ repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -sk
 # on changed or moved cells lose their wires.
 set changed {}
 foreach inst [$block getInsts] {
-  if {[$inst isFixed] || ![dict exists $masters [$inst getName]]} {
+  if {[$inst isFixed]} {
     continue
   }
-  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters [$inst getName]]
+      || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

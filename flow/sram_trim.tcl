@@ -1,0 +1,160 @@
+# -----------------------------------------------------------------------------
+# sram_trim.tcl : SRAM clock trim on extracted wires
+# -----------------------------------------------------------------------------
+
+# The taps chosen on placement estimates came out up to 0.27 ns off the
+# advance once routed. Each SRAM clock buffer is resized, and where it is
+# still too early a delay cell goes in front of it. A new cell's input has no
+# extracted node, so pin arrivals are predicted from the old arrival at the
+# buffer input plus what was measured behind the new cell.
+set sram_delay_cells     {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set sram_tap_reach       1000.0
+
+proc core_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Output nets of the core tree's buffers, with their arrival and place
+proc sram_clock_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/X]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"} {
+      continue
+    }
+    lappend taps [list [$output getNet] [get_property $pin arrival_max_rise] {*}[$inst getLocation]]
+  }
+  return $taps
+}
+
+proc trim_sram_clocks {allow_delay} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set mean   [core_register_mean]
+  set target [expr {$mean - $::sram_advance}]
+  puts [format "core_clk register mean %.3f ns, SRAM target %.3f ns" $mean $target]
+  set delay_index 0
+  foreach buffer [$block getInsts] {
+    if {![string match sram_clock_buffer_* [$buffer getName]]} {
+      continue
+    }
+    set name [$buffer getName]
+    set sram_pin ""
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    set delay_ahead [expr {$driver ne "NULL" && [string match sram_clock_delay_* [[$driver getInst] getName]]}]
+    if {$sram_pin eq ""} {
+      continue
+    }
+    set input_arrival [get_property [get_pins $name/A] arrival_max_rise]
+    set start_master  [[$buffer getMaster] getName]
+    set best_master   $start_master
+    set best_delay    ""
+    set best_error    [expr {abs([get_property [get_pins $sram_pin] arrival_max_rise] - $target)}]
+    set start_error   $best_error
+
+    foreach size $::sram_clock_sizes {
+      replace_cell [get_cells $name] $size
+      set predicted [expr {$input_arrival + [get_property [get_pins $sram_pin] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {abs($predicted - $target) < $best_error} {
+        set best_error  [expr {abs($predicted - $target)}]
+        set best_master $size
+      }
+    }
+
+    if {$allow_delay && !$delay_ahead && $best_error > 0.05} {
+      replace_cell [get_cells $name] $best_master
+      set predicted [expr {$input_arrival + [get_property [get_pins $sram_pin] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$predicted < $target} {
+        set delay_name sram_clock_delay_$delay_index
+        incr delay_index
+        set delay [odb::dbInst_create $block [$db findMaster [lindex $::sram_delay_cells 0]] $delay_name]
+        set net [odb::dbNet_create $block $delay_name]
+        $net setSigType CLOCK
+        lassign [$buffer getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        [$buffer findITerm A] disconnect
+        [$delay findITerm A] connect $input_net
+        [$delay findITerm X] connect $net
+        [$buffer findITerm A] connect $net
+        set delay_master ""
+        foreach cell $::sram_delay_cells {
+          foreach size $::sram_clock_sizes {
+            replace_cell [get_cells $delay_name] $cell
+            replace_cell [get_cells $name] $size
+            set predicted [expr {$input_arrival + [get_property [get_pins $sram_pin] arrival_max_rise] - [get_property [get_pins $delay_name/A] arrival_max_rise]}]
+            if {abs($predicted - $target) < $best_error} {
+              set best_error   [expr {abs($predicted - $target)}]
+              set best_master  $size
+              set delay_master $cell
+            }
+          }
+        }
+        if {$delay_master eq ""} {
+          [$buffer findITerm A] disconnect
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $net
+          [$buffer findITerm A] connect $input_net
+        } else {
+          replace_cell [get_cells $delay_name] $delay_master
+          set best_delay $delay_master
+        }
+      }
+    }
+    replace_cell [get_cells $name] $best_master
+
+    # Still too late: an earlier tree net nearer the SRAM, with the wire
+    # delay per micron that the tap search at the tree used.
+    set moved ""
+    set predicted [expr {$input_arrival + [get_property [get_pins $sram_pin] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    if {$allow_delay && !$delay_ahead && $best_delay eq "" && $predicted > $target + 0.05} {
+      set behind [expr {$predicted - $input_arrival}]
+      lassign [$buffer getLocation] x y
+      set best_cost Inf
+      foreach tap [sram_clock_taps] {
+        lassign $tap tap_net tap_arrival tap_x tap_y
+        set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDefUnits])}]
+        set estimate [expr {$tap_arrival + 0.0004 * $length + $behind}]
+        set cost [expr {abs($estimate - $target) + 0.0002 * $length}]
+        if {$length < $::sram_tap_reach && $cost < $best_cost && abs($estimate - $target) < $best_error} {
+          set best_cost $cost
+          set moved $tap_net
+          set moved_error [expr {abs($estimate - $target)}]
+        }
+      }
+      if {$moved ne ""} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $moved
+        set best_error $moved_error
+      }
+    }
+    puts [format "%s (%s): %.3f ns off the target, %s%s%s, %.3f ns predicted" $name $sram_pin $start_error \
+      $best_master [expr {$best_delay eq "" ? "" : " behind $best_delay"}] \
+      [expr {$moved eq "" ? "" : " on [$moved getName]"}] $best_error]
+  }
+  puts [format "core_clk register mean after the trim %.3f ns" [core_register_mean]]
+}
