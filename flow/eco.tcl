@@ -2,7 +2,7 @@
 # eco.tcl : timing repair on extracted wires and a new route
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] sram_trim.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
@@ -37,6 +37,7 @@ global_route -start_incremental
 # no mode times, and gives up there.
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
 trim_sram_clocks 1
+trim_port_clocks
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100

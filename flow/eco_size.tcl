@@ -2,7 +2,7 @@
 # eco_size.tcl : sizing ECO on the routed database
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] sram_trim.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
@@ -104,6 +104,7 @@ puts "Drivers upsized for slew and capacitance: $upsized"
 repair_design
 
 trim_sram_clocks 0
+trim_port_clocks
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100
 
 # =============================================================================

@@ -64,8 +64,8 @@ STAGE_INPUTS_cts        = flow/cts.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_shift_hold = flow/shift_hold.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_grt        = flow/grt.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_route      = flow/route.tcl $(FLOW_SETTINGS)
-STAGE_INPUTS_eco        = flow/eco.tcl flow/sram_trim.tcl $(FLOW_SETTINGS)
-STAGE_INPUTS_eco_size   = flow/eco_size.tcl flow/sram_trim.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco        = flow/eco.tcl flow/clock_trim.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_size   = flow/eco_size.tcl flow/clock_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# sram_trim.tcl : SRAM clock trim on extracted wires
+# clock_trim.tcl : SRAM and port clock trim on extracted wires
 # -----------------------------------------------------------------------------
 
 # The taps chosen on placement estimates came out up to 0.27 ns off the
@@ -157,4 +157,54 @@ proc trim_sram_clocks {allow_delay} {
       [expr {$moved eq "" ? "" : " on [$moved getName]"}] $best_error]
   }
   puts [format "core_clk register mean after the trim %.3f ns" [core_register_mean]]
+}
+
+# Line port clocks: the repeater and each port clock buffer take the size
+# that gives their registers the earliest latest arrival, because the egress
+# registers must see the clock within 1.1 ns of the line_clk pin.
+proc port_register_latest {buffer} {
+  set latest 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^port_clock_buffer_} [$inst getName]]} {
+      set arrival [port_register_latest $inst]
+    } else {
+      set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+proc trim_port_clocks {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  if {[$block findInst line_clk_repeater] ne "NULL"} {
+    lappend buffers [$block findInst line_clk_repeater]
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp {^port_clock_buffer_} [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach buffer $buffers {
+    set name  [$buffer getName]
+    set start [[$buffer getMaster] getName]
+    set before [port_register_latest $buffer]
+    set best_master $start
+    set best_latest $before
+    foreach size {sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell [get_cells $name] $size
+      set latest [port_register_latest $buffer]
+      if {$latest < $best_latest - 0.002} {
+        set best_latest $latest
+        set best_master $size
+      }
+    }
+    replace_cell [get_cells $name] $best_master
+    puts [format "%s: %s, latest register %.3f ns, %s, %.3f ns" $name $start $before $best_master $best_latest]
+  }
 }
