@@ -154,15 +154,16 @@ LAYOUT_GDS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2
 # The SRAM abstracts name bit cells whose layout is inside the SRAM views.
 SRAM_BITKIT  = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-# The kit's Activ and GatPoly fill can take over half an hour on a die of
-# this size, so it is left out unless asked for. The metal fill took five
-# minutes.
+# The kit's own Activ and GatPoly step flattens every device and ran for over
+# half an hour on this die, so the kit fills only the metals and those two
+# layers are filled by scripts/fill_active.py around the placed cells.
 FLOW_FILL_ARGS ?= -rd no_activ
 
 # The technology file finds its LEFs relative to the DEF's folder, so it is
 # generated for the results folder. Cell views are merged, then the kit's
 # seal ring is added at the die edge, the keep-out is marked as no-fill for
-# every layer, and the kit's fill goes inside the ring.
+# every layer, and the kit's metal fill and the Activ and GatPoly fill go
+# inside the ring.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_BUILD)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -181,8 +182,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	klayout -zz -r scripts/keep_out_nofill.py -rd def_file=$(abspath $(FLOW_RESULTS))/6_final.def \
 	  -rd input=$(abspath $(FLOW_RESULTS))/6_2_sealed.gds -rd output=$(abspath $(FLOW_RESULTS))/6_3_marked.gds \
 	  > $(FLOW_LOGS)/6_3_nofill.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) $(FLOW_FILL_ARGS) \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(FLOW_RESULTS))/6_4_metal_fill.gds $(FLOW_FILL_ARGS) \
 	  $(abspath $(FLOW_RESULTS))/6_3_marked.gds > $(FLOW_LOGS)/6_4_fill.log 2>&1
+	klayout -zz -r scripts/fill_active.py -rd input=$(abspath $(FLOW_RESULTS))/6_4_metal_fill.gds \
+	  -rd output=$(abspath $@) > $(FLOW_LOGS)/6_5_fill_active.log 2>&1
 	test -s $@
 
 # =============================================================================
