@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
-read_db $results/5_5_eco_hold.odb
+read_db $results/5_6_eco_setup.odb
 read_corner_libraries
 
 # =============================================================================

@@ -67,6 +67,7 @@ STAGE_INPUTS_route      = flow/route.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco        = flow/eco.tcl flow/clock_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_size   = flow/eco_size.tcl flow/clock_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_hold   = flow/eco_hold.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_setup  = flow/eco_setup.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -138,7 +139,10 @@ $(FLOW_RESULTS)/5_4_eco_size.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/eco
 $(FLOW_RESULTS)/5_5_eco_hold.odb: $(FLOW_RESULTS)/5_4_eco_size.odb $(FLOW_STAMPS)/eco_hold.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_5_eco_hold.log flow/eco_hold.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_5_eco_hold.odb $(FLOW_STAMPS)/final.sum
+$(FLOW_RESULTS)/5_6_eco_setup.odb: $(FLOW_RESULTS)/5_5_eco_hold.odb $(FLOW_STAMPS)/eco_setup.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_6_eco_setup.log flow/eco_setup.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_6_eco_setup.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
