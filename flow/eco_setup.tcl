@@ -142,6 +142,14 @@ foreach inst $changed {
     }
   }
 }
+# The router also rips up wires next to the changed cells, and once left
+# the fabric clock trunk with its pad buffer pin unconnected (DRT-0206).
+# The trunks, with their wide rule, are routed again from their guides.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
