@@ -5,8 +5,18 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
-read_db $results/5_6_eco_setup.odb
+read_db $results/5_7_eco_fanout.odb
 read_corner_libraries
+
+# A net named as an instance gives a wire and a cell of one name in the
+# Verilog netlist, which Yosys refuses (the SRAM clock delay cells).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "Net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
 
 # =============================================================================
 # Views

@@ -68,6 +68,7 @@ STAGE_INPUTS_eco        = flow/eco.tcl flow/clock_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_size   = flow/eco_size.tcl flow/clock_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_hold   = flow/eco_hold.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_setup  = flow/eco_setup.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_fanout = flow/eco_fanout.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -142,7 +143,10 @@ $(FLOW_RESULTS)/5_5_eco_hold.odb: $(FLOW_RESULTS)/5_4_eco_size.odb $(FLOW_STAMPS
 $(FLOW_RESULTS)/5_6_eco_setup.odb: $(FLOW_RESULTS)/5_5_eco_hold.odb $(FLOW_STAMPS)/eco_setup.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_6_eco_setup.log flow/eco_setup.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_6_eco_setup.odb $(FLOW_STAMPS)/final.sum
+$(FLOW_RESULTS)/5_7_eco_fanout.odb: $(FLOW_RESULTS)/5_6_eco_setup.odb $(FLOW_STAMPS)/eco_fanout.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_7_eco_fanout.log flow/eco_fanout.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_7_eco_fanout.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
