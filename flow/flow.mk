@@ -69,6 +69,7 @@ STAGE_INPUTS_eco_size   = flow/eco_size.tcl flow/clock_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_hold   = flow/eco_hold.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_setup  = flow/eco_setup.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_fanout = flow/eco_fanout.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_fix    = flow/eco_fix.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -146,7 +147,10 @@ $(FLOW_RESULTS)/5_6_eco_setup.odb: $(FLOW_RESULTS)/5_5_eco_hold.odb $(FLOW_STAMP
 $(FLOW_RESULTS)/5_7_eco_fanout.odb: $(FLOW_RESULTS)/5_6_eco_setup.odb $(FLOW_STAMPS)/eco_fanout.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_7_eco_fanout.log flow/eco_fanout.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_7_eco_fanout.odb $(FLOW_STAMPS)/final.sum
+$(FLOW_RESULTS)/5_8_eco_fix.odb: $(FLOW_RESULTS)/5_7_eco_fanout.odb $(FLOW_STAMPS)/eco_fix.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_8_eco_fix.log flow/eco_fix.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_8_eco_fix.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
@@ -163,6 +167,8 @@ LAYOUT_GDS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2
                $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
                $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
+SRAM_MACROS  = $(basename $(notdir $(filter $(SRAM_VIEWS)/%,$(LAYOUT_GDS))))
+
 # The SRAM abstracts name bit cells whose layout is inside the SRAM views.
 SRAM_BITKIT  = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
@@ -174,8 +180,9 @@ FLOW_FILL_ARGS ?= -rd no_activ
 # The technology file finds its LEFs relative to the DEF's folder, so it is
 # generated for the results folder. Cell views are merged, then the kit's
 # seal ring is added at the die edge, the keep-out is marked as no-fill for
-# every layer, and the kit's metal fill and the Activ and GatPoly fill go
-# inside the ring.
+# every layer, and the kit's metal fill goes inside the ring. Inside the core
+# the kit's metal fill is replaced by the denser fill of scripts/fill_metal.py,
+# and the Activ and GatPoly fill follows.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_BUILD)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -196,8 +203,11 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	  > $(FLOW_LOGS)/6_3_nofill.log 2>&1
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(FLOW_RESULTS))/6_4_metal_fill.gds $(FLOW_FILL_ARGS) \
 	  $(abspath $(FLOW_RESULTS))/6_3_marked.gds > $(FLOW_LOGS)/6_4_fill.log 2>&1
-	klayout -zz -r scripts/fill_active.py -rd input=$(abspath $(FLOW_RESULTS))/6_4_metal_fill.gds \
-	  -rd output=$(abspath $@) > $(FLOW_LOGS)/6_5_fill_active.log 2>&1
+	klayout -zz -r scripts/fill_metal.py -rd def_file=$(abspath $(FLOW_RESULTS))/6_final.def \
+	  -rd macros="$(SRAM_MACROS)" -rd input=$(abspath $(FLOW_RESULTS))/6_4_metal_fill.gds \
+	  -rd output=$(abspath $(FLOW_RESULTS))/6_5_core_fill.gds > $(FLOW_LOGS)/6_5_fill_metal.log 2>&1
+	klayout -zz -r scripts/fill_active.py -rd input=$(abspath $(FLOW_RESULTS))/6_5_core_fill.gds \
+	  -rd output=$(abspath $@) > $(FLOW_LOGS)/6_6_fill_active.log 2>&1
 	test -s $@
 
 # =============================================================================

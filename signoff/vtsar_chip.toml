@@ -185,8 +185,8 @@ reason = "each reset pin is asserted asynchronously and released through the two
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.*.wr_published_gray", "u_core.*.rd_published_gray", "u_core.*.wr_published[4]", "u_core.fabric_rx_port.credit_gray", "u_core.fabric_rx_port.error_toggle", "u_core.*handshake.a_request", "u_core.*handshake.a_acknowledge", "u_core.*handshake.b_request", "u_core.*handshake.b_acknowledge"]
-reason = "Gray-coded FIFO pointers and credit count, event toggles and reset handshake levels, each captured by a two-flop sync_cell; wr_published[4] is the pointer's top bit, which synthesis shares between the binary and the Gray count"
+from   = ["u_core.*.wr_published_gray", "u_core.*.rd_published_gray", "u_core.*.wr_published[5]", "u_core.fabric_rx_port.credit_gray", "u_core.fabric_rx_port.error_toggle", "u_core.*handshake.a_request", "u_core.*handshake.a_acknowledge", "u_core.*handshake.b_request", "u_core.*handshake.b_acknowledge"]
+reason = "Gray-coded FIFO pointers and credit count, event toggles and reset handshake levels, each captured by a two-flop sync_cell; wr_published[5] is the top bit of the 6-bit pointer (depth 32), which synthesis shares between the binary and the Gray count"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,162 @@
+..
+   -----------------------------------------------------------------------------
+   release2.rst : first layout of the frozen RTL to GDS and sign-off
+   -----------------------------------------------------------------------------
+
+=================================================
+Run release2, frozen RTL to GDS and sign-off
+=================================================
+
+1 Run
+=====
+
+release2 is the frozen RTL (``8deb38d``) taken from a clean build folder
+through every flow stage to a sealed and filled GDS, at 8 threads
+(``make -f flow/flow.mk flow-final FLOW_THREADS=8``). It starts from the
+floorplan without short rows beside the keep-out. The back-end scripts are
+those of ``8bc9778`` to ``5e1c8f4``; stages whose script changed during the
+run were started again from their input database, so each database was
+made by the committed script of its stage. The whole ``signoff run`` then
+read its final database and GDS (section 5).
+
+2 Stages
+========
+
+The table gives the worst setup slack of each clock group and the worst hold
+slack over both corners at the start of each stage, with the test pins at
+their functional values. Up to global route the figures come from placement
+or global-route estimates, from the first ECO round on from the flow's
+extraction made as sign-off's (``extract_corners``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database read
+     - core_clk setup (ns)
+     - line_clk setup (ns)
+     - Hold (ns)
+     - What the stage changed
+   * - clock tree, placement estimates
+     - -0.252 (2)
+     - -0.141 (11)
+     - +0.050
+     - shift-mode hold: 691 buffers (-3.001 ns before)
+   * - global route
+     - -0.347 (3)
+     - -0.070 (11)
+     - +0.046
+     - detailed route, 0 violations
+   * - detailed route (first ECO round)
+     - -1.467 (68)
+     - -0.059 (10)
+     - -0.150
+     - SRAM clock trim, 18 buffers, 12 resized, 79 hold buffers, full new
+       route, antenna rounds 11, 1, 0 nets
+   * - first ECO round (sizing ECO)
+     - -0.231 (13)
+     - -0.065 (12)
+     - -0.040
+     - 21 drivers upsized, 9 buffers, egress clock repeater, 36 cells
+       changed, 66 nets routed again
+   * - sizing ECO (hold ECO)
+     - -0.604 (10)
+     - -0.002 (1)
+     - -0.033
+     - 37 hold buffers in the functional values, 78 cells changed
+   * - hold ECO (setup ECO)
+     - -0.628 (10)
+     - -0.001 (1)
+     - +0.032
+     - 3 gates upsized
+   * - setup ECO (fanout ECO)
+     - +0.061
+     - -0.001 (1)
+     - +0.032
+     - 3 drivers over the fanout limit of 8 split
+   * - final database
+     - +0.012
+     - -0.053 (1)
+     - +0.032
+     -
+
+3 Causes and fixes
+==================
+
+The clock trunk rule now follows the tree builder's wire repeater on the core
+root net (``net24383`` behind ``wire24384``), which had run 1,100 um at
+single width in run3.
+
+The SRAM taps were chosen on placement estimates and came out 0.01 to
+0.27 ns off the 0.9 ns advance once routed. ``flow/clock_trim.tcl`` trims
+them on the extracted wires of the first ECO round: each SRAM clock buffer
+takes the size that brings its pins nearest the target, a
+``sg13g2_dlygate4sd*`` goes in front of a buffer that is still early, and a
+late one moves to an earlier tree net within 1,000 um. Two delay cells and
+two moves were made, and the predicted error was 0.05 ns or less for 9 of
+the 11 SRAMs.
+
+The egress registers were 1.48 ns after the ``line_clk`` pin at the tree
+and 1.64 ns once routed, behind the pad buffer, the line clock repeater and
+their port clock buffers. The sizing ECO hangs them on a repeater of their
+own fed from the trunk, which removes one buffer level. The fanout ECO later
+split that repeater, because 11 registers break Liberty's fanout limit of
+8::
+
+   line_clk_repeater_egress/X                8     11     -3 (VIOLATED)
+
+The sizing ECO's ``repair_design`` sized its buffers on wire-load estimates,
+because new nets have no extracted wires (``EST-0027``), and the routed
+result was worse than before::
+
+   9    0.194    1.223    0.924    4.476 ^ fanout25831/X (sg13g2_buf_1)
+   2    0.245    1.536    1.269    8.183 ^ u_core/egress_context/_3894_/Y (sg13g2_inv_1)
+
+The setup ECO sizes again on a fresh extraction, and three gates took the
+core from -0.628 ns to +0.061 ns.
+
+The hold ECO's first detailed route left the fabric clock trunk open at its
+pad buffer, a net that it had not changed::
+
+   Error: checkConnectivity break, net fabric_clk_core
+   [ERROR DRT-0206] checkConnectivity error.
+
+The hold, setup and fanout ECOs now route every net with the trunk rule
+again from its guides, and the route then closed.
+
+The SRAM clock delay cells and their output nets had the same name, which
+the Verilog netlist cannot hold, and Yosys refused the final netlist in the
+first sign-off attempt::
+
+   ERROR: Cannot add cell `\sram_clock_delay_2' because a signal with the same name was already created
+
+The final stage now renames such nets.
+
+4 Final database
+================
+
+The flow's own figures on the final database (``flow/final.tcl``, slow
+corner for setup, both corners for hold) were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core_clk, line_clk, fabric_clk setup WNS
+     - +0.012, -0.053, +3.601 ns
+   * - Hold WNS
+     - +0.032 ns
+   * - Worst path
+     - ``fabric_tx_data[13]``: register clock 1.615 ns after the pin,
+       0.187 pF from its Q to the pad
+   * - Egress registers after the ``line_clk`` edge at the port
+     - 1.279 to 1.290 ns
+   * - Line port registers, worst distance from the mean
+     - 0.351 ns (fabric transmit)
+   * - Antenna nets (``check_antennas``)
+     - 0
+   * - Utilization with tree, repair buffers and diodes
+     - 57%
+
+The fanout ECO added load to the line clock trunk, which moved the fabric
+transmit registers behind ``line_clk_repeater`` about 0.05 ns later.
