@@ -112,11 +112,11 @@ check. The specification, section 12, lists the same results by check.
      - serious
      - SRAM clocks 0.8 to 1.0 ns ahead of the register leaves, hold
        checked at both corners.
-     - flow clock tree, routed timing and ``make check-clock-targets``
-       (run3), sign-off timing at both corners
-     - hold passes routed (+0.007 ns, run3), SRAM advance fails for 11
-       of 17 clock pins (0.770 to 1.166 ns, run3 after its first ECO
-       round), sign-off not run on the frozen RTL
+     - flow clock tree and SRAM clock trim on extracted wires,
+       ``make check-clock-targets`` and the whole sign-off run (release2)
+     - functional hold passes at all three corners in sign-off (release2);
+       15 of 17 SRAM clock pins lie 0.850 to 0.964 ns ahead, the two cell
+       assembly SRAMs 1.078 ns (release2, ``make check-clock-targets``)
 
    * - R8
      - At 10 pF the egress output path left 1.15 ns for the clock, and the
@@ -124,12 +124,14 @@ check. The specification, section 12, lists the same results by check.
      - serious
      - ``sg13g2_IOPadOut30mA`` on the egress outputs, a buffer at the clock
        pad and 1.1 ns from the ``line_clk`` pin to the egress registers.
-     - flow placed timing (run place4), clock tree (run cts1), routed
-       timing (run eco3), sign-off timing of the egress ports
-     - outputs pass (line clock +0.418 ns routed, run3 after the sizing
-       ECO), egress registers 0.859 to 0.943 ns after the ``line_clk``
-       edge at the port in the same run (1.429 ns before the port clock
-       buffers were upsized), sign-off not run on the frozen RTL
+     - flow placed timing (run place4), clock tree (run cts1), the egress
+       clock repeater of the sizing ECO, sign-off timing of the egress
+       ports (release2)
+     - egress outputs pass in sign-off (release2); the egress registers
+       are 1.279 to 1.290 ns after the ``line_clk`` edge at the port,
+       against 1.1 ns, and sign-off's port register check wants them
+       within 0.5 ns of the mean of all line_clk registers (1.759 ns), so
+       the line clock tree's own latency must come down for both to hold
 
    * - R9
      - Macros on the east edge left 588 um of rows for 11 egress pads

@@ -14,7 +14,7 @@ release2 is the frozen RTL (``8deb38d``) taken from a clean build folder
 through every flow stage to a sealed and filled GDS, at 8 threads
 (``make -f flow/flow.mk flow-final FLOW_THREADS=8``). It starts from the
 floorplan without short rows beside the keep-out. The back-end scripts are
-those of ``8bc9778`` to ``5e1c8f4``; stages whose script changed during the
+those of ``8bc9778`` to ``da9c69b``; stages whose script changed during the
 run were started again from their input database, so each database was
 made by the committed script of its stage. The whole ``signoff run`` then
 read its final database and GDS (section 5).
@@ -160,3 +160,50 @@ corner for setup, both corners for hold) were:
 
 The fanout ECO added load to the line clock trunk, which moved the fabric
 transmit registers behind ``line_clk_repeater`` about 0.05 ns later.
+
+5 Sign-off run
+==============
+
+``signoff run signoff/vtsar_chip.toml -j 8`` read release2's final database
+and GDS. Its verdicts, as far as the run had got when this record was
+written, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, bench, parasitics, grid, coverage,
+       corners, macros, constrained, exceptions, sdc
+     - pass
+   * - structure, antenna, equiv, power, ir
+     - pass (each failed only on its own pending row, now removed)
+   * - crossings
+     - failed on the entry ``wr_published[4]``; with ``wr_published[5]``,
+       the top bit of the 6-bit pointers, ``--only crossings`` passed
+       6 of 6
+   * - slack
+     - output setup -0.053 ns at ``fabric_tx_data[13]`` (slow), shift
+       hold -0.054, -0.284 and -0.348 ns at slow, typical and fast on the
+       scan input ``fabric_rx_data[3]``; functional setup and hold pass at
+       every corner
+   * - electrical
+     - 25 slew and 24 capacitance misses at the slow corner, 10 and 2
+       capacitance misses at typical and fast
+   * - clocks
+     - line_clk port registers 0.864 ns (slow) and 0.587 ns (typical)
+       from the clock's mean of 1.759 ns, limit 0.5 ns; clock pin slew
+       210 ps at 14 pins at typical, limit 150 ps
+   * - routing
+     - the ``tool:`` row: 72 ports on the TopMetal2 bond pads
+
+Power on the workload was 83.0 mW, and the static drop 0.72% on VDD
+(7.83 mV) and 0.64% on VSS (6.86 mV). Supply electromigration
+(``make check-supply-em`` on the run's currents) passes at 0.872 of the
+limit, on a Metal1 followpin of VSS.
+
+The port register check takes the mean over every line_clk register, not
+over the port registers alone as the flow's report did. The ingress
+registers, hung from the trunk at 0.895 ns, are then 0.864 ns early, while
+the egress registers must stay within 1.1 ns of the pin. Both hold only if
+the line clock tree's own latency comes down by about 0.3 ns.

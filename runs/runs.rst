@@ -188,6 +188,17 @@ each run that decided something, with the record that explains it.
      -
      -
      - eco_size.rst
+   * - release2
+     - 2026-12-24
+     - da9c69b (frozen RTL, all ECO stages)
+     - GDS and whole sign-off run (sign-off figures)
+     - 0.012 / -0.053 / 3.601 (flow final views; sign-off: functional setup met but at fabric_tx_data[13], -0.053)
+     - -0.053
+     - -0.348 (shift, fast)
+     - 0
+     - 0
+     - 2,627,617
+     - release2.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later

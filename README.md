@@ -12,9 +12,10 @@ pointers and maps the paths onto the outgoing Telecom bus. The core runs at
 ![vtsar_chip, routed with seal ring and fill](doc/images/routed.png)
 
 The chip is **not signed off**. The function checks (bench, coverage,
-mutants), the Murphi models and the flow through placement pass; the routed
-back end and the whole sign-off run are open (see the status below and
-`signoff/pending`).
+mutants), the Murphi models and the flow through placement pass. The frozen
+RTL has been taken to a sealed and filled GDS (run release2), and a whole
+`signoff run` on it passes 22 checks and leaves slack, electrical, clocks
+and the decks open (see the status below and `signoff/pending`).
 
 ## Targets and results
 
@@ -33,18 +34,19 @@ with the commit and run that gave it.
 | Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.462, line +0.172, fabric +4.998 ns | c81acff, `flow/timing.tcl` on the CI flow run's placed database |
 | Egress output budget | 6.2 ns | +0.172 ns slack (placed) | c81acff, same run |
 | Fabric transmit output budget | 5.2 ns | +0.488 ns slack (placed) | c81acff, same run |
-| Routed setup WNS, slow corner | >= 0 | core -0.036 ns at 13 endpoints, line +0.418, fabric +3.399 (flow extraction made as sign-off's; no sign-off run yet) | run3 (RTL of 7eaadc1) after the sizing ECO, `runs/eco_size.rst` |
-| Routed hold WNS | >= 0 | +0.007 ns (func); shift repaired before routing (-3.275 ns before repair), not read after it | same |
-| Router violations, antenna nets | 0 | 0, 0 | same |
-| Line port register spread | 500 ps | 0.205 ns | same |
-| Static IR drop | 1.6% (17.3 mV) | VDD 0.72% (7.83 mV), VSS 0.66% at 84.9 mW | run3 after its first ECO round (scripts of 52ece2d), `signoff --only power,ir` on its `6_final.odb` |
-| Supply electromigration | 0.336 x DCCURRENTDENSITY | 0.940 of it at worst (Metal1 rail, 0.316 mA/um), vias 0.165 at most | same run, `make check-supply-em` |
-| Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.042 mA at most against 0.336 mA; width missed at the pin tapers and on a repair buffer's net of the core trunk | same run, `make check-clock-trunks` |
-| SRAM clock advance | 0.8 to 1.0 ns | 0.770 to 1.166 ns, 11 of 17 pins outside | same run, `make check-clock-targets` |
-| Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.429 ns after the first ECO round; 0.943 ns after the sizing ECO took the port clock buffers to `sg13g2_buf_16` (flow report) | same run and check; run3, `runs/eco_size.rst` |
-| Utilization | 53% after placement | 53.89% at placement; 57.43% on the final layout with the clock tree, repair buffers and diodes (reported) | same run, `make check-utilization` |
-| DRC, LVS | clean | not run on a current layout | |
-| Scan shift, memory BIST, four-state reset on the final netlist | pass | pass (8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us) | run3 (RTL of 7eaadc1) after its first ECO round, `make netlist-checks` on its `6_final.odb` |
+| Setup and hold, every mode and corner (sign-off) | >= 0 | functional setup and hold pass at all three corners; output setup -0.053 ns at `fabric_tx_data[13]`, shift hold -0.348 ns (fast) at one scan input | release2 (RTL 8deb38d, flow of da9c69b), whole `signoff run` |
+| Slew, capacitance, fanout (sign-off) | Liberty limits | 25 slew and 24 capacitance pins over at the slow corner, fanout clean | same |
+| Line port registers from the mean of all line_clk registers (sign-off) | 500 ps | 0.864 ns (slow), 0.587 ns (typical) | same |
+| Clock pin slew at typical (sign-off) | 150 ps | 210 ps at 14 of 7,679 pins | same |
+| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, equivalence, structure | pass | pass | same |
+| Workload power | reported | 83.0 mW (sum of the instances' power in the sign-off power report) | same |
+| Static IR drop | 1.6% (17.3 mV) | VDD 0.72% (7.83 mV), VSS 0.64% (6.86 mV) | same |
+| SRAM clock advance | 0.8 to 1.0 ns | 0.850 to 0.964 ns at 15 of 17 pins, 1.078 ns at the two cell assembly SRAMs | release2, `make check-clock-targets` |
+| Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.279 to 1.290 ns | same |
+| Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.055 mA at most against 0.336 mA; width missed at the pad pin tapers and on the egress repeaters' register nets | release2, `make check-clock-trunks` |
+| Utilization | 53% after placement | 53.87% placed; 57.42% on the final layout with tree, repair buffers and diodes (reported) | release2, `make check-utilization` |
+| DRC, LVS | clean | the whole run had not finished its decks when this was written | release2 |
+| Scan shift, memory BIST, four-state reset on the final netlist | pass | pass on run3's final netlist (RTL of 7eaadc1); not run on release2 | run3, `make netlist-checks` |
 
 Figures at placement use planned clock latencies (registers 1.0 ns after the pin, SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty views at each corner.
 
@@ -95,8 +97,9 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI, with coverage and mutants.
 * Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
-* Open in the back end: no layout of the frozen RTL has reached a GDS or a sign-off run yet. Run release1 (frozen RTL) was in its first ECO round at the end of this work. Run3, on the RTL of 7eaadc1 with the same scripts, reached -0.036 ns of setup at 13 core endpoints after the sizing ECO, with hold, antenna and router checks clean and the line port registers within 0.205 ns of their mean, by the flow's own extraction made as sign-off's (`runs/eco_size.rst`). Slew and capacitance still miss on 104 core pins, the clock trunks taper to single width at their pins and behind one repair buffer, and 11 of 17 SRAM clock pins lie outside 0.8 to 1.0 ns. DRC and LVS have no figure on a current layout, and the GDS lacks Activ and GatPoly fill. Run3 and release1 were placed before short rows beside the keep-out were removed, so release1 has one buffer whose supply rail reaches no strap (`runs/eco_size.rst`); the next run starts from the corrected floorplan. Each miss is a row of `signoff/pending`.
-* The scan shift, BIST and four-state scripts (`make netlist-checks`) pass on the final netlist of run3 and catch their four bad inputs. The layout checks (`make own-checks`) ran on run3's first ECO round: supply electromigration passes at 0.940 of the limit, clock trunks and clock targets miss. Both must be repeated on the release layout.
+* Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power and IR. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC, LVS, gate-level simulation and the RTL match had not finished when this was written.
+* A last ECO stage (`flow/eco_fix.tcl`) buffers the 37 slew, capacitance and port drivers and repairs shift hold on the shift constraints, and `scripts/fill_metal.py` fills the core's metal more densely (5 of 24 low density windows left on release1's layout). Neither is in release2's GDS or judged by a sign-off run yet.
+* The own layout checks on release2: supply electromigration needs the IR run's currents and was not run on it (0.940 of the limit on run3); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns, and the egress registers are 1.29 ns after the pin against 1.1 ns. The scan shift, BIST and four-state scripts passed on run3's final netlist.
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
 * The routing check counts the I/O cells' TopMetal2 bond pads as signal routing above Metal5. That row starts with `tool:`; the router's own report stands in for it and shows every signal wire on Metal1 to Metal5.
 
