@@ -38,15 +38,16 @@ with the commit and run that gave it.
 | Slew, capacitance, fanout (sign-off) | Liberty limits | 25 slew and 24 capacitance pins over at the slow corner, fanout clean | same |
 | Line port registers from the mean of all line_clk registers (sign-off) | 500 ps | 0.864 ns (slow), 0.587 ns (typical) | same |
 | Clock pin slew at typical (sign-off) | 150 ps | 210 ps at 14 of 7,679 pins | same |
-| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, equivalence, structure | pass | pass | same |
+| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, equivalence, structure, gate-level simulation | pass | pass | same |
 | Workload power | reported | 83.0 mW (sum of the instances' power in the sign-off power report) | same |
 | Static IR drop | 1.6% (17.3 mV) | VDD 0.72% (7.83 mV), VSS 0.64% (6.86 mV) | same |
+| Supply electromigration | 0.336 x DCCURRENTDENSITY | 0.872 of it at worst (Metal1 followpin of VSS, 0.293 mA/um), vias 0.165 at most | release2, `make check-supply-em` on the sign-off run's currents |
 | SRAM clock advance | 0.8 to 1.0 ns | 0.850 to 0.964 ns at 15 of 17 pins, 1.078 ns at the two cell assembly SRAMs | release2, `make check-clock-targets` |
 | Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.279 to 1.290 ns | same |
 | Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.055 mA at most against 0.336 mA; width missed at the pad pin tapers and on the egress repeaters' register nets | release2, `make check-clock-trunks` |
 | Utilization | 53% after placement | 53.87% placed; 57.42% on the final layout with tree, repair buffers and diodes (reported) | release2, `make check-utilization` |
 | DRC, LVS | clean | the whole run had not finished its decks when this was written | release2 |
-| Scan shift, memory BIST, four-state reset on the final netlist | pass | pass on run3's final netlist (RTL of 7eaadc1); not run on release2 | run3, `make netlist-checks` |
+| Scan shift, memory BIST, four-state reset on the final netlist | pass | pass: 8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us | release2, `make netlist-checks` on its `6_final.odb` |
 
 Figures at placement use planned clock latencies (registers 1.0 ns after the pin, SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty views at each corner.
 
@@ -97,9 +98,9 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI, with coverage and mutants.
 * Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
-* Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power and IR. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC, LVS, gate-level simulation and the RTL match had not finished when this was written.
+* Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power, IR and gate-level simulation. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC, LVS and the RTL match had not finished when this was written.
 * A last ECO stage (`flow/eco_fix.tcl`) buffers the 37 slew, capacitance and port drivers and repairs shift hold on the shift constraints, and `scripts/fill_metal.py` fills the core's metal more densely (5 of 24 low density windows left on release1's layout). Neither is in release2's GDS or judged by a sign-off run yet.
-* The own layout checks on release2: supply electromigration needs the IR run's currents and was not run on it (0.940 of the limit on run3); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns, and the egress registers are 1.29 ns after the pin against 1.1 ns. The scan shift, BIST and four-state scripts passed on run3's final netlist.
+* The own layout checks on release2: supply electromigration passes at 0.872 of the limit (Metal1 followpin of VSS); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns, and the egress registers are 1.29 ns after the pin against 1.1 ns. The scan shift, BIST and four-state scripts pass on release2's final netlist.
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
 * The routing check counts the I/O cells' TopMetal2 bond pads as signal routing above Metal5. That row starts with `tool:`; the router's own report stands in for it and shows every signal wire on Metal1 to Metal5.
 
