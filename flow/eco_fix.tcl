@@ -84,17 +84,27 @@ foreach path [find_timing_paths -to [get_ports {egress_* fabric_tx_*}] -path_del
   }
 }
 
+puts "Drivers to buffer: [join [dict keys $drivers] {, }]"
 set buffered 0
 set dbu [$block getDefUnits]
 foreach driver_name [dict keys $drivers] {
-  set driver [get_pins $driver_name]
-  set net [get_nets -of_objects $driver]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-  set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+  set iterm [sta::sta_to_db_pin [get_pins $driver_name]]
+  set inst  [$iterm getInst]
+  set net   [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   set size [expr {[[$inst getMaster] isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_16"}]
-  insert_buffer -net [get_full_name $net] -buffer_cell $size \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] eco_buffer_$buffered]
+  set buffer_net [odb::dbNet_create $block eco_buffer_net_$buffered]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $buffer_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffer_net
   incr buffered
 }
 puts "Drivers buffered for slew and capacitance: $buffered"

@@ -70,6 +70,7 @@ STAGE_INPUTS_eco_hold   = flow/eco_hold.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_setup  = flow/eco_setup.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_fanout = flow/eco_fanout.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_fix    = flow/eco_fix.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_final  = flow/eco_final.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -150,7 +151,10 @@ $(FLOW_RESULTS)/5_7_eco_fanout.odb: $(FLOW_RESULTS)/5_6_eco_setup.odb $(FLOW_STA
 $(FLOW_RESULTS)/5_8_eco_fix.odb: $(FLOW_RESULTS)/5_7_eco_fanout.odb $(FLOW_STAMPS)/eco_fix.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_8_eco_fix.log flow/eco_fix.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_8_eco_fix.odb $(FLOW_STAMPS)/final.sum
+$(FLOW_RESULTS)/5_9_eco_final.odb: $(FLOW_RESULTS)/5_8_eco_fix.odb $(FLOW_STAMPS)/eco_final.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_9_eco_final.log flow/eco_final.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_9_eco_final.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
