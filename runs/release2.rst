@@ -176,8 +176,10 @@ written, were:
    * - lock, design, size, placement, bench, parasitics, grid, coverage,
        corners, macros, constrained, exceptions, sdc
      - pass
-   * - structure, antenna, equiv, power, ir
+   * - structure, antenna, equiv, power, ir, gatesim, rtl
      - pass (each failed only on its own pending row, now removed)
+   * - mutants
+     - pass
    * - crossings
      - failed on the entry ``wr_published[4]``; with ``wr_published[5]``,
        the top bit of the 6-bit pointers, ``--only crossings`` passed
@@ -207,3 +209,45 @@ over the port registers alone as the flow's report did. The ingress
 registers, hung from the trunk at 0.895 ns, are then 0.864 ns early, while
 the egress registers must stay within 1.1 ns of the pin. Both hold only if
 the line clock tree's own latency comes down by about 0.3 ns.
+
+6 Buffer ECO after the sign-off run
+===================================
+
+``flow/eco_fix.tcl`` works on release2's fanout ECO database, in a copy of
+the build folder so that the sign-off run's inputs stayed as they were. It
+puts a ``sg13g2_buf_16`` (``sg13g2_buf_4`` at an SRAM output) beside each
+of the 37 drivers that sign-off's slew and capacitance misses and the
+failing output port named, and repairs hold on the shift constraints (5
+buffers). Its first two attempts stopped, once in ``insert_buffer``::
+
+   3# odb::_dbBlock::makeNewName ... 4# odb::dbBlock::makeNewInstName
+
+and once on an instance name with brackets that the database holds
+escaped. The buffers are now made through odb.
+
+The flow's final views of that database were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release2
+     - After the buffer ECO
+   * - core_clk setup WNS
+     - +0.012
+     - -0.349 (4 endpoints)
+   * - line_clk setup WNS
+     - -0.053
+     - -0.027
+   * - Hold WNS
+     - +0.032
+     - +0.001
+   * - Slew and capacitance misses in the core
+     - 49
+     - 2
+   * - Fanout misses
+     - 0
+     - 2 (buffers that took nets of 9 and 10 loads)
+
+A last round (``flow/eco_final.tcl``) splits the two buffers and sizes the
+four paths again, as the fanout ECO did.

@@ -38,7 +38,7 @@ with the commit and run that gave it.
 | Slew, capacitance, fanout (sign-off) | Liberty limits | 25 slew and 24 capacitance pins over at the slow corner, fanout clean | same |
 | Line port registers from the mean of all line_clk registers (sign-off) | 500 ps | 0.864 ns (slow), 0.587 ns (typical) | same |
 | Clock pin slew at typical (sign-off) | 150 ps | 210 ps at 14 of 7,679 pins | same |
-| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, equivalence, structure, gate-level simulation | pass | pass | same |
+| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, equivalence, structure, gate-level simulation, RTL match, mutants | pass | pass | same |
 | Workload power | reported | 83.0 mW (sum of the instances' power in the sign-off power report) | same |
 | Static IR drop | 1.6% (17.3 mV) | VDD 0.72% (7.83 mV), VSS 0.64% (6.86 mV) | same |
 | Supply electromigration | 0.336 x DCCURRENTDENSITY | 0.872 of it at worst (Metal1 followpin of VSS, 0.293 mA/um), vias 0.165 at most | release2, `make check-supply-em` on the sign-off run's currents |
@@ -98,7 +98,7 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI, with coverage and mutants.
 * Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
-* Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power, IR and gate-level simulation. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC, LVS and the RTL match had not finished when this was written.
+* Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power, IR, gate-level simulation, the RTL match and mutants. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC and LVS had not finished when this was written.
 * A last ECO stage (`flow/eco_fix.tcl`) buffers the 37 slew, capacitance and port drivers and repairs shift hold on the shift constraints, and `scripts/fill_metal.py` fills the core's metal more densely (5 of 24 low density windows left on release1's layout). Neither is in release2's GDS or judged by a sign-off run yet.
 * The own layout checks on release2: supply electromigration passes at 0.872 of the limit (Metal1 followpin of VSS); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns, and the egress registers are 1.29 ns after the pin against 1.1 ns. The scan shift, BIST and four-state scripts pass on release2's final netlist.
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
