@@ -43,6 +43,47 @@ foreach inst [$block getInsts] {
 # The buffers of the last ECO took whole nets, two of them over the fanout
 # limit, and added delay on four core paths (-0.349 ns). The fanout split
 # and the sizing repair of the fanout ECO are made once more.
+remove_fillers
+set_routing_layers -signal $global_route_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Drivers over their slew or capacitance limit take the largest size of
+# their own function.
+proc upsize_driver {pin_name} {
+  set pin [get_pins $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    set net [get_nets -of_objects $pin]
+    set pin [get_pins -of_objects $net -filter "direction == output"]
+  }
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $name -> family size] || [string match sg13g2_IOPad* $name]} {
+    return 0
+  }
+  set best $name
+  foreach candidate {16 8 4 2} {
+    if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"
+        && [lsearch $::dont_use_cells ${family}_$candidate] < 0} {
+      set best ${family}_$candidate
+      break
+    }
+  }
+  if {$best eq $name} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $best
+  return 1
+}
+
 set fanout_limit 8
 report_check_types -max_fanout -violators > $reports/5_9_fanout.txt
 set file [open $reports/5_9_fanout.txt]
