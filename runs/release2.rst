@@ -249,5 +249,50 @@ The flow's final views of that database were:
      - 0
      - 2 (buffers that took nets of 9 and 10 loads)
 
-A last round (``flow/eco_final.tcl``) splits the two buffers and sizes the
-four paths again, as the fanout ECO did.
+A last round (``flow/eco_final.tcl``) split the two buffers and resized 5
+gates, and routed 26 nets again. The result is release3, the database that
+the committed flow now makes.
+
+7 Release3
+==========
+
+The flow's final views of release3 read core_clk +0.059 ns, line_clk
+-0.027 ns (``fabric_tx_data[13]``), fabric_clk +3.600 ns and hold +0.001 ns.
+``signoff run --only slack,electrical,clocks,antenna,placement,structure``
+on it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - release2 (whole run)
+     - release3 (``--only``)
+   * - structure, placement, antenna
+     - pass
+     - pass
+   * - slack, output setup (slow)
+     - -0.053 ns
+     - -0.027 ns
+   * - slack, shift hold (fast)
+     - -0.348 ns
+     - -0.331 ns
+   * - electrical
+     - 25 slew, 24 capacitance misses
+     - 1 capacitance miss (320.4 fF against 300 fF)
+   * - clocks, line_clk port registers from the mean
+     - 0.864 ns
+     - 0.863 ns
+   * - clocks, clock pin slew at typical
+     - 210 ps at 14 pins
+     - 211 ps at 10 pins
+
+The buffer ECO's shift hold repair did not mend the scan input: the path
+from ``fabric_rx_data[3]`` to ``history_0_word[6]`` still misses by
+0.331 ns at the fast corner in sign-off's shift mode, so the repair saw a
+different path or bound in its own session. This is open, as are the port
+register balance, the clock pin slew and the decks. release3's GDS (with
+``scripts/fill_metal.py``) was not run through the decks, and the whole
+run of release2 was still in its decks and LVS extraction when this record
+was written. Its deck reports then held 26 density windows and 1,068
+``Pad.fR`` items of the back-end deck, with the front-end, well and extra
+decks empty.

@@ -35,7 +35,7 @@ with the commit and run that gave it.
 | Egress output budget | 6.2 ns | +0.172 ns slack (placed) | c81acff, same run |
 | Fabric transmit output budget | 5.2 ns | +0.488 ns slack (placed) | c81acff, same run |
 | Setup and hold, every mode and corner (sign-off) | >= 0 | functional setup and hold pass at all three corners; output setup -0.053 ns at `fabric_tx_data[13]`, shift hold -0.348 ns (fast) at one scan input | release2 (RTL 8deb38d, flow of da9c69b), whole `signoff run` |
-| Slew, capacitance, fanout (sign-off) | Liberty limits | 25 slew and 24 capacitance pins over at the slow corner, fanout clean | same |
+| Slew, capacitance, fanout (sign-off) | Liberty limits | 25 slew and 24 capacitance pins over at the slow corner, fanout clean; 1 capacitance pin over (320.4 fF for 300 fF) after the buffer ECO | same; release3, `signoff --only slack,electrical,clocks,antenna,placement,structure` |
 | Line port registers from the mean of all line_clk registers (sign-off) | 500 ps | 0.864 ns (slow), 0.587 ns (typical) | same |
 | Clock pin slew at typical (sign-off) | 150 ps | 210 ps at 14 of 7,679 pins | same |
 | Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, equivalence, structure, gate-level simulation, RTL match, mutants | pass | pass | same |
@@ -46,7 +46,7 @@ with the commit and run that gave it.
 | Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.279 to 1.290 ns | same |
 | Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.055 mA at most against 0.336 mA; width missed at the pad pin tapers and on the egress repeaters' register nets | release2, `make check-clock-trunks` |
 | Utilization | 53% after placement | 53.87% placed; 57.42% on the final layout with tree, repair buffers and diodes (reported) | release2, `make check-utilization` |
-| DRC, LVS | clean | the whole run had not finished its decks when this was written | release2 |
+| DRC, LVS | clean | not finished when this was written; the deck reports then held 26 density windows (Metal1 to Metal5 under 25%) and 1,068 `Pad.fR` items, with the front-end, well and extra decks empty | release2, whole run |
 | Scan shift, memory BIST, four-state reset on the final netlist | pass | pass: 8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us | release2, `make netlist-checks` on its `6_final.odb` |
 
 Figures at placement use planned clock latencies (registers 1.0 ns after the pin, SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty views at each corner.
@@ -99,7 +99,7 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI, with coverage and mutants.
 * Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
 * Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power, IR, gate-level simulation, the RTL match and mutants. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC and LVS had not finished when this was written.
-* A last ECO stage (`flow/eco_fix.tcl`) buffers the 37 slew, capacitance and port drivers and repairs shift hold on the shift constraints, and `scripts/fill_metal.py` fills the core's metal more densely (5 of 24 low density windows left on release1's layout). Neither is in release2's GDS or judged by a sign-off run yet.
+* The committed flow goes two ECO rounds further (release3): `flow/eco_fix.tcl` buffers the 37 slew, capacitance and port drivers, and `flow/eco_final.tcl` splits and resizes after it. On release3, `signoff --only` leaves one capacitance miss, output setup -0.027 ns and shift hold -0.331 ns (the buffer ECO's shift repair missed that path), with the clock items as before. `scripts/fill_metal.py` fills the core's metal more densely (5 of 24 low density windows left on release1's layout). Release3's GDS has not been through the decks.
 * The own layout checks on release2: supply electromigration passes at 0.872 of the limit (Metal1 followpin of VSS); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns, and the egress registers are 1.29 ns after the pin against 1.1 ns. The scan shift, BIST and four-state scripts pass on release2's final netlist.
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
 * The routing check counts the I/O cells' TopMetal2 bond pads as signal routing above Metal5. That row starts with `tool:`; the router's own report stands in for it and shows every signal wire on Metal1 to Metal5.
