@@ -1177,17 +1177,33 @@ their run records, and timing is at the slow corner.
    * - scan shift, memory BIST and four-state reset on the netlist
        (section 7.3)
      - Icarus 13, kit cell models
-     - ``6_final.odb`` of the flow run on ``7eaadc1``
-     - passes, 8 chains of 983 (5), 982, 540 and 1,207 flops shift out
+     - ``6_final.odb`` of release2 (frozen RTL)
+     - passes, 8 chains of 989 (5), 987, 540 and 1,207 flops shift out
        after exactly their length, ``bist_done`` 13,323 core cycles after
        the start pin with ``bist_fail`` at 0, no unknown control output in
-       10 us after the resets. The four bad inputs fail as intended. The
-       same results were seen on the placed, clock tree and global route
-       databases of that run
+       10 us after the resets. The four bad inputs failed as intended on
+       run3's netlist
+   * - whole sign-off run
+     - ``signoff run``
+     - release2
+     - 22 checks pass (timing corners, parasitics, SDC, exceptions,
+       structure, equivalence, RTL match, gate-level simulation, antenna,
+       placement, grid, macros, power 83.0 mW, IR 0.72 % and 0.64 %);
+       slack fails on one output (-0.053 ns) and one scan input in shift
+       mode (-0.348 ns, fast), electrical on 49 pins, clocks on the line
+       port register balance (0.864 ns from the clock's mean) and on the
+       clock pin slew at typical (210 ps); DRC and LVS had not ended
+   * - sign-off timing after the buffer ECO
+     - ``signoff run --only``
+     - release3
+     - one capacitance miss, output setup -0.027 ns, shift hold -0.331 ns,
+       clocks as in release2
+   * - supply electromigration
+     - ``make check-supply-em``
+     - release2
+     - passes, 0.872 of the limit at worst (Metal1 followpin of VSS)
 
-The checks below have not been run.
+The checks below have not been run to a verdict.
 
-* Sign-off timing at both corners, and routed timing of the current RTL.
-* Power, IR drop and electromigration (section 9).
-* The sign-off electrical check, DRC and LVS.
+* DRC and LVS of any layout.
 * Liveness of the link model with two data paths.
