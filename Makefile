@@ -34,3 +34,4 @@ include model/model.mk
 include tb/tb.mk
 include tb/netlist.mk
 include flow/checks.mk
+include flow/reports.mk

@@ -1,0 +1,51 @@
+# -----------------------------------------------------------------------------
+# reports.mk : IR drop maps and sign-off excerpts for runs/
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Inputs
+# =============================================================================
+# Both generators read a finished sign-off folder and the global route log.
+# They build nothing, so a missing input fails its target.
+SIGNOFF_OUT  ?= build/signoff/vtsar_chip
+GRT_LOG      ?= $(FLOW_LOGS)/5_1_grt.log
+IMAGE_DIR    ?= doc/images
+EXCERPT_DIR  ?= runs
+REPORT_WORK  ?= build/reports
+RUN          ?=
+
+.PHONY: report-images report-excerpts report-cases
+
+# =============================================================================
+# Generated files
+# =============================================================================
+report-images:
+	mkdir -p $(IMAGE_DIR)
+	python3 scripts/ir_map.py --report $(SIGNOFF_OUT)/report.json \
+	  $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(IMAGE_DIR)/ir_vdd.png \
+	  $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IMAGE_DIR)/ir_vss.png
+
+report-excerpts:
+	@test -n "$(RUN)" || { echo "RUN must name the run, as in make report-excerpts RUN=release3"; exit 1; }
+	mkdir -p $(EXCERPT_DIR)
+	python3 scripts/report_excerpts.py --run $(RUN) --congestion $(GRT_LOG) \
+	  $(SIGNOFF_OUT) $(EXCERPT_DIR)/$(RUN)_reports.rst
+
+# =============================================================================
+# Failing cases
+# =============================================================================
+# Each generator must stop on its bad input, with the reason that the input
+# carries.
+report-cases:
+	mkdir -p $(REPORT_WORK)
+	rm -f $(REPORT_WORK)/case_ir.png $(REPORT_WORK)/case_excerpts.rst
+	! python3 scripts/ir_map.py --supply 1.08 --die 2881 2881 tests/cases/ir_broken_row/VDD.voltage.csv \
+	  $(REPORT_WORK)/case_ir.png > $(REPORT_WORK)/case_ir.log 2>&1
+	grep -q "VDD.voltage.csv:4: 5 fields instead of 6" $(REPORT_WORK)/case_ir.log
+	test ! -e $(REPORT_WORK)/case_ir.png
+	@echo "Voltage row without its voltage caught"
+	! python3 scripts/report_excerpts.py --run case tests/cases/signoff_hold_missing \
+	  $(REPORT_WORK)/case_excerpts.rst > $(REPORT_WORK)/case_excerpts.log 2>&1
+	grep -q "no hold/shift/fast_1p32V_m40C item in the slack check" $(REPORT_WORK)/case_excerpts.log
+	test ! -e $(REPORT_WORK)/case_excerpts.rst
+	@echo "Missing hold slack of one mode and corner caught"
