@@ -296,3 +296,33 @@ run of release2 was still in its decks and LVS extraction when this record
 was written. Its deck reports then held 26 density windows and 1,068
 ``Pad.fR`` items of the back-end deck, with the front-end, well and extra
 decks empty.
+
+8 Decks of release2
+===================
+
+The whole run of release2 ended after the record above was first written.
+Its verdict was FAIL, with these results of the decks and of LVS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``lvs``
+     - 202,283 instances, 50,509 nets and 76 ports compared, no open, short,
+       port or device fault, every macro's edge clean
+   * - ``drc``, density
+     - 26 windows under 25%: ``M1Fil.h`` 1, ``M2Fil.h`` 6, ``M3Fil.h`` 7,
+       ``M4Fil.h`` 6, ``M5Fil.h`` 6 (kit metal fill only)
+   * - ``drc``, every other rule of the front-end, back-end, well and extra
+       decks
+     - none; the 1,068 ``Pad.fR`` markers lie inside the I/O cells, where a
+       bond pad meets its cell, and the check does not count them (black
+       boxes of the kit)
+   * - ``goals``
+     - ``bench_carried_paths`` 336, met
+
+``drc`` took 7,883 s and ``lvs`` 3,694 s, in parallel with the other checks
+at ``-j 8``. The decks' only finding on release2 is the metal density of
+the core, which ``scripts/fill_metal.py`` addresses in the later releases.
+
