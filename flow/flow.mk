@@ -71,6 +71,8 @@ STAGE_INPUTS_eco_setup  = flow/eco_setup.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_fanout = flow/eco_fanout.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_fix    = flow/eco_fix.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_final  = flow/eco_final.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_clock  = flow/eco_clock.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_close  = flow/eco_close.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -154,7 +156,13 @@ $(FLOW_RESULTS)/5_8_eco_fix.odb: $(FLOW_RESULTS)/5_7_eco_fanout.odb $(FLOW_STAMP
 $(FLOW_RESULTS)/5_9_eco_final.odb: $(FLOW_RESULTS)/5_8_eco_fix.odb $(FLOW_STAMPS)/eco_final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_9_eco_final.log flow/eco_final.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_9_eco_final.odb $(FLOW_STAMPS)/final.sum
+$(FLOW_RESULTS)/5_10_eco_clock.odb: $(FLOW_RESULTS)/5_9_eco_final.odb $(FLOW_STAMPS)/eco_clock.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_10_eco_clock.log flow/eco_clock.tcl
+
+$(FLOW_RESULTS)/5_11_eco_close.odb: $(FLOW_RESULTS)/5_10_eco_clock.odb $(FLOW_STAMPS)/eco_close.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_11_eco_close.log flow/eco_close.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_11_eco_close.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================

@@ -4,6 +4,13 @@
 # klayout -zz -r scripts/fill_active.py -rd input=GDS -rd output=GDS
 import time
 import pya
+import sys
+
+# KLayout ends a script that raises SystemExit with a text quietly and with
+# status 0, so a refusal prints its reason and exits with status 1.
+def fail(message):
+    print(f"fill_active: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
 
 start = time.time()
 
@@ -58,14 +65,14 @@ fill_cell.shapes(layout.layer(*GATPOLY_FILL)).insert(GATPOLY_BOX)
 # =============================================================================
 edge_seal = layout.find_layer(*EDGE_SEAL)
 if edge_seal is None:
-    raise SystemExit("fill_active: no EdgeSeal shapes, the seal ring must be added first")
+    fail("no EdgeSeal shapes, the seal ring must be added first")
 frame = pya.Region(top.begin_shapes_rec(edge_seal)).merged().holes()
 if frame.is_empty():
-    raise SystemExit("fill_active: the seal ring encloses no area")
+    fail("the seal ring encloses no area")
 
 nofill = layout.find_layer(1, 23)
 if nofill is None or top.shapes(nofill).is_empty():
-    raise SystemExit("fill_active: no Activ:nofill marks, the keep-out must be marked first")
+    fail("no Activ:nofill marks, the keep-out must be marked first")
 
 # =============================================================================
 # Keep-out

@@ -3,10 +3,17 @@
 # -----------------------------------------------------------------------------
 # klayout -zz -r scripts/fill_metal.py -rd def_file=FILE -rd macros="NAMES" -rd input=GDS -rd output=GDS
 import re
+import sys
 import time
 import pya
 
 start = time.time()
+
+# KLayout ends a script that raises SystemExit with a text quietly and with
+# status 0, so a refusal prints its reason and exits with status 1.
+def fail(message):
+    print(f"fill_metal: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
 
 # =============================================================================
 # Rules
@@ -18,13 +25,21 @@ NO_METAL_FILL = (160, 0)
 
 # The kit fills with a sparse pattern that drops to 1 um squares wherever a
 # single wire crosses its 6 um cell, so the core windows stay near 20%. Its
-# shapes inside the core are replaced by 2 um squares on two offset grids.
-# The squares also meet the larger fill width and area of the kit's generator
-# table, and keep 0.5 um from wires (MnFil.c 0.42).
-WIRE_SPACE    = 0.50
-FILL_SPACE    = 0.80
+# shapes inside the core are replaced by 2 um squares, and 1 um squares go
+# into the gaps that are left. Wires are kept 0.45 um away (MnFil.c 0.42),
+# which leaves room to move a square onto the 5 nm grid, and fill shapes at
+# least 0.60 um apart (MnFil.b 0.42).
+WIRE_SPACE    = 0.45
+FILL_SPACE    = 0.60
 TRANS_SPACE   = 1.00   # MnFil.d
-SQUARE        = 2.0
+
+# Square size and pitch. The 2 um squares keep a 2.8 um pitch, so open areas
+# stay near 51%. Metal4 and Metal5 clear the 25% window minimum (MnFil.h) with
+# them alone and get no 1 um squares, which keeps Metal5 well under the 60%
+# global maximum (Mn.k).
+SQUARES       = ((2.0, 2.8), (1.0, 1.6))
+SMALL_SQUARES = [1, 2, 3]
+GRID          = 0.005
 UNDER_MACROS  = [5]
 
 layout = pya.Layout()
@@ -44,7 +59,7 @@ text = open(def_file).read()
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
 rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
 if not rows:
-    raise SystemExit("fill_metal: the DEF has no rows")
+    fail("the DEF has no rows")
 core = pya.Box()
 for _, x, y, count, _, step_x, _ in rows:
     x, y = int(x) / units, int(y) / units
@@ -68,14 +83,15 @@ for instance in top.each_inst():
         for transform in instance.cell_inst.each_cplx_trans():
             macro_boxes.insert(instance.cell.bbox().transformed(transform))
 if macro_boxes.is_empty():
-    raise SystemExit("fill_metal: no SRAM macro found in the layout")
+    fail("no SRAM macro found in the layout")
 print(f"fill_metal: {macro_boxes.count()} macros")
 
 # =============================================================================
 # Kit fill inside the core
 # =============================================================================
-# Kit fill arrays that lie wholly inside the core are removed. Arrays that
-# cross its edge stay and are kept clear of like any other fill.
+# Kit fill inside the core is removed. Arrays that cross the core edge are
+# split, and only their squares outside the core are kept, because such
+# arrays can run over the SRAMs next to the edge.
 kit_fill_cells = set()
 for number in METALS:
     for size in ("M", "S"):
@@ -83,18 +99,26 @@ for number in METALS:
         if cell is not None:
             kit_fill_cells.add(cell.cell_index())
 if not kit_fill_cells:
-    raise SystemExit("fill_metal: no kit metal fill cells, the kit's filler must run first")
+    fail("no kit metal fill cells, the kit's filler must run first")
 
 # Deleting instances one at a time is quadratic in KLayout, so the top
 # cell's instances are cleared and the kept ones inserted again.
 kept = []
 removed = 0
+split = 0
 for instance in top.each_inst():
-    box = instance.bbox()
-    if instance.cell_index in kit_fill_cells and core.contains(box.p1) and core.contains(box.p2):
-        removed += 1
-    else:
-        kept.append((instance.cell_inst.dup(), instance.prop_id))
+    array = instance.cell_inst
+    if instance.cell_index not in kit_fill_cells or not instance.bbox().overlaps(core):
+        kept.append((array.dup(), instance.prop_id))
+        continue
+    removed += 1
+    if core.contains(instance.bbox().p1) and core.contains(instance.bbox().p2):
+        continue
+    split += 1
+    cell_box = layout.cell(instance.cell_index).bbox()
+    for transform in array.each_cplx_trans():
+        if not cell_box.transformed(transform).overlaps(core):
+            kept.append((pya.CellInstArray(instance.cell_index, transform), instance.prop_id))
 layout.start_changes()
 top.clear_insts()
 for array, prop_id in kept:
@@ -103,17 +127,17 @@ for array, prop_id in kept:
     else:
         top.insert(array)
 layout.end_changes()
-print(f"fill_metal: {removed} kit fill instances removed, {len(kept)} kept, {time.time() - start:.1f} s")
+print(f"fill_metal: {removed} kit fill instances removed ({split} arrays split at the core edge), "
+      f"{len(kept)} kept, {time.time() - start:.1f} s")
 
 # =============================================================================
 # Fill
 # =============================================================================
 # The core is filled in tiles, because Boolean operations over the whole core
-# take minutes per layer. A square belongs to the tile holding its lower left
-# corner. Each tile is worked with a margin that holds every shape that can
-# decide its squares, so a tile gives the same squares as the whole core.
+# take minutes per layer. Squares stay half a fill space inside their own
+# tile, so tiles never see each other's fill.
 TILE          = 100.0
-HALO          = 5.0
+HALO          = 1.5
 
 # The SRAMs' own Metal1 to Metal4 are covered by their outlines, so their
 # bit cells are not flattened.
@@ -125,19 +149,58 @@ def flat(index, box, skip_macros):
         shapes.unselect_cells(macro_cells)
     return pya.Region(shapes) & pya.Region(box)
 
-def grid(box, offset, square, step):
-    candidates = pya.Region()
-    first_x = core.left + offset + max(0, -(-(box.left - core.left - offset) // step)) * step
-    first_y = core.bottom + offset + max(0, -(-(box.bottom - core.bottom - offset) // step)) * step
-    for x in range(first_x, min(box.right, core.right - square), step):
-        for y in range(first_y, min(box.top, core.top - square), step):
-            candidates.insert(pya.Box(x, y, x + square, y + square))
-    return candidates
+# KLayout's fill places each free polygon's pattern on its own origin, which
+# fits far more squares between wires than one grid for the whole core. It
+# can also put squares of neighbouring polygons closer than the fill space,
+# or off the 5 nm grid. Such squares are moved down onto the grid, and of
+# two that are too close the smaller one, or else the one further right, is
+# dropped.
+def on_grid(squares):
+    if squares.grid_check(grid, grid).is_empty():
+        return squares
+    moved = pya.Region()
+    moved.merged_semantics = False
+    for polygon in squares.each():
+        box = polygon.bbox()
+        moved.insert(box.moved(-(box.left % grid), -(box.bottom % grid)))
+    return moved
+
+def too_close(a, b):
+    return (max(a.left - b.right, b.left - a.right) < fill_space
+            and max(a.bottom - b.top, b.bottom - a.top) < fill_space)
+
+def separate(squares):
+    grown = squares.extents(fill_space // 2 - 1)
+    grown.merged_semantics = False
+    crowded = squares.interacting(grown.merged().interacting(grown, 2))
+    if crowded.is_empty():
+        return squares, 0
+    kept = squares.not_interacting(crowded)
+    accepted = []
+    for box in sorted((polygon.bbox() for polygon in crowded.each()),
+                      key=lambda box: (-box.area(), box.left, box.bottom)):
+        if not any(too_close(box, other) for other in accepted):
+            accepted.append(box)
+    for box in accepted:
+        kept.insert(box)
+    return kept, crowded.count() - len(accepted)
+
+# The squares are placed in a layout of their own, because every change to
+# the chip's layout would make the next query rebuild its trees.
+scratch_layout = pya.Layout()
+scratch_layout.dbu = dbu
+scratch = scratch_layout.create_cell("scratch")
+scratch_layer = scratch_layout.layer()
+fill_cells = []
+for size, pitch in SQUARES:
+    cell = scratch_layout.create_cell(f"square_{size:g}")
+    cell.shapes(scratch_layer).insert(pya.Box(0, 0, um(size), um(size)))
+    fill_cells.append((cell, um(size), um(pitch)))
 
 trans_layer = layout.find_layer(*TRANS)
 no_metal_fill_layer = layout.find_layer(*NO_METAL_FILL)
-square = um(SQUARE)
-step = um(SQUARE + FILL_SPACE)
+fill_space = um(FILL_SPACE)
+grid = um(GRID)
 tile = um(TILE)
 halo = um(HALO)
 summary = []
@@ -148,45 +211,57 @@ for number, gds in METALS.items():
     kit_fill_layer = layout.find_layer(gds, 22)
     no_fill_layers = [layout.find_layer(gds, datatype) for datatype in (23, 24)]
     skip = number not in UNDER_MACROS
+    passes = fill_cells if number in SMALL_SQUARES else fill_cells[:1]
     placed_all = pya.Region()
+    dropped = 0
     for left in range(core.left, core.right, tile):
         for bottom in range(core.bottom, core.top, tile):
             own = pya.Box(left, bottom, min(left + tile, core.right), min(bottom + tile, core.top))
-            work = own.enlarged(halo, halo) & core
-            reach = work.enlarged(halo, halo)
+            reach = own.enlarged(halo, halo)
 
+            # Markers are widened by half a fill space, so that fill on the
+            # two sides of a narrow marker stays apart.
             blocked = pya.Region()
             for index in wire_layers:
                 blocked += flat(index, reach, skip).sized(um(WIRE_SPACE))
-            blocked += flat(kit_fill_layer, reach, skip).sized(um(FILL_SPACE))
+            blocked += flat(kit_fill_layer, reach, skip).sized(fill_space)
             for index in no_fill_layers:
-                blocked += flat(index, reach, skip)
+                blocked += flat(index, reach, skip).sized(fill_space // 2)
             blocked += flat(trans_layer, reach, skip).sized(um(TRANS_SPACE))
-            blocked += flat(no_metal_fill_layer, reach, skip)
+            blocked += flat(no_metal_fill_layer, reach, skip).sized(fill_space // 2)
             if skip:
                 blocked += (macro_boxes & pya.Region(reach)).sized(um(WIRE_SPACE))
-            free = pya.Region(work) - blocked
+            free = pya.Region(own.enlarged(-(fill_space // 2), -(fill_space // 2))) - blocked
 
-            # Two square grids, the second offset by half a pitch, fill what
-            # the first leaves between wires.
-            placed = pya.Region()
-            for offset in (0, step // 2):
-                candidates = grid(work, offset, square, step).inside(free)
-                placed += candidates.not_interacting(placed.sized(um(FILL_SPACE) - 1))
-            for polygon in placed.each():
-                corner = polygon.bbox().p1
-                if own.left <= corner.x < own.right and own.bottom <= corner.y < own.top:
-                    placed_all.insert(polygon)
+            # Large squares first, then small ones in what they leave.
+            for cell, size, pitch in passes:
+                parts = pya.Region()
+                unfilled = pya.Region()
+                scratch.fill_region(free, cell.cell_index(), pya.Box(0, 0, size, size),
+                                    pya.Vector(pitch, 0), pya.Vector(0, pitch), None,
+                                    parts, pya.Vector(fill_space, fill_space), unfilled)
+                free = parts + unfilled
+
+            # A Region built on an iterator reads the layout lazily, so the
+            # squares are copied before the scratch cell is cleared.
+            squares = pya.Region()
+            squares.merged_semantics = False
+            squares.insert(scratch.begin_shapes_rec(scratch_layer))
+            scratch.clear_insts()
+            kept, count = separate(on_grid(squares))
+            placed_all += kept
+            dropped += count
     if placed_all.is_empty():
-        raise SystemExit(f"fill_metal: no Metal{number} fill placed")
+        fail(f"no Metal{number} fill placed")
     top.shapes(fill_layer).insert(placed_all)
     fill_area = placed_all.area() * dbu * dbu
-    summary.append((number, fill_area, time.time() - layer_start))
+    summary.append((number, fill_area, placed_all.count(), dropped, time.time() - layer_start))
     print(f"fill_metal: Metal{number} done, {time.time() - start:.1f} s", flush=True)
 
 layout.write(output)
 
 core_area = core.area() * dbu * dbu
-for number, area, seconds in summary:
-    print(f"fill_metal: Metal{number} filler in core {area:.0f} um2 ({100 * area / core_area:.2f}%), {seconds:.1f} s")
+for number, area, count, dropped, seconds in summary:
+    print(f"fill_metal: Metal{number} filler in core {area:.0f} um2 ({100 * area / core_area:.2f}%), "
+          f"{count} squares, {dropped} dropped for spacing, {seconds:.1f} s")
 print(f"fill_metal: total {time.time() - start:.1f} s")

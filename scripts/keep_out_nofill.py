@@ -4,6 +4,13 @@
 # klayout -zz -r scripts/keep_out_nofill.py -rd def_file=FILE -rd input=GDS -rd output=GDS
 import re
 import pya
+import sys
+
+# KLayout ends a script that raises SystemExit with a text quietly and with
+# status 0, so a refusal prints its reason and exits with status 1.
+def fail(message):
+    print(f"keep_out_nofill: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
 
 # Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, datatype 23
 NOFILL_LAYERS = [1, 5, 8, 10, 30, 50, 67, 126, 134]
@@ -12,10 +19,10 @@ text = open(def_file).read()
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
 blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
 if not blockages:
-    raise SystemExit("keep_out_nofill: the DEF has no BLOCKAGES section")
+    fail("the DEF has no BLOCKAGES section")
 placement = re.search(r"- PLACEMENT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1))
 if not placement:
-    raise SystemExit("keep_out_nofill: the DEF has no placement blockage")
+    fail("the DEF has no placement blockage")
 x0, y0, x1, y1 = (int(value) / units for value in placement.groups())
 
 layout = pya.Layout()
