@@ -101,11 +101,14 @@ set_false_path -hold -from [get_ports {line_rst_n fabric_rst_n}]
 # =============================================================================
 # Clock crossings
 # =============================================================================
-# fabric_rx_data[7:0] also feed the scan inputs of the chains, which include
-# core and line registers. With scan_enable at 0 those paths carry nothing,
-# so they keep the looser bound of one fabric period.
+# fabric_rx_data[7:0] also feed the scan data pins of the chains' first
+# cells. Scan_enable is held at 0 in this mode, so no scan data pin is
+# selected and these paths carry nothing; the shift mode times them. A
+# bound of one period here clashed with the delay cells that shift hold
+# needs ahead of a chain head deep in a gated tree (1.9 ns at the fast
+# corner).
 set scan_in_ports [get_ports {fabric_rx_data[0] fabric_rx_data[1] fabric_rx_data[2] fabric_rx_data[3] fabric_rx_data[4] fabric_rx_data[5] fabric_rx_data[6] fabric_rx_data[7]}]
-set_max_delay 12.86 -ignore_clock_latency -from $scan_in_ports -to [get_clocks {core_clk line_clk}]
+set_false_path -from $scan_in_ports -to [get_pins -hierarchical */SCD]
 
 
 # Every crossing goes through a Gray-pointer FIFO, the credit counter or a
