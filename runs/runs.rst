@@ -199,6 +199,17 @@ each run that decided something, with the record that explains it.
      - 0
      - 2,627,617
      - release2.rst
+   * - release4
+     - 2026-12-24
+     - f9b73e3 (release3 with the clock and last hold ECO stages)
+     - GDS and whole sign-off run (sign-off figures)
+     - functional setup met; output setup -0.020 at bist_done
+     - -0.020
+     - +0.035 (flow final views)
+     - 0
+     - 0 (sign-off DRC clean)
+     -
+     - release4.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later

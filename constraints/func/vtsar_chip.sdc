@@ -102,13 +102,13 @@ set_false_path -hold -from [get_ports {line_rst_n fabric_rst_n}]
 # Clock crossings
 # =============================================================================
 # fabric_rx_data[7:0] also feed the scan data pins of the chains' first
-# cells. Scan_enable is held at 0 in this mode, so no scan data pin is
-# selected and these paths carry nothing; the shift mode times them. A
-# bound of one period here clashed with the delay cells that shift hold
-# needs ahead of a chain head deep in a gated tree (1.9 ns at the fast
-# corner).
+# cells. Scan_enable is held at 0 in this mode, so these paths carry nothing
+# and the shift mode times them. They keep a bound of two fabric periods,
+# which leaves room for the delay cells that shift hold needs ahead of a
+# chain head deep in a gated tree (1.9 ns at the fast corner); one period
+# was broken by 0.224 ns once those cells were in.
 set scan_in_ports [get_ports {fabric_rx_data[0] fabric_rx_data[1] fabric_rx_data[2] fabric_rx_data[3] fabric_rx_data[4] fabric_rx_data[5] fabric_rx_data[6] fabric_rx_data[7]}]
-set_false_path -from $scan_in_ports -to [get_pins -hierarchical */SCD]
+set_max_delay 25.72 -ignore_clock_latency -from $scan_in_ports -to [get_clocks {core_clk line_clk}]
 
 
 # Every crossing goes through a Gray-pointer FIFO, the credit counter or a

@@ -11,11 +11,12 @@ pointers and maps the paths onto the outgoing Telecom bus. The core runs at
 
 ![vtsar_chip, routed with seal ring and fill](doc/images/routed.png)
 
-The chip is **not signed off**. The function checks (bench, coverage,
-mutants), the Murphi models and the flow through placement pass. The frozen
-RTL has been taken to a sealed and filled GDS (run release2), and a whole
-`signoff run` on it passes 22 checks and leaves slack, electrical, clocks
-and the decks open (see the status below and `signoff/pending`).
+The chip is **not signed off**. The frozen RTL has been taken to a sealed
+and filled GDS with two more ECO stages (run release4, `runs/release4.rst`).
+Its whole `signoff run` passes DRC (density included), LVS, IR, power and
+19 other checks, and leaves one output 0.020 ns short (`bist_done`), two
+pins 1.5 fF over their load limit and 4 clock pins with a 201 ps slew at
+typical open (see the status below and `signoff/pending`).
 
 ## Targets and results
 
@@ -46,7 +47,7 @@ with the commit and run that gave it.
 | Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.279 to 1.290 ns | same |
 | Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.055 mA at most against 0.336 mA; width missed at the pad pin tapers and on the egress repeaters' register nets | release2, `make check-clock-trunks` |
 | Utilization | 53% after placement | 53.87% placed; 57.42% on the final layout with tree, repair buffers and diodes (reported) | release2, `make check-utilization` |
-| DRC, LVS | clean | not finished when this was written; the deck reports then held 26 density windows (Metal1 to Metal5 under 25%) and 1,068 `Pad.fR` items, with the front-end, well and extra decks empty | release2, whole run |
+| DRC, LVS | clean | clean (DRC with every density window filled; LVS 26 of 26 items) | f9b73e3, release4, whole `signoff run` |
 | Scan shift, memory BIST, four-state reset on the final netlist | pass | pass: 8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us | release2, `make netlist-checks` on its `6_final.odb` |
 
 Figures at placement use planned clock latencies (registers 1.0 ns after the pin, SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty views at each corner.
@@ -98,6 +99,7 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI, with coverage and mutants.
 * Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
+* Back end, release4 (`runs/release4.rst`): the clock ECO (`flow/eco_clock.tcl`) removes buffer levels of the line clock register tree and delays the ingress and fabric transmit clock buffers, so the line port registers lie within 0.436 ns of the line_clk mean (sign-off, slow). The last hold ECO (`flow/eco_close.tcl`) mends shift hold at the scan inputs. Its whole `signoff run` passes DRC with every density window filled (`scripts/fill_metal.py`), LVS, IR (VDD 0.721%, VSS 0.633%), power (82.66 mW), gate-level simulation, the RTL match and mutants. Open: `bist_done` output setup -0.020 ns, 2 capacitance pins at 301.5 fF (limit 300), and 4 clock pins at 201 ps (limit 150 ps) on a leaf net split by an SRAM. The crossings and constrained checks failed in that run on a false path of the SDC and pass with the committed SDC (rerun of the checks that read it).
 * Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power, IR, gate-level simulation, the RTL match and mutants. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC and LVS had not finished when this was written.
 * The committed flow goes two ECO rounds further (release3): `flow/eco_fix.tcl` buffers the 37 slew, capacitance and port drivers, and `flow/eco_final.tcl` splits and resizes after it. On release3, `signoff --only` leaves one capacitance miss, output setup -0.027 ns and shift hold -0.331 ns (the buffer ECO's shift repair missed that path), with the clock items as before. `scripts/fill_metal.py` fills the core's metal more densely (5 of 24 low density windows left on release1's layout). Release3's GDS has not been through the decks.
 * The own layout checks on release2: supply electromigration passes at 0.872 of the limit (Metal1 followpin of VSS); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns, and the egress registers are 1.29 ns after the pin against 1.1 ns. The scan shift, BIST and four-state scripts pass on release2's final netlist.
