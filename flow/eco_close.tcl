@@ -1,19 +1,24 @@
 # -----------------------------------------------------------------------------
-# eco_close.tcl : last hold ECO after the clock changes
+# eco_close.tcl : hold and setup ECO after the clock changes
 # -----------------------------------------------------------------------------
+# Runs twice: as stage 5_11 on the clock ECO's database, and as stage 5_13
+# on the trim ECO's database (FLOW_ECO_IN and FLOW_ECO_OUT name them).
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
+set eco_in  [expr {[info exists ::env(FLOW_ECO_IN)]  ? $::env(FLOW_ECO_IN)  : "5_10_eco_clock"}]
+set eco_out [expr {[info exists ::env(FLOW_ECO_OUT)] ? $::env(FLOW_ECO_OUT) : "5_11_eco_close"}]
+set step    [join [lrange [split $eco_out _] 0 1] _]
 
 # Extraction runs in a session of its own, because extract_parasitics drops
 # the router's patches from the wires it reads, and the router then stops on
 # the kept wires (DRT-1010, a non-orthogonal wire).
-set ::env(FLOW_EXTRACT_DB)   $results/5_10_eco_clock.odb
-set ::env(FLOW_EXTRACT_SPEF) $results/5_11_eco_before
-exec openroad -exit -no_init -threads [thread_count] -log $reports/5_11_extract.log \
+set ::env(FLOW_EXTRACT_DB)   $results/$eco_in.odb
+set ::env(FLOW_EXTRACT_SPEF) $results/${step}_eco_before
+exec openroad -exit -no_init -threads [thread_count] -log $reports/${step}_extract.log \
   [file join [file dirname [info script]] extract.tcl] > /dev/null
 
-read_db $results/5_10_eco_clock.odb
+read_db $results/$eco_in.odb
 
 # Clock pin slew is judged at the typical corner, so it is loaded too.
 set typ_libs [list \
@@ -46,12 +51,12 @@ set dbu   [$block getDefUnits]
 # Extraction
 # =============================================================================
 foreach {corner scale} $capacitance_scale {
-  read_spef -corner $corner $results/5_11_eco_before.$corner.spef
+  read_spef -corner $corner $results/${step}_eco_before.$corner.spef
 }
-read_spef -corner typ $results/5_11_eco_before.spef
+read_spef -corner typ $results/${step}_eco_before.spef
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
-report_timing_summary $reports/5_11_timing_before.txt "Clock ECO database, extracted as for sign-off"
-report_port_registers $reports/5_11_port_registers_before.txt
+report_timing_summary $reports/${step}_timing_before.txt "$eco_in database, extracted as for sign-off"
+report_port_registers $reports/${step}_port_registers_before.txt
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -106,8 +111,8 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $s
   $endpoint disconnect
   set source $net
   for {set index 0} {$index < $count} {incr index} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_in_delay_${chained}_$index]
-    set cell_net [odb::dbNet_create $block scan_in_delay_net_${chained}_$index]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] scan_in_delay_${step}_${chained}_$index]
+    set cell_net [odb::dbNet_create $block scan_in_delay_net_${step}_${chained}_$index]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $source
@@ -174,7 +179,7 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched]"
 
-global_route -end_incremental -congestion_report_file $reports/5_11_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${step}_congestion.rpt
 global_connect
 
 # =============================================================================
@@ -182,12 +187,12 @@ global_connect
 # =============================================================================
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 detailed_route \
-  -output_drc $reports/5_11_eco_drc.rpt \
+  -output_drc $reports/${step}_eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-route_antennas $reports/5_11_eco_drc.rpt
+route_antennas $reports/${step}_eco_drc.rpt
 
 filler_placement $fill_cells
 global_connect
 
-write_db $results/5_11_eco_close.odb
+write_db $results/$eco_out.odb
