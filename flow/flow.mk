@@ -75,6 +75,7 @@ STAGE_INPUTS_eco_clock  = flow/eco_clock.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_close  = flow/eco_close.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_trim   = flow/eco_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_repair = flow/eco_close.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_slew   = flow/eco_slew.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -171,7 +172,10 @@ $(FLOW_RESULTS)/5_12_eco_trim.odb: $(FLOW_RESULTS)/5_11_eco_close.odb $(FLOW_STA
 $(FLOW_RESULTS)/5_13_eco_repair.odb: $(FLOW_RESULTS)/5_12_eco_trim.odb $(FLOW_STAMPS)/eco_repair.sum
 	FLOW_ECO_IN=5_12_eco_trim FLOW_ECO_OUT=5_13_eco_repair $(OPENROAD) -log $(FLOW_LOGS)/5_13_eco_repair.log flow/eco_close.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_13_eco_repair.odb $(FLOW_STAMPS)/final.sum
+$(FLOW_RESULTS)/5_14_eco_slew.odb: $(FLOW_RESULTS)/5_13_eco_repair.odb $(FLOW_STAMPS)/eco_slew.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_14_eco_slew.log flow/eco_slew.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_14_eco_slew.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
