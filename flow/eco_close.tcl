@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
 # eco_close.tcl : hold and setup ECO after the clock changes
 # -----------------------------------------------------------------------------
-# Runs twice: as stage 5_11 on the clock ECO's database, and as stage 5_13
-# on the trim ECO's database (FLOW_ECO_IN and FLOW_ECO_OUT name them).
+# Runs three times: as stage 5_11 on the clock ECO's database, as stage 5_13
+# on the trim ECO's and as stage 5_16 on the twin ECO's (FLOW_ECO_IN and
+# FLOW_ECO_OUT name them).
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)

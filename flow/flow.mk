@@ -76,6 +76,8 @@ STAGE_INPUTS_eco_close  = flow/eco_close.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_trim   = flow/eco_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_repair = flow/eco_close.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_slew   = flow/eco_slew.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_twin   = flow/eco_twin.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_settle = flow/eco_close.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -175,7 +177,14 @@ $(FLOW_RESULTS)/5_13_eco_repair.odb: $(FLOW_RESULTS)/5_12_eco_trim.odb $(FLOW_ST
 $(FLOW_RESULTS)/5_14_eco_slew.odb: $(FLOW_RESULTS)/5_13_eco_repair.odb $(FLOW_STAMPS)/eco_slew.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_14_eco_slew.log flow/eco_slew.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_14_eco_slew.odb $(FLOW_STAMPS)/final.sum
+$(FLOW_RESULTS)/5_15_eco_twin.odb: $(FLOW_RESULTS)/5_14_eco_slew.odb $(FLOW_STAMPS)/eco_twin.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_15_eco_twin.log flow/eco_twin.tcl
+
+# The hold and setup ECO once more, on the twin's clock change
+$(FLOW_RESULTS)/5_16_eco_settle.odb: $(FLOW_RESULTS)/5_15_eco_twin.odb $(FLOW_STAMPS)/eco_settle.sum
+	FLOW_ECO_IN=5_15_eco_twin FLOW_ECO_OUT=5_16_eco_settle $(OPENROAD) -log $(FLOW_LOGS)/5_16_eco_settle.log flow/eco_close.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_16_eco_settle.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
