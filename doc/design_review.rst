@@ -113,10 +113,13 @@ check. The specification, section 12, lists the same results by check.
      - SRAM clocks 0.8 to 1.0 ns ahead of the register leaves, hold
        checked at both corners.
      - flow clock tree and SRAM clock trim on extracted wires,
-       ``make check-clock-targets`` and the whole sign-off run (release2)
-     - functional hold passes at all three corners in sign-off (release2);
-       15 of 17 SRAM clock pins lie 0.850 to 0.964 ns ahead, the two cell
-       assembly SRAMs 1.078 ns (release2, ``make check-clock-targets``)
+       ``make check-clock-targets`` and the whole sign-off runs (release2,
+       release6)
+     - functional hold passes at all three corners in sign-off (release2
+       and release6); 15 of 17 SRAM clock pins lie 0.831 to 0.987 ns
+       ahead, the two cell assembly SRAMs 1.080 ns, so the target is
+       missed there by 0.080 ns (release6, ``make check-clock-targets``;
+       release2 read 1.078 ns)
 
    * - R8
      - At 10 pF the egress output path left 1.15 ns for the clock, and the
@@ -127,11 +130,16 @@ check. The specification, section 12, lists the same results by check.
      - flow placed timing (run place4), clock tree (run cts1), the egress
        clock repeater of the sizing ECO, sign-off timing of the egress
        ports (release2)
-     - egress outputs pass in sign-off (release2); the egress registers
-       are 1.279 to 1.290 ns after the ``line_clk`` edge at the port,
-       against 1.1 ns, and sign-off's port register check wants them
-       within 0.5 ns of the mean of all line_clk registers (1.759 ns), so
-       the line clock tree's own latency must come down for both to hold
+     - egress outputs pass in sign-off (release2 and release6); the
+       egress registers are 1.325 ns after the ``line_clk`` edge at the
+       port, against 1.1 ns (release6, ``make check-clock-targets``). The
+       clock ECO of release4 brought the mean of all line_clk registers
+       down to about 1.55 ns, so sign-off's port register check (within
+       0.5 ns of that mean) now passes with the egress registers 0.233 ns
+       ahead of it (flow extraction); 1.1 ns would put them 0.45 ns ahead,
+       inside that check, but needs 0.22 ns less wire and buffer delay on
+       the 2.5 mm from the west clock pad to the east port, which no run
+       has tried
 
    * - R9
      - Macros on the east edge left 588 um of rows for 11 egress pads

@@ -1198,12 +1198,48 @@ their run records, and timing is at the slow corner.
      - release3
      - one capacitance miss, output setup -0.027 ns, shift hold -0.331 ns,
        clocks as in release2
+   * - whole sign-off run after the clock ECO
+     - ``signoff run``
+     - release4
+     - DRC clean with every density window filled, LVS 26 of 26 items, IR
+       0.72 % and 0.63 %; open on output setup (-0.020 ns, ``bist_done``),
+       2 capacitance pins (301.5 fF) and 4 clock pins at 201 ps (typical)
+   * - whole sign-off run after the trim, repair and slew ECO stages
+     - ``signoff run``
+     - release6
+     - every check passes but the clock slew of one register at typical
+       (196 ps, the reset synchronizer's second stage) and the ``tool:``
+       routing row: slack in both modes at all corners, electrical,
+       LVS 26 of 26 items, IR 0.72 % and 0.63 %, power, gate-level
+       simulation, RTL match, mutants; its DRC had not ended when this was
+       written, and release5's, on the same layout but for two resized
+       buffers, was clean (power 82.65 mW)
+   * - sign-off checks that read the database, on the committed flow's
+       layout
+     - ``signoff run --only``
+     - release7
+     - slack, clocks, electrical and the layout checks pass: setup
+       +0.015 ns, hold +0.035 ns (fast), line port registers within
+       0.436 ns of the mean, clock slew 130 ps at worst (typical)
    * - supply electromigration
      - ``make check-supply-em``
-     - release2
-     - passes, 0.872 of the limit at worst (Metal1 followpin of VSS)
+     - release6
+     - passes, 0.868 of the limit at worst (Metal1 followpin of VSS)
+   * - clock targets and trunks
+     - ``make check-clock-targets``, ``make check-clock-trunks``
+     - release6, release7
+     - fail: the cell assembly SRAM clocks 1.080 ns ahead (0.8 to 1.0 ns),
+       the egress registers 1.325 ns after the pin (1.1 ns), trunk width
+       at the pin tapers and on the egress repeaters' nets; charging
+       current passes
+   * - scan shift, memory BIST and four-state reset on the netlist
+     - Icarus 13, kit cell models
+     - ``6_final.odb`` of release6 and release7
+     - pass, as on release2
 
 The checks below have not been run to a verdict.
 
-* DRC and LVS of any layout.
+* DRC, LVS, IR, power, gate-level simulation and mutants of release7, the
+  committed flow's layout.
+* A ``make signoff`` of the committed flow from a clean checkout.
 * Liveness of the link model with two data paths.

@@ -210,6 +210,40 @@ each run that decided something, with the record that explains it.
      - 0 (sign-off DRC clean)
      -
      - release4.rst
+   * - release5
+     - 2026-12-24
+     - 4f44cde (release4's 5_11 with the trim and repair stages)
+     - GDS and whole sign-off run (sign-off figures)
+     - setup met in every group (core +0.015)
+     - 0
+     - +0.051 (flow final views)
+     - 0
+     - 0 (sign-off DRC clean)
+     -
+     - release5.rst
+   * - release6
+     - 2026-12-24
+     - b255e17 (release5 with the slew stage)
+     - GDS and whole sign-off run (sign-off figures)
+     - setup met in every group (core +0.015)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0 (router); sign-off DRC not ended
+     -
+     - release5.rst
+   * - release7
+     - 2026-12-24
+     - this flow (release6 with the twin and settle stages)
+     - final database, ``signoff --only`` of the timing, clock and layout
+       checks
+     - setup met in every group (core +0.015)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0 (router); decks not run
+     -
+     - release5.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later

@@ -9,14 +9,18 @@ egress it writes the cells into per-path elastic stores, regenerates the
 pointers and maps the paths onto the outgoing Telecom bus. The core runs at
 116.64 MHz with 11 SRAM macros inside a 90-pad ring.
 
-![vtsar_chip, routed with seal ring and fill](doc/images/routed.png)
+![vtsar_chip, release6: routed, sealed and filled (scripts/gds_image.py on its GDS)](doc/images/routed.png)
 
 The chip is **not signed off**. The frozen RTL has been taken to a sealed
-and filled GDS with two more ECO stages (run release4, `runs/release4.rst`).
-Its whole `signoff run` passes DRC (density included), LVS, IR, power and
-19 other checks, and leaves one output 0.020 ns short (`bist_done`), two
-pins 1.5 fF over their load limit and 4 clock pins with a 201 ps slew at
-typical open (see the status below and `signoff/pending`).
+and filled GDS through the flow's ECO stages. The last whole `signoff run`
+(release6, `runs/release5.rst`) passes timing in both modes at all three
+corners, the electrical limits, DRC, LVS, IR, power, gate-level simulation
+and the other checks, and left one register clock pin at 196 ps of slew at
+typical. The twin ECO of the committed flow (release7) closes that pin:
+`signoff run --only` passes timing, clocks and electrical on it, with DRC
+and LVS not yet run on that layout. Sign-off stays open on the `tool:`
+routing row (bond-pad ports counted as routing) and on the run record (see
+the status below and `signoff/pending`).
 
 ## Targets and results
 
@@ -35,20 +39,20 @@ with the commit and run that gave it.
 | Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.462, line +0.172, fabric +4.998 ns | c81acff, `flow/timing.tcl` on the CI flow run's placed database |
 | Egress output budget | 6.2 ns | +0.172 ns slack (placed) | c81acff, same run |
 | Fabric transmit output budget | 5.2 ns | +0.488 ns slack (placed) | c81acff, same run |
-| Setup and hold, every mode and corner (sign-off) | >= 0 | functional setup and hold pass at all three corners; output setup -0.053 ns at `fabric_tx_data[13]`, shift hold -0.348 ns (fast) at one scan input | release2 (RTL 8deb38d, flow of da9c69b), whole `signoff run` |
-| Slew, capacitance, fanout (sign-off) | Liberty limits | 25 slew and 24 capacitance pins over at the slow corner, fanout clean; 1 capacitance pin over (320.4 fF for 300 fF) after the buffer ECO | same; release3, `signoff --only slack,electrical,clocks,antenna,placement,structure` |
-| Line port registers from the mean of all line_clk registers (sign-off) | 500 ps | 0.864 ns (slow), 0.587 ns (typical) | same |
-| Clock pin slew at typical (sign-off) | 150 ps | 210 ps at 14 of 7,679 pins | same |
-| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, equivalence, structure, gate-level simulation, RTL match, mutants | pass | pass | same |
-| Workload power | reported | 83.0 mW (sum of the instances' power in the sign-off power report) | same |
-| Static IR drop | 1.6% (17.3 mV) | VDD 0.72% (7.83 mV), VSS 0.64% (6.86 mV) | same |
-| Supply electromigration | 0.336 x DCCURRENTDENSITY | 0.872 of it at worst (Metal1 followpin of VSS, 0.293 mA/um), vias 0.165 at most | release2, `make check-supply-em` on the sign-off run's currents |
-| SRAM clock advance | 0.8 to 1.0 ns | 0.850 to 0.964 ns at 15 of 17 pins, 1.078 ns at the two cell assembly SRAMs | release2, `make check-clock-targets` |
-| Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.279 to 1.290 ns | same |
-| Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.055 mA at most against 0.336 mA; width missed at the pad pin tapers and on the egress repeaters' register nets | release2, `make check-clock-trunks` |
-| Utilization | 53% after placement | 53.87% placed; 57.42% on the final layout with tree, repair buffers and diodes (reported) | release2, `make check-utilization` |
-| DRC, LVS | clean | clean (DRC with every density window filled; LVS 26 of 26 items) | f9b73e3, release4, whole `signoff run` |
-| Scan shift, memory BIST, four-state reset on the final netlist | pass | pass: 8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us | release2, `make netlist-checks` on its `6_final.odb` |
+| Setup and hold, every mode and corner (sign-off) | >= 0 | pass in both modes at all three corners: setup +0.015 ns (core, slow), output setup +0.033 ns (`bist_done`), hold +0.035 ns (fast) | release7 (flow of this commit on release4's `5_11`), `signoff --only` of the timing, clock and electrical checks; release6's whole `signoff run` passed slack as well |
+| Slew, capacitance, fanout (sign-off) | Liberty limits | 0 pins over in both modes at all corners | release7 and release6, as above |
+| Line port registers from the mean of all line_clk registers (sign-off) | 500 ps | 0.436 ns at most (slow) | release7 |
+| Clock pin slew at typical (sign-off) | 150 ps | 130 ps at worst (release7); release6 had one pin at 196 ps | release7, release6 |
+| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, equivalence, structure, gate-level simulation, RTL match, mutants | pass | pass | release6, whole `signoff run` (release7: the layout checks of that list) |
+| Workload power | reported | 82.65 mW (sum of the instances' power in the sign-off power report) | release5, whole `signoff run` (release6's power check passed too) |
+| Static IR drop | 1.6% (17.3 mV) | VDD 0.72% (7.77 mV), VSS 0.63% (6.83 mV) | release6, whole `signoff run` |
+| Supply electromigration | 0.336 x DCCURRENTDENSITY | 0.868 of it at worst (Metal1 followpin of VSS, 0.292 mA/um), vias 0.165 at most | release6, `make check-supply-em` on the sign-off run's currents |
+| SRAM clock advance | 0.8 to 1.0 ns | 0.831 to 0.987 ns at 15 of 17 pins, 1.080 ns at the two cell assembly SRAMs (missed) | release6 and release7, `make check-clock-targets` |
+| Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.315 to 1.325 ns (missed) | same |
+| Clock trunks, pad to first buffer level | double width, charging current under the limit | current under the limit on every trunk net; width missed at the pin tapers of the pad nets and of `line_clk_core`, and on the egress repeaters' register nets | release6 and release7, `make check-clock-trunks` |
+| Utilization | 53% after placement | 53.87% placed; 57.47% on the final layout with tree, repair buffers and diodes (reported) | release6, `make check-utilization` |
+| DRC, LVS | clean | clean (DRC with every density window filled; LVS 26 of 26 items) | release5, whole `signoff run` (release4 before it: clean); release6: LVS clean, DRC had not ended when this was written |
+| Scan shift, memory BIST, four-state reset on the final netlist | pass | pass: 8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us | release7 and release6, `make netlist-checks` on their `6_final.odb` |
 
 Figures at placement use planned clock latencies (registers 1.0 ns after the pin, SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty views at each corner.
 
@@ -99,10 +103,12 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI, with coverage and mutants.
 * Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
+* Back end, releases 5 to 7 (`runs/release5.rst`): four more ECO stages on release4's routed database. The trim ECO (`flow/eco_trim.tcl`) resizes the `bist_done` register, splits 21 drivers near their load limit and gives five slow clock leaves a twin buffer for their far loads; the slew ECO (`flow/eco_slew.tcl`) sizes up the two SRAM address buffers over their slew limit; the twin ECO (`flow/eco_twin.tcl`) gives the reset synchronizer and one leaf buffer, 450 um from their clock buffer, a twin; `flow/eco_close.tcl` repairs hold and setup after each. release6's whole `signoff run` passed every check that had ended but the clock slew of that one pin (196 ps at typical), LVS, IR (VDD 0.72%, VSS 0.63%), power, gate-level simulation and mutants included; its DRC had not ended when this was written, and release5's DRC, on the same layout but for the two resized address buffers, was clean (power 82.65 mW). release7, the committed flow's layout, passes slack, clocks, electrical and the structural and layout checks of `signoff run --only` (setup +0.015 ns, hold +0.035 ns, line port registers within 0.436 ns of the mean, clock slew 130 ps at worst); DRC, LVS, IR, power, gate-level simulation and mutants were not run on it. The scan shift, BIST and four-state scripts pass on both final netlists.
+* The own layout checks on release6 and release7: supply electromigration passes at 0.868 of the limit (Metal1 followpin of VSS); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns and the cell assembly SRAMs at 1.080 ns; the egress registers are 1.325 ns after the pin against 1.1 ns (review R8).
 * Back end, release4 (`runs/release4.rst`): the clock ECO (`flow/eco_clock.tcl`) removes buffer levels of the line clock register tree and delays the ingress and fabric transmit clock buffers, so the line port registers lie within 0.436 ns of the line_clk mean (sign-off, slow). The last hold ECO (`flow/eco_close.tcl`) mends shift hold at the scan inputs. Its whole `signoff run` passes DRC with every density window filled (`scripts/fill_metal.py`), LVS, IR (VDD 0.721%, VSS 0.633%), power (82.66 mW), gate-level simulation, the RTL match and mutants. Open: `bist_done` output setup -0.020 ns, 2 capacitance pins at 301.5 fF (limit 300), and 4 clock pins at 201 ps (limit 150 ps) on a leaf net split by an SRAM. The crossings and constrained checks failed in that run on a false path of the SDC and pass with the committed SDC (rerun of the checks that read it).
 * Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power, IR, gate-level simulation, the RTL match and mutants. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC and LVS had not finished when this was written.
 * The committed flow goes two ECO rounds further (release3): `flow/eco_fix.tcl` buffers the 37 slew, capacitance and port drivers, and `flow/eco_final.tcl` splits and resizes after it. On release3, `signoff --only` leaves one capacitance miss, output setup -0.027 ns and shift hold -0.331 ns (the buffer ECO's shift repair missed that path), with the clock items as before. `scripts/fill_metal.py` fills the core's metal more densely (5 of 24 low density windows left on release1's layout). Release3's GDS has not been through the decks.
-* The own layout checks on release2: supply electromigration passes at 0.872 of the limit (Metal1 followpin of VSS); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns, and the egress registers are 1.29 ns after the pin against 1.1 ns. The scan shift, BIST and four-state scripts pass on release2's final netlist.
+* `make signoff` from a clean checkout: a clone of `971c09a` (release3's flow) ran it to the end in 5 h 50 min at 8 threads (flow 4 h 13 min, then the whole `signoff run`, the netlist checks and the own checks) and exited 2 on its misses, which matched release3's figures to the last digit. No clean run of the current flow has ended: one of `b347b39` was stopped at stage `5_3` to free the cores for releases 6 and 7, so the flow of this commit has run its last four stages only from release4's `5_11` database (by hand and with `make -o`, `runs/release5.rst`).
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
 * The routing check counts the I/O cells' TopMetal2 bond pads as signal routing above Metal5. That row starts with `tool:`; the router's own report stands in for it and shows every signal wire on Metal1 to Metal5.
 
