@@ -140,11 +140,11 @@ net) brought it back to +0.052 ns.
      - pass (130 ps at worst, line port registers within 0.436 ns)
    * - DRC, LVS
      - DRC clean; LVS 26 of 26 items
-     - DRC not ended when this was written; LVS 26 of 26 items
+     - DRC clean; LVS 26 of 26 items
      - not run
    * - IR, power
      - pass (82.65 mW)
-     - pass (VDD 0.72 %, 7.77 mV; VSS 0.63 %, 6.83 mV)
+     - pass (VDD 0.72 %, 7.77 mV; VSS 0.63 %, 6.83 mV; 82.65 mW)
      - not run
    * - routing
      - open on the ``tool:`` row only

@@ -229,7 +229,7 @@ each run that decided something, with the record that explains it.
      - 0
      - +0.035 (sign-off, fast)
      - 0
-     - 0 (router); sign-off DRC not ended
+     - 0 (sign-off DRC clean)
      -
      - release5.rst
    * - release7

@@ -51,7 +51,7 @@ with the commit and run that gave it.
 | Egress register clock after the `line_clk` edge at the port | 1.1 ns | 1.315 to 1.325 ns (missed) | same |
 | Clock trunks, pad to first buffer level | double width, charging current under the limit | current under the limit on every trunk net; width missed at the pin tapers of the pad nets and of `line_clk_core`, and on the egress repeaters' register nets | release6 and release7, `make check-clock-trunks` |
 | Utilization | 53% after placement | 53.87% placed; 57.47% on the final layout with tree, repair buffers and diodes (reported) | release6, `make check-utilization` |
-| DRC, LVS | clean | clean (DRC with every density window filled; LVS 26 of 26 items) | release5, whole `signoff run` (release4 before it: clean); release6: LVS clean, DRC had not ended when this was written |
+| DRC, LVS | clean | clean (DRC with every density window filled; LVS 26 of 26 items) | release5 and release6, whole `signoff run` (release4 before it: clean) |
 | Scan shift, memory BIST, four-state reset on the final netlist | pass | pass: 8 chains of 540 to 1,207 flops shift out after exactly their length, `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0, no unknown control output in 10 us | release7 and release6, `make netlist-checks` on their `6_final.odb` |
 
 Figures at placement use planned clock latencies (registers 1.0 ns after the pin, SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty views at each corner.
@@ -103,7 +103,7 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 
 * Closed: the full-size RTL of every unit (336 paths, 11 macros, four clock-crossing FIFOs at depth 32, BIST with a masked-write pass, scan ports), the specification, interface and review documents, the two Murphi models with their failing variants, the testbench and reference model, the flow from synthesis through placement on the planned floorplan, and its checks in CI, with coverage and mutants.
 * Open in the function: the five bench runs take 87 s of CPU time against the 40 s allowed (row `bench_seconds`). They simulate 16.9 ms, of which `pointer_events` needs 4.7 ms to reach LOP-V after eight superframes of invalid pointers, and every other run needs about 1.2 ms before its paths are carried. The one surviving mutant inverts the clock of one transmit FIFO entry, whose inputs are held by flops through the whole cycle, so no zero-delay simulation can tell it apart.
-* Back end, releases 5 to 7 (`runs/release5.rst`): four more ECO stages on release4's routed database. The trim ECO (`flow/eco_trim.tcl`) resizes the `bist_done` register, splits 21 drivers near their load limit and gives five slow clock leaves a twin buffer for their far loads; the slew ECO (`flow/eco_slew.tcl`) sizes up the two SRAM address buffers over their slew limit; the twin ECO (`flow/eco_twin.tcl`) gives the reset synchronizer and one leaf buffer, 450 um from their clock buffer, a twin; `flow/eco_close.tcl` repairs hold and setup after each. release6's whole `signoff run` passed every check that had ended but the clock slew of that one pin (196 ps at typical), LVS, IR (VDD 0.72%, VSS 0.63%), power, gate-level simulation and mutants included; its DRC had not ended when this was written, and release5's DRC, on the same layout but for the two resized address buffers, was clean (power 82.65 mW). release7, the committed flow's layout, passes slack, clocks, electrical and the structural and layout checks of `signoff run --only` (setup +0.015 ns, hold +0.035 ns, line port registers within 0.436 ns of the mean, clock slew 130 ps at worst); DRC, LVS, IR, power, gate-level simulation and mutants were not run on it. The scan shift, BIST and four-state scripts pass on both final netlists.
+* Back end, releases 5 to 7 (`runs/release5.rst`): four more ECO stages on release4's routed database. The trim ECO (`flow/eco_trim.tcl`) resizes the `bist_done` register, splits 21 drivers near their load limit and gives five slow clock leaves a twin buffer for their far loads; the slew ECO (`flow/eco_slew.tcl`) sizes up the two SRAM address buffers over their slew limit; the twin ECO (`flow/eco_twin.tcl`) gives the reset synchronizer and one leaf buffer, 450 um from their clock buffer, a twin; `flow/eco_close.tcl` repairs hold and setup after each. release6's whole `signoff run` passed every check but the clock slew of that one pin (196 ps at typical), DRC (clean), LVS, IR (VDD 0.72%, VSS 0.63%), power (82.65 mW), gate-level simulation and mutants included. release7, the committed flow's layout, passes slack, clocks, electrical and the structural and layout checks of `signoff run --only` (setup +0.015 ns, hold +0.035 ns, line port registers within 0.436 ns of the mean, clock slew 130 ps at worst); DRC, LVS, IR, power, gate-level simulation and mutants were not run on it. The scan shift, BIST and four-state scripts pass on both final netlists.
 * The own layout checks on release6 and release7: supply electromigration passes at 0.868 of the limit (Metal1 followpin of VSS); clock trunks miss at the pin tapers and on the egress repeaters' nets; 15 of 17 SRAM clock pins lie within 0.8 to 1.0 ns and the cell assembly SRAMs at 1.080 ns; the egress registers are 1.325 ns after the pin against 1.1 ns (review R8).
 * Back end, release4 (`runs/release4.rst`): the clock ECO (`flow/eco_clock.tcl`) removes buffer levels of the line clock register tree and delays the ingress and fabric transmit clock buffers, so the line port registers lie within 0.436 ns of the line_clk mean (sign-off, slow). The last hold ECO (`flow/eco_close.tcl`) mends shift hold at the scan inputs. Its whole `signoff run` passes DRC with every density window filled (`scripts/fill_metal.py`), LVS, IR (VDD 0.721%, VSS 0.633%), power (82.66 mW), gate-level simulation, the RTL match and mutants. Open: `bist_done` output setup -0.020 ns, 2 capacitance pins at 301.5 fF (limit 300), and 4 clock pins at 201 ps (limit 150 ps) on a leaf net split by an SRAM. The crossings and constrained checks failed in that run on a false path of the SDC and pass with the committed SDC (rerun of the checks that read it).
 * Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power, IR, gate-level simulation, the RTL match and mutants. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC and LVS had not finished when this was written.
