@@ -114,11 +114,11 @@ check. The specification, section 12, lists the same results by check.
        checked at both corners.
      - flow clock tree and SRAM clock trim on extracted wires,
        ``make check-clock-targets`` and the whole sign-off runs (release2,
-       release6)
-     - functional hold passes at all three corners in sign-off (release2
-       and release6); 15 of 17 SRAM clock pins lie 0.831 to 0.987 ns
-       ahead, the two cell assembly SRAMs 1.080 ns, so the target is
-       missed there by 0.080 ns (release6, ``make check-clock-targets``;
+       release6, release7)
+     - functional hold passes at all three corners in sign-off (release2,
+       release6 and release7); 15 of 17 SRAM clock pins lie 0.807 to
+       0.987 ns ahead, the two cell assembly SRAMs 1.080 ns, so the target
+       is missed there by 0.080 ns (release7, ``make check-clock-targets``;
        release2 read 1.078 ns)
 
    * - R8
@@ -130,9 +130,9 @@ check. The specification, section 12, lists the same results by check.
      - flow placed timing (run place4), clock tree (run cts1), the egress
        clock repeater of the sizing ECO, sign-off timing of the egress
        ports (release2)
-     - egress outputs pass in sign-off (release2 and release6); the
-       egress registers are 1.325 ns after the ``line_clk`` edge at the
-       port, against 1.1 ns (release6, ``make check-clock-targets``). The
+     - egress outputs pass in sign-off (release2, release6 and release7);
+       the egress registers are 1.325 ns after the ``line_clk`` edge at
+       the port, against 1.1 ns (release7, ``make check-clock-targets``). The
        clock ECO of release4 brought the mean of all line_clk registers
        down to about 1.55 ns, so sign-off's port register check (within
        0.5 ns of that mean) now passes with the egress registers 0.233 ns

@@ -1212,16 +1212,17 @@ their run records, and timing is at the slow corner.
        routing row: slack in both modes at all corners, electrical,
        DRC clean, LVS 26 of 26 items, IR 0.72 % and 0.63 %, power
        82.65 mW, gate-level simulation, RTL match, mutants
-   * - sign-off checks that read the database, on the committed flow's
-       layout
-     - ``signoff run --only``
+   * - whole sign-off run of the committed flow's layout
+     - ``signoff run``
      - release7
-     - slack, clocks, electrical and the layout checks pass: setup
-       +0.015 ns, hold +0.035 ns (fast), line port registers within
-       0.436 ns of the mean, clock slew 130 ps at worst (typical)
+     - SIGNOFF OPEN, open only on the ``tool:`` routing row and the run
+       record: setup +0.015 ns, hold +0.035 ns (fast), line port registers
+       within 0.436 ns of the mean, clock slew 130 ps at worst (typical),
+       DRC clean, LVS 26 of 26 items, IR 0.72 % and 0.63 %, power
+       82.66 mW, gate-level simulation, RTL match, mutants
    * - supply electromigration
      - ``make check-supply-em``
-     - release6
+     - release7 (as on release6)
      - passes, 0.868 of the limit at worst (Metal1 followpin of VSS)
    * - clock targets and trunks
      - ``make check-clock-targets``, ``make check-clock-trunks``
@@ -1237,7 +1238,5 @@ their run records, and timing is at the slow corner.
 
 The checks below have not been run to a verdict.
 
-* DRC, LVS, IR, power, gate-level simulation and mutants of release7, the
-  committed flow's layout.
 * A ``make signoff`` of the committed flow from a clean checkout.
 * Liveness of the link model with two data paths.

@@ -27,13 +27,17 @@ after it ran at 8 threads with the SDC committed since ``b347b39``:
 * release7: release6's ``5_14_eco_slew.odb``, then ``flow/eco_twin.tcl``
   (stage ``5_15``), ``flow/eco_close.tcl`` as stage ``5_16`` and
   ``flow/final.tcl`` by ``make -f flow/flow.mk`` with
-  ``5_14_eco_slew.odb`` given as old. No GDS was written for it.
+  ``5_14_eco_slew.odb`` given as old, then the GDS steps with
+  ``5_16_eco_settle.odb`` given as old.
 
 release5 and release6 were read by a whole ``signoff run`` (``-j 7`` and
-``-j 8``), release7 by ``signoff run --only`` of the timing, clock,
-electrical, structural and layout checks that read the database (``-j 6``:
-parasitics, slack, clocks, electrical, antenna, placement, structure,
-equiv, sdc, constrained, exceptions, crossings, corners, grid, macros).
+``-j 8``). release7 was read first by ``signoff run --only`` of the timing,
+clock, electrical, structural and layout checks that read the database
+(``-j 6``: parasitics, slack, clocks, electrical, antenna, placement,
+structure, equiv, sdc, constrained, exceptions, crossings, corners, grid,
+macros), then, once its GDS was written, by a whole ``signoff run -j 8``
+at low priority beside a clean ``make signoff`` (2 h 24 min, of which
+DRC took 2 h 23 min).
 Each configuration differs from ``signoff/vtsar_chip.toml`` only in the
 three paths of ``[files]``. release7 is the layout of the committed flow. A ``make signoff`` from a clean checkout of the
 committed flow rebuilds every stage with the committed SDC, so its figures
@@ -124,7 +128,7 @@ net) brought it back to +0.052 ns.
    * - Check
      - release5 (whole run)
      - release6 (whole run)
-     - release7 (``--only``)
+     - release7 (whole run)
    * - slack
      - pass
      - pass
@@ -141,17 +145,24 @@ net) brought it back to +0.052 ns.
    * - DRC, LVS
      - DRC clean; LVS 26 of 26 items
      - DRC clean; LVS 26 of 26 items
-     - not run
+     - DRC clean (863 rules, density included); LVS 26 of 26 items
    * - IR, power
      - pass (82.65 mW)
      - pass (VDD 0.72 %, 7.77 mV; VSS 0.63 %, 6.83 mV; 82.65 mW)
-     - not run
+     - pass (VDD 0.72 %, 7.77 mV; VSS 0.63 %, 6.83 mV; 82.66 mW)
    * - routing
      - open on the ``tool:`` row only
      - open on the ``tool:`` row only
-     - not run
+     - open on the ``tool:`` row only
+   * - record
+     - open, no recorded figures
+     - open, no recorded figures
+     - open, no recorded figures
 
-Every other check passed in each run that ran it. In release5 and release6
+Every other check passed in each run that ran it. release7's verdict was
+``SIGNOFF OPEN vtsar_chip (not signed off): 28 passed; open: routing,
+record``, with the frozen, rebuilt, levels and faults checks not
+applicable. In release5 and release6
 the ``slack`` and ``electrical`` checks failed only on their pending rows,
 which had been written for release4 and are now removed, as is the
 ``clocks`` row after release7.
@@ -159,8 +170,8 @@ which had been written for release4 and are now removed, as is the
 5 Own checks
 ============
 
-On release6 and release7 alike (``make own-checks`` targets with the
-sign-off run's SPEF and currents): supply electromigration passes at 0.868
+On release7 (``make own-checks`` with its own sign-off run's SPEF and
+currents), and with the same figures on release6: supply electromigration passes at 0.868
 of the limit (Metal1 followpin of VSS); clock trunks miss at the pin tapers
 of the pad nets (3 of 12 and 3 of 4 segments) and of ``line_clk_core``
 (5 of 68), and on the egress repeaters' nets (13 of 25 and 17 of 30);
@@ -177,16 +188,15 @@ cycles with ``bist_fail`` 0, no unknown control output).
 
 * ``make signoff`` from a clean checkout of this flow has not been run to
   its end.
-* DRC, LVS, IR, power, gate-level simulation and mutants of release7.
 * The review targets R7 (cell assembly SRAMs) and R8 (egress registers)
   and the trunk width at pin tapers, as listed under section 5.
 
 7 Report excerpts and pictures
 ==============================
 
-``runs/release5_reports.rst`` holds the worst slack, paths, congestion and
-IR rows of release5's whole run (``make report-excerpts``), and
-``doc/images/ir_vdd.png`` and ``ir_vss.png`` its static IR maps
-(``make report-images``; VDD 7.77 mV, VSS 6.83 mV at worst). The layout
-picture ``doc/images/routed.png`` is release6's GDS
-(``scripts/gds_image.py``).
+``runs/release5_reports.rst`` and ``runs/release7_reports.rst`` hold the
+worst slack, paths, congestion and IR rows of the whole runs of release5
+and release7 (``make report-excerpts``), and ``doc/images/ir_vdd.png`` and
+``ir_vss.png`` release7's static IR maps (``make report-images``; VDD
+7.77 mV, VSS 6.83 mV at worst). The layout picture
+``doc/images/routed.png`` is release7's GDS (``scripts/gds_image.py``).

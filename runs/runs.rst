@@ -234,15 +234,14 @@ each run that decided something, with the record that explains it.
      - release5.rst
    * - release7
      - 2026-12-24
-     - this flow (release6 with the twin and settle stages)
-     - final database, ``signoff --only`` of the timing, clock and layout
-       checks
+     - 5c20606 (release6 with the twin and settle stages)
+     - GDS and whole sign-off run (sign-off figures)
      - setup met in every group (core +0.015)
      - 0
      - +0.035 (sign-off, fast)
      - 0
-     - 0 (router); decks not run
-     -
+     - 0 (sign-off DRC clean)
+     - 2,629,762
      - release5.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
