@@ -132,14 +132,18 @@ check. The specification, section 12, lists the same results by check.
        ports (release2)
      - egress outputs pass in sign-off (release2, release6 and release7);
        the egress registers are 1.325 ns after the ``line_clk`` edge at
-       the port, against 1.1 ns (release7, ``make check-clock-targets``). The
-       clock ECO of release4 brought the mean of all line_clk registers
-       down to about 1.55 ns, so sign-off's port register check (within
-       0.5 ns of that mean) now passes with the egress registers 0.233 ns
-       ahead of it (flow extraction); 1.1 ns would put them 0.45 ns ahead,
-       inside that check, but needs 0.22 ns less wire and buffer delay on
-       the 2.5 mm from the west clock pad to the east port, which no run
-       has tried
+       the port at the latest, against 1.1 ns (release7, ``make
+       check-clock-targets``). In release7's sign-off the earliest egress
+       register is at 1.226 ns, 0.436 ns ahead of the mean of all line_clk
+       registers (1.662 ns), against the 0.5 ns port register limit. Every
+       egress register at 1.1 ns would put the earliest about 0.2 ns
+       further ahead, outside that limit, so the target needs the rest of
+       the line clock tree earlier as well. An OpenSTA report on release7's
+       sign-off SPEF (slow corner) shows where the time goes: the pad and
+       its buffer take 0.579 ns, the 2.5 mm of ``line_clk_core`` to the
+       egress repeater 0.396 ns (0.756 ns slew at the repeater) and the
+       repeater 0.337 ns. No run has tried a separate driver for that wire
+       together with a shallower register tree
 
    * - R9
      - Macros on the east edge left 588 um of rows for 11 egress pads
