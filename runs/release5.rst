@@ -157,12 +157,21 @@ net) brought it back to +0.052 ns.
    * - record
      - open, no recorded figures
      - open, no recorded figures
-     - open, no recorded figures
+     - open, no recorded figures (first run); figures recorded (second
+       run)
 
 Every other check passed in each run that ran it. release7's verdict was
 ``SIGNOFF OPEN vtsar_chip (not signed off): 28 passed; open: routing,
 record``, with the frozen, rebuilt, levels and faults checks not
-applicable. In release5 and release6
+applicable. A second whole run of release7 (``signoff run --record -j 8``,
+at low priority, 2 h 14 min) repeated every verdict and wrote its 17 main
+figures to ``runs/signoff.csv`` (bench paths and load window, cell counts
+and areas, wire length, power, setup and hold slack, endpoints and
+exceptions). Its record check failed only because the pending row for the
+record then had nothing under it, and the row is removed. A third run,
+``signoff run --only`` of the checks that give those figures (size,
+placement, bench, slack, exceptions, constrained, routing, power) with the
+record check, passed the record's 18 of 18 items against the file. In release5 and release6
 the ``slack`` and ``electrical`` checks failed only on their pending rows,
 which had been written for release4 and are now removed, as is the
 ``clocks`` row after release7.
@@ -187,7 +196,14 @@ cycles with ``bist_fail`` 0, no unknown control output).
 ======
 
 * ``make signoff`` from a clean checkout of this flow has not been run to
-  its end.
+  its end. A clone of ``5c20606`` ran ``make signoff THREADS=14
+  FLOW_THREADS=14`` and built ``6_final.odb`` in 5 h 24 min, with the GDS
+  steps and the whole ``signoff run`` still running when this was
+  written. Its flow report (``reports/6_timing.txt``) gives core setup
+  -0.100 ns at 2 endpoints, against +0.015 ns for release7, whose stages
+  ran at 8 threads. The router's result depends on the thread count, and
+  the ECO stages after it do not make up that difference, so the clean run
+  at 14 threads is expected to miss setup in sign-off.
 * The review targets R7 (cell assembly SRAMs) and R8 (egress registers)
   and the trunk width at pin tapers, as listed under section 5.
 
