@@ -197,13 +197,26 @@ cycles with ``bist_fail`` 0, no unknown control output).
 
 * ``make signoff`` from a clean checkout of this flow has not been run to
   its end. A clone of ``5c20606`` ran ``make signoff THREADS=14
-  FLOW_THREADS=14`` and built ``6_final.odb`` in 5 h 24 min, with the GDS
-  steps and the whole ``signoff run`` still running when this was
-  written. Its flow report (``reports/6_timing.txt``) gives core setup
+  FLOW_THREADS=14`` and built ``6_final.odb`` in 5 h 24 min and its
+  sealed, filled GDS a few minutes later. Its flow report (``reports/6_timing.txt``) gives core setup
   -0.100 ns at 2 endpoints, against +0.015 ns for release7, whose stages
   ran at 8 threads. The router's result depends on the thread count, and
-  the ECO stages after it do not make up that difference, so the clean run
-  at 14 threads is expected to miss setup in sign-off.
+  the ECO stages after it do not make up that difference. Its whole
+  ``signoff run -j 14`` had judged 26 checks when this was written. Two
+  of them failed, on misses that release7 does not have and that are
+  therefore not in ``signoff/pending``:
+
+  * slack: output setup -0.100 ns at ``bist_fail`` (2 of 32 output
+    endpoints miss, by 0.140 ns in all);
+  * electrical: one slew pin (``ingress_context_1`` ``B_DIN[20]``,
+    0.639 ns against 0.595 ns) and one capacitance pin
+    (``store_din[27]``, 308.9 fF against 300 fF), in both modes.
+
+  Routing was open on its ``tool:`` row, as for release7.
+
+  IR, power, gate-level simulation, mutants, clocks and the other checks
+  run by then passed. DRC, LVS, the netlist checks and the own checks had
+  not ended.
 * The review targets R7 (cell assembly SRAMs) and R8 (egress registers)
   and the trunk width at pin tapers, as listed under section 5.
 

@@ -109,7 +109,7 @@ The chip is not signed off. The RTL is frozen at commit `8deb38d`; a later RTL c
 * Back end, release4 (`runs/release4.rst`): the clock ECO (`flow/eco_clock.tcl`) removes buffer levels of the line clock register tree and delays the ingress and fabric transmit clock buffers, so the line port registers lie within 0.436 ns of the line_clk mean (sign-off, slow). The last hold ECO (`flow/eco_close.tcl`) mends shift hold at the scan inputs. Its whole `signoff run` passes DRC with every density window filled (`scripts/fill_metal.py`), LVS, IR (VDD 0.721%, VSS 0.633%), power (82.66 mW), gate-level simulation, the RTL match and mutants. Open: `bist_done` output setup -0.020 ns, 2 capacitance pins at 301.5 fF (limit 300), and 4 clock pins at 201 ps (limit 150 ps) on a leaf net split by an SRAM. The crossings and constrained checks failed in that run on a false path of the SDC and pass with the committed SDC (rerun of the checks that read it).
 * Back end: run release2 took the frozen RTL from a clean build folder through every stage to a sealed GDS with the kit's metal fill and the project's Activ and GatPoly fill (`runs/release2.rst`). Its whole `signoff run` passes lock, design, size, structure, antenna, placement, equivalence, bench, parasitics, grid, coverage, corners, macros, constrained, exceptions, SDC, power, IR, gate-level simulation, the RTL match and mutants. Open: one output port 0.053 ns short and one scan input 0.348 ns short of hold in shift mode (slack), 25 slew and 24 capacitance misses on drivers with no larger size (electrical), the line port registers 0.864 ns from their mean and 14 clock pins with a 210 ps slew at typical (clocks), the crossing entry for the FIFO pointers' top bit (now corrected and passing alone), and the routing row below. DRC and LVS had not finished when this was written.
 * The committed flow goes two ECO rounds further (release3): `flow/eco_fix.tcl` buffers the 37 slew, capacitance and port drivers, and `flow/eco_final.tcl` splits and resizes after it. On release3, `signoff --only` leaves one capacitance miss, output setup -0.027 ns and shift hold -0.331 ns (the buffer ECO's shift repair missed that path), with the clock items as before. `scripts/fill_metal.py` fills the core's metal more densely (5 of 24 low density windows left on release1's layout). Release3's GDS has not been through the decks.
-* `make signoff` from a clean checkout: a clone of `971c09a` (release3's flow) ran it to the end in 5 h 50 min at 8 threads and exited 2 on its misses, which matched release3's figures to the last digit. No clean run of the current flow has ended. A clone of `5c20606` ran `make signoff THREADS=14 FLOW_THREADS=14` and built `6_final.odb` in 5 h 24 min; its GDS steps and whole `signoff run` had not ended when this was written. Its flow report gives core setup -0.100 ns at 2 endpoints, against +0.015 ns for release7 (built at 8 threads), so the ECO chain's end result depends on the router's thread count (`runs/release5.rst`, section 6).
+* `make signoff` from a clean checkout: a clone of `971c09a` (release3's flow) ran it to the end in 5 h 50 min at 8 threads and exited 2 on its misses, which matched release3's figures to the last digit. No clean run of the current flow has ended. A clone of `5c20606` ran `make signoff THREADS=14 FLOW_THREADS=14` and built `6_final.odb` in 5 h 24 min; its whole `signoff run` had not ended when this was written. Its flow report gives core setup -0.100 ns at 2 endpoints, against +0.015 ns for release7 (built at 8 threads), so the ECO chain's end result depends on the router's thread count. Its sign-off, still running, had failed slack (`bist_fail` output setup -0.100 ns) and electrical (one slew pin at 0.639 ns against 0.595 ns, one capacitance pin at 308.9 fF against 300 fF), which release7 passes (`runs/release5.rst`, section 6).
 * The locked limits plan 62,000 cells, twice the requirements' 31,000 (row `planned_cells`).
 * The routing check counts the I/O cells' TopMetal2 bond pads as signal routing above Metal5. That row starts with `tool:`; the router's own report stands in for it and shows every signal wire on Metal1 to Metal5.
 
