@@ -4,6 +4,8 @@
 SHELL   := /bin/bash
 CONFIG  := signoff/vtsar_chip.toml
 THREADS ?= 8
+# Extra arguments of the whole signoff run, such as --record
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci signoff-ci signoff clean
 
@@ -21,7 +23,7 @@ ci:
 # layout checks on its results
 signoff: flow-final
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -6,7 +6,10 @@
 # Settings
 # =============================================================================
 FLOW_BUILD   ?= build/flow
-FLOW_THREADS ?= 8
+# The router's result depends on its thread count, so the count is pinned and
+# written into every stage's stamp. The release is built at 14 (releases 8
+# and 9); releases 1 to 7 were built at 8.
+FLOW_THREADS ?= 14
 FLOW_SDC     ?= constraints/func/vtsar_chip.sdc
 FLOW_SHIFT_SDC ?= constraints/shift/vtsar_chip.sdc
 FLOW_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -78,6 +81,7 @@ STAGE_INPUTS_eco_repair = flow/eco_close.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_slew   = flow/eco_slew.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_twin   = flow/eco_twin.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_settle = flow/eco_close.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_last   = flow/eco_last.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -184,7 +188,12 @@ $(FLOW_RESULTS)/5_15_eco_twin.odb: $(FLOW_RESULTS)/5_14_eco_slew.odb $(FLOW_STAM
 $(FLOW_RESULTS)/5_16_eco_settle.odb: $(FLOW_RESULTS)/5_15_eco_twin.odb $(FLOW_STAMPS)/eco_settle.sum
 	FLOW_ECO_IN=5_15_eco_twin FLOW_ECO_OUT=5_16_eco_settle $(OPENROAD) -log $(FLOW_LOGS)/5_16_eco_settle.log flow/eco_close.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_16_eco_settle.odb $(FLOW_STAMPS)/final.sum
+# A driver of its own for an output port behind a hold buffer, and a buffer
+# for a driver over its slew or capacitance limit
+$(FLOW_RESULTS)/5_17_eco_last.odb: $(FLOW_RESULTS)/5_16_eco_settle.odb $(FLOW_STAMPS)/eco_last.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_17_eco_last.log flow/eco_last.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_17_eco_last.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================
