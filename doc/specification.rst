@@ -1220,23 +1220,42 @@ their run records, and timing is at the slow corner.
        within 0.436 ns of the mean, clock slew 130 ps at worst (typical),
        DRC clean, LVS 26 of 26 items, IR 0.72 % and 0.63 %, power
        82.66 mW, gate-level simulation, RTL match, mutants
+   * - whole sign-off run of a clean ``make signoff`` at 14 threads
+     - ``make signoff``, ``signoff run``
+     - release8
+     - SIGNOFF OPEN on the ``tool:`` routing row and three pending rows:
+       output setup -0.100 ns (``bist_fail``), one slew pin (0.639 ns) and
+       one capacitance pin (308.9 fF); DRC clean, LVS 26 of 26 items, IR
+       0.72 % and 0.63 %, power 82.70 mW, the rest pass
+   * - whole sign-off run of the release layout (release8 with stage 5_17)
+     - ``make signoff SIGNOFF_ARGS=--record``, ``signoff run``
+     - release9
+     - SIGNOFF OPEN, open only on the ``tool:`` routing row: setup
+       +0.018 ns (registers) and +0.015 ns (outputs), hold +0.051 ns
+       (fast), no electrical miss, port registers within 0.436 ns of their
+       clock's mean, clock slew 131 ps at worst (typical), DRC clean, LVS
+       26 of 26 items, IR 0.71 % and 0.63 %, power 82.68 mW, gate-level
+       simulation, RTL match, mutants
    * - supply electromigration
      - ``make check-supply-em``
-     - release7 (as on release6)
-     - passes, 0.868 of the limit at worst (Metal1 followpin of VSS)
+     - release9 (as on release6 to release8)
+     - passes, 0.869 of the limit at worst (Metal1 followpin of VSS)
    * - clock targets and trunks
      - ``make check-clock-targets``, ``make check-clock-trunks``
-     - release6, release7
-     - fail: the cell assembly SRAM clocks 1.080 ns ahead (0.8 to 1.0 ns),
-       the egress registers 1.325 ns after the pin (1.1 ns), trunk width
+     - release6 to release9
+     - fail: the cell assembly SRAM clocks 1.086 ns ahead (0.8 to 1.0 ns),
+       the egress registers 1.374 ns after the pin (1.1 ns) in release9
+       (1.080 and 1.325 ns in release7), trunk width
        at the pin tapers and on the egress repeaters' nets; charging
        current passes
    * - scan shift, memory BIST and four-state reset on the netlist
      - Icarus 13, kit cell models
-     - ``6_final.odb`` of release6 and release7
+     - ``6_final.odb`` of release6 to release9
      - pass, as on release2
 
 The checks below have not been run to a verdict.
 
-* A ``make signoff`` of the committed flow from a clean checkout.
+* A single uninterrupted ``make signoff`` of the committed flow from a
+  clean checkout (release8 ran in two invocations in one checkout, and
+  release9 on release8's flow results; ``runs/release8.rst``).
 * Liveness of the link model with two data paths.

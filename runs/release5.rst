@@ -196,7 +196,8 @@ cycles with ``bist_fail`` 0, no unknown control output).
 ======
 
 * ``make signoff`` from a clean checkout of this flow has not been run to
-  its end. A clone of ``5c20606`` ran ``make signoff THREADS=14
+  its end in one invocation. The clean run below went on as release8, and
+  the last ECO stage closed its misses as release9 (``runs/release8.rst``). A clone of ``5c20606`` ran ``make signoff THREADS=14
   FLOW_THREADS=14`` and built ``6_final.odb`` in 5 h 24 min and its
   sealed, filled GDS a few minutes later. Its flow report (``reports/6_timing.txt``) gives core setup
   -0.100 ns at 2 endpoints, against +0.015 ns for release7, whose stages

@@ -243,8 +243,30 @@ each run that decided something, with the record that explains it.
      - 0 (sign-off DRC clean)
      - 2,629,762
      - release5.rst
+   * - release8
+     - 2026-12-25
+     - 5c20606 (clean checkout, 14 threads; sign-off at 2c2bf42)
+     - GDS and whole sign-off run (sign-off figures)
+     - core +0.017 (registers), output -0.100 (bist_fail)
+     - -0.140 (outputs)
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 2,630,642
+     - release8.rst
+   * - release9
+     - 2026-12-25
+     - e40f2ac (release8 with stage 5_17)
+     - GDS and whole sign-off run (sign-off figures)
+     - setup met in every group (registers +0.018, outputs +0.015)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC clean)
+     - 2,630,734
+     - release8.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later
-ones at 8 (``FLOW_THREADS``). The DRC count is the router's own. The kit's
+ones at 8 (``FLOW_THREADS``); release8 and release9 ran every stage at 14, now the default. The DRC count is the router's own. The kit's
 deck was run only in the sign-off run.
