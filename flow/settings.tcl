@@ -284,10 +284,25 @@ proc extract_corners {spef_base} {
 }
 
 # Antenna repair on the detailed route: each round places diodes and routes
-# the touched nets again, until check_antennas is clean.
+# the touched nets again, until check_antennas is clean. Each round costs a
+# whole detailed route (8 to 10 minutes at 14 threads: pin access, track
+# assignment and the first two passes over the die), and in release8 twelve
+# such rounds in the intermediate ECO stages took about two hours. Only the
+# last two ECO stages (5_16 and 5_17) repair antennas now: an intermediate
+# stage counts its violations and leaves them, since each later stage routes
+# again only the nets that it touches, and the last stages then repair all
+# that are left. The diodes come after the last setup and hold repair of
+# 5_16, and 5_17 reads them in its own extraction.
 set antenna_rounds       4
+set antenna_repair_steps {5_16 5_17}
 
 proc route_antennas {drc_report} {
+  # The step is the report's prefix, as in 5_16_eco_drc.rpt.
+  set step [join [lrange [split [file tail $drc_report] _] 0 1] _]
+  if {[lsearch -exact $::antenna_repair_steps $step] < 0} {
+    puts "Antenna nets left for the last ECO stages ($step): [check_antennas]"
+    return
+  }
   for {set round 0} {$round < $::antenna_rounds} {incr round} {
     set violations [check_antennas]
     puts "Antenna round $round: $violations nets"

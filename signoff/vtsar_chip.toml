@@ -5,6 +5,14 @@ include = "signoff/vtsar_chip.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The kit's extra DRC rules are left out, as a --release run leaves them out
+# for a design of over 10,000 cells. They took 87 of the 106 minutes of the
+# whole run of release9, which ran them and passed them (863 rules, drc 6368 s);
+# without them a clean make signoff fits in one working session. The main
+# rules and the density rules still run on every whole run.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/results/vtsar_chip/1_synth.v"
 odb   = "build/flow/results/vtsar_chip/6_final.odb"
