@@ -114,13 +114,13 @@ check. The specification, section 12, lists the same results by check.
        checked at both corners.
      - flow clock tree and SRAM clock trim on extracted wires,
        ``make check-clock-targets`` and the whole sign-off runs (release2,
-       release6, release7, release8, release9)
+       release6 to release10)
      - functional hold passes at all three corners in sign-off (release2,
-       release6, release7, release8 and release9); 15 of 17 SRAM clock
-       pins lie 0.842 to 0.992 ns ahead, the two cell assembly SRAMs
-       1.086 ns, so the target is missed there by 0.086 ns (release9,
-       ``make check-clock-targets`` in its ``make signoff``; release7 read
-       1.080 ns, release2 1.078 ns)
+       release6 to release10); 15 of 17 SRAM clock pins lie 0.845 to
+       0.995 ns ahead, the two cell assembly SRAMs 1.079 and 1.078 ns, so
+       the target is missed there by 0.079 ns (release10, ``make
+       check-clock-targets``; release9 read 1.086 ns, release7 1.080 ns,
+       release2 1.078 ns)
 
    * - R8
      - At 10 pF the egress output path left 1.15 ns for the clock, and the
@@ -131,11 +131,11 @@ check. The specification, section 12, lists the same results by check.
      - flow placed timing (run place4), clock tree (run cts1), the egress
        clock repeater of the sizing ECO, sign-off timing of the egress
        ports (release2)
-     - egress outputs pass in sign-off (release2, release6, release7 and
-       release9; +0.015 ns at ``egress_spe`` in release9); the egress
-       registers are 1.374 ns after the ``line_clk`` edge at the port at
-       the latest, against 1.1 ns (release9, ``make check-clock-targets``;
-       release7 read 1.325 ns). In release7's sign-off the earliest egress
+     - egress outputs pass in sign-off (release2, release6, release7,
+       release9 and release10; +0.023 ns at ``egress_spe`` in release10);
+       the egress registers are 1.365 ns after the ``line_clk`` edge at the
+       port at the latest, against 1.1 ns (release10, ``make
+       check-clock-targets``; release9 read 1.374 ns, release7 1.325 ns). In release7's sign-off the earliest egress
        register is at 1.226 ns, 0.436 ns ahead of the mean of all line_clk
        registers (1.662 ns), against the 0.5 ns port register limit. Every
        egress register at 1.1 ns would put the earliest about 0.2 ns

@@ -1236,26 +1236,38 @@ their run records, and timing is at the slow corner.
        clock's mean, clock slew 131 ps at worst (typical), DRC clean, LVS
        26 of 26 items, IR 0.71 % and 0.63 %, power 82.68 mW, gate-level
        simulation, RTL match, mutants
+   * - whole sign-off run of the flow with antenna repair in its last two
+       ECO stages (``1077b5d`` on release8's results up to the route)
+     - ``make signoff``, ``signoff run`` (the kit's main and density DRC
+       rules; the extra rules left out, as in a release run)
+     - release10
+     - SIGNOFF OPEN, open only on the ``tool:`` routing row: setup
+       +0.107 ns (registers) and +0.023 ns (outputs), hold +0.044 ns
+       (fast), no electrical miss, port registers within 0.436 ns of their
+       clock's mean, clock slew 134.8 ps at worst (typical), DRC clean, LVS
+       26 of 26 items, IR 0.72 % and 0.63 %, power 82.65 mW, record 19 of
+       19, gate-level simulation, RTL match, mutants
    * - supply electromigration
      - ``make check-supply-em``
-     - release9 (as on release6 to release8)
-     - passes, 0.869 of the limit at worst (Metal1 followpin of VSS)
+     - release10 (as on release6 to release9)
+     - passes, 0.868 of the limit at worst (Metal1 followpin of VSS)
    * - clock targets and trunks
      - ``make check-clock-targets``, ``make check-clock-trunks``
-     - release6 to release9
-     - fail: the cell assembly SRAM clocks 1.086 ns ahead (0.8 to 1.0 ns),
-       the egress registers 1.374 ns after the pin (1.1 ns) in release9
-       (1.080 and 1.325 ns in release7), trunk width
+     - release6 to release10
+     - fail: the cell assembly SRAM clocks 1.079 ns ahead (0.8 to 1.0 ns),
+       the egress registers 1.365 ns after the pin (1.1 ns) in release10
+       (1.086 and 1.374 ns in release9, 1.080 and 1.325 ns in release7), trunk width
        at the pin tapers and on the egress repeaters' nets; charging
        current passes
    * - scan shift, memory BIST and four-state reset on the netlist
      - Icarus 13, kit cell models
-     - ``6_final.odb`` of release6 to release9
+     - ``6_final.odb`` of release6 to release10
      - pass, as on release2
 
 The checks below have not been run to a verdict.
 
 * A single uninterrupted ``make signoff`` of the committed flow from a
   clean checkout (release8 ran in two invocations in one checkout, and
-  release9 on release8's flow results; ``runs/release8.rst``).
+  release9 and release10 on release8's flow results; ``runs/release8.rst``,
+  ``runs/release10.rst``).
 * Liveness of the link model with two data paths.

@@ -265,8 +265,20 @@ each run that decided something, with the record that explains it.
      - 0 (sign-off DRC clean)
      - 2,630,734
      - release8.rst
+   * - release10
+     - 2026-12-25
+     - 1077b5d (antenna repair in the last two ECO stages; release8's
+       results up to the route)
+     - GDS and whole sign-off run (sign-off figures)
+     - setup met in every group (registers +0.107, outputs +0.023)
+     - 0
+     - +0.044 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC clean, main and density rules)
+     - 2,630,453
+     - release10.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later
-ones at 8 (``FLOW_THREADS``); release8 and release9 ran every stage at 14, now the default. The DRC count is the router's own. The kit's
+ones at 8 (``FLOW_THREADS``); release8 to release10 ran every stage at 14, now the default. The DRC count is the router's own. The kit's
 deck was run only in the sign-off run.
