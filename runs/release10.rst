@@ -69,8 +69,9 @@ ports on the I/O cells' TopMetal2 bond pads as routing above Metal5.
        ``signoff run -j 14``, the netlist checks and the own checks.
 
 A clean ``make route`` of ``e40f2ac`` at 14 threads had rebuilt every
-database up to ``5_2_route.odb`` byte for byte equal to release8's
-(``runs/release8.rst``), and the stages up to there do not call
+database up to ``5_2_route.odb`` byte for byte equal to release8's but
+``5_1_grt.odb`` (24 bytes shorter, with the same routed database built on
+it; ``runs/release8.rst``), and the stages up to there do not call
 ``route_antennas``, so release10 is what a clean ``make signoff`` of
 ``1077b5d`` builds, if the router repeats itself as it did there. That
 clean run has not been made.

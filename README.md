@@ -16,7 +16,8 @@ and filled GDS through the flow's ECO stages. The release layout, release10
 (`runs/release10.rst`), is the flow of `1077b5d`: antenna repair now runs
 only in the last two ECO stages, which took the ECO chain from 4 h 20 min
 to 2 h 52 min at 14 threads. It was built on release8's clean results up
-to the routed database, which a clean build repeats byte for byte. Its
+to the routed database, which a clean build of `e40f2ac` repeated byte
+for byte (`5_1_grt.odb` aside, 24 bytes shorter). Its
 whole `signoff run` ends in SIGNOFF OPEN: every check passes (timing in
 both modes at all three corners, the electrical limits, clocks, DRC with
 the main and density rules, LVS, IR, power, gate-level simulation, mutants,
