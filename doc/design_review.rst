@@ -114,11 +114,11 @@ check. The specification, section 12, lists the same results by check.
        checked at both corners.
      - flow clock tree and SRAM clock trim on extracted wires,
        ``make check-clock-targets`` and the whole sign-off runs (release2,
-       release6 to release10)
+       release6 to release11)
      - functional hold passes at all three corners in sign-off (release2,
-       release6 to release10); 15 of 17 SRAM clock pins lie 0.845 to
+       release6 to release11); 15 of 17 SRAM clock pins lie 0.845 to
        0.995 ns ahead, the two cell assembly SRAMs 1.079 and 1.078 ns, so
-       the target is missed there by 0.079 ns (release10, ``make
+       the target is missed there by 0.079 ns (release10 and release11, ``make
        check-clock-targets``; release9 read 1.086 ns, release7 1.080 ns,
        release2 1.078 ns)
 
@@ -132,9 +132,10 @@ check. The specification, section 12, lists the same results by check.
        clock repeater of the sizing ECO, sign-off timing of the egress
        ports (release2)
      - egress outputs pass in sign-off (release2, release6, release7,
-       release9 and release10; +0.023 ns at ``egress_spe`` in release10);
-       the egress registers are 1.365 ns after the ``line_clk`` edge at the
-       port at the latest, against 1.1 ns (release10, ``make
+       release9 to release11; +0.023 ns at ``egress_spe`` in release10 and
+       release11); the egress registers are 1.365 ns after the ``line_clk``
+       edge at the port at the latest, against 1.1 ns (release10 and
+       release11, ``make
        check-clock-targets``; release9 read 1.374 ns, release7 1.325 ns). In release7's sign-off the earliest egress
        register is at 1.226 ns, 0.436 ns ahead of the mean of all line_clk
        registers (1.662 ns), against the 0.5 ns port register limit. Every

@@ -1247,27 +1247,32 @@ their run records, and timing is at the slow corner.
        clock's mean, clock slew 134.8 ps at worst (typical), DRC clean, LVS
        26 of 26 items, IR 0.72 % and 0.63 %, power 82.65 mW, record 19 of
        19, gate-level simulation, RTL match, mutants
+   * - one uninterrupted ``make signoff`` of ``5bb04db`` from a clean
+       checkout at 14 threads (4 h 01 min; ``runs/release11.rst``)
+     - ``make signoff``, ``signoff run`` (main and density DRC rules)
+     - release11
+     - SIGNOFF OPEN, open only on the ``tool:`` routing row, with
+       release10's figures (its databases equal release10's byte for
+       byte), the bench in 79 s; ``make`` ends with status 2 on the clock
+       target and clock trunk own checks
    * - supply electromigration
      - ``make check-supply-em``
-     - release10 (as on release6 to release9)
+     - release11 (as on release6 to release10)
      - passes, 0.868 of the limit at worst (Metal1 followpin of VSS)
    * - clock targets and trunks
      - ``make check-clock-targets``, ``make check-clock-trunks``
-     - release6 to release10
+     - release6 to release11
      - fail: the cell assembly SRAM clocks 1.079 ns ahead (0.8 to 1.0 ns),
        the egress registers 1.365 ns after the pin (1.1 ns) in release10
+       and release11
        (1.086 and 1.374 ns in release9, 1.080 and 1.325 ns in release7), trunk width
        at the pin tapers and on the egress repeaters' nets; charging
        current passes
    * - scan shift, memory BIST and four-state reset on the netlist
      - Icarus 13, kit cell models
-     - ``6_final.odb`` of release6 to release10
+     - ``6_final.odb`` of release6 to release11
      - pass, as on release2
 
 The checks below have not been run to a verdict.
 
-* A single uninterrupted ``make signoff`` of the committed flow from a
-  clean checkout (release8 ran in two invocations in one checkout, and
-  release9 and release10 on release8's flow results; ``runs/release8.rst``,
-  ``runs/release10.rst``).
 * Liveness of the link model with two data paths.

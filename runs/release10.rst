@@ -74,7 +74,9 @@ database up to ``5_2_route.odb`` byte for byte equal to release8's but
 it; ``runs/release8.rst``), and the stages up to there do not call
 ``route_antennas``, so release10 is what a clean ``make signoff`` of
 ``1077b5d`` builds, if the router repeats itself as it did there. That
-clean run has not been made.
+clean run was made later as release11 (``runs/release11.rst``, ``5bb04db``,
+whose flow equals ``1077b5d``'s): every database it built equals
+release10's byte for byte.
 
 The continuous-integration run of ``1077b5d`` (``.ci/run`` on a clean
 clone) ran beside stages 5_12 to 5_15 (11:18 to 11:47), which slowed them.
@@ -280,7 +282,8 @@ Netlist checks (``make netlist-checks`` on the netlist written from
 6 Open
 ======
 
-* A clean ``make signoff`` of this flow has not been run in one piece. From
+* A clean ``make signoff`` of this flow had not been run in one piece
+  when this record was written (release11 then ran it in 4 h 01 min). From
   release8's and release10's stage times at 14 threads it needs about 5 h
   10 min: 1 h 14 min up to the route, 2 h 45 min to 2 h 52 min of ECO
   stages, 13 min of final stage and GDS, 48 min of ``signoff run`` and a

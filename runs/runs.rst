@@ -277,8 +277,19 @@ each run that decided something, with the record that explains it.
      - 0 (sign-off DRC clean, main and density rules)
      - 2,630,453
      - release10.rst
+   * - release11
+     - 2026-12-25
+     - 5bb04db (clean checkout, one ``make signoff``, 4 h 01 min)
+     - GDS and whole sign-off run (sign-off figures)
+     - setup met in every group (registers +0.107, outputs +0.023)
+     - 0
+     - +0.044 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC clean, main and density rules)
+     - 2,630,453
+     - release11.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later
-ones at 8 (``FLOW_THREADS``); release8 to release10 ran every stage at 14, now the default. The DRC count is the router's own. The kit's
+ones at 8 (``FLOW_THREADS``); release8 to release11 ran every stage at 14, now the default. The DRC count is the router's own. The kit's
 deck was run only in the sign-off run.
