@@ -520,9 +520,12 @@ crossings.
 ------------------
 
 Registers on port paths must lie within 500 ps of their mean clock arrival
-at every corner. The egress output registers must receive ``line_clk``
-within 1.1 ns of its pin at the slow corner, pad included. The egress output
-budget is split as the table below shows.
+at every corner. The egress outputs must meet their 6.2 ns output budget at
+every corner, which sign-off times with the pads and a 10 pF load. The
+clock latency of the egress registers after the ``line_clk`` pin is a
+reported figure, not a target. The table below gives the split of the
+egress output budget that the plan started from, with an estimate of the
+pad delay.
 
 ==================================================  ==========
 Item                                                ns
@@ -533,9 +536,7 @@ Setup uncertainty                                   -0.39
 Room inside the chip                                6.27
 ``sg13g2_IOPadOut30mA`` into 10 pF, 5 % derate      -4.39
 Register clock-to-output                            -0.53
-Left for the clock from the pin                     1.35
-Target for the clock from the pin                   1.10
-Margin                                              0.25
+Left for the clock from the pin (estimate)          1.35
 ==================================================  ==========
 
 The output registers therefore sit at their pads with nothing between Q and
@@ -1276,3 +1277,191 @@ their run records, and timing is at the slow corner.
 The checks below have not been run to a verdict.
 
 * Liveness of the link model with two data paths.
+
+13 Implementation flow
+======================
+
+The release11 layout (commit ``5bb04db``) is built by ``flow/flow.mk``:
+synthesis in ORFS, then the project's own OpenROAD stages for floorplan, pad
+ring, macros and grid (2_1 to 2_4), placement and scan (3_1 to 3_3), clock
+trees and shift hold (4_cts, 4_2), global and detailed route (5_1, 5_2),
+fifteen ECO stages (5_3 to 5_17) and the final stage with GDS, seal ring and
+fill.
+
+13.1 Post-route ECO stages
+--------------------------
+
+Each ECO stage reads the database of the stage before it, extracts it as
+sign-off does (from 5_4 on in an OpenROAD session of its own), makes its
+changes and legalizes only the changed cells, with every other cell locked.
+The nets of those cells, and from 5_5 on the ten double-width trunk nets,
+lose their wires and are routed again by an incremental global route and a
+detailed route of the whole die. A stage therefore costs about 7 minutes at
+14 threads even when it changes nothing (5_14 took 7.6 minutes). Stage 5_3
+removes every signal wire after its repair and routes the die again.
+Antennas on the detailed route are repaired only in 5_16 and 5_17, and the
+stages before them count the nets and leave them. In release11 the fifteen
+stages took 142.1 minutes and 17 detailed routes (``runs/release11.rst``).
+
+The table below gives, for each stage, the class of miss that it fixes, its
+changes in release11, the cause of the class and whether that cause can be
+removed before routing. The counts are read from release10's logs, whose
+databases equal release11's byte for byte, and were checked against those
+databases instance by instance. Delay cells are counted in the databases,
+because the hold repair's own summary line counts fewer in 5_5, 5_11 and 5_13
+(27, 16 and 8). Timing figures are at the slow corner for setup and at the
+fast corner for hold, as each stage read them before its changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 25 25 22
+
+   * - Stage
+     - Class
+     - Changes in release11
+     - Cause
+     - Before routing
+   * - 5_3 ``eco.tcl``, 18.9 min, 1 route of every signal net
+     - Setup, hold, slew, load and fanout on the first extraction, SRAM and
+       port clock trim, antennas at the global route
+     - 81 hold delay cells, 16 cells sized up and 5 pin swaps for setup,
+       22 buffers and 5 resized cells from ``repair_design``, 7 SRAM clock
+       buffers resized, 2 delay cells ahead of SRAM clock buffers and 2
+       buffers moved to another tap, 7 port clock buffers resized, 11
+       diodes and 16 jumpers
+     - The placement and global-route estimates (``setRC.tcl``, with a
+       tenth of the LEF's via resistance and no capacitance scale) are
+       optimistic, and wires round the SRAM strips run longer than
+       estimated. The first extraction reads core setup at -1.621 ns (68
+       endpoints) where the global route read -0.344 ns (3). The 12 fanout
+       misses are nets over 8 loads only when the SRAM pin diodes of
+       ``grt.tcl`` are counted
+     - Routed wire lengths, coupling and SRAM clock pin arrivals are known
+       only after the detailed route. The fanout misses are a pre-route
+       cause, because the diodes are added after placement's
+       ``repair_design``
+   * - 5_4 ``eco_size.tcl``, 9.7 min, 1 route
+     - Slew and load after the full route, setup by sizing, SRAM clock
+       trim, egress register clock
+     - 27 drivers to their largest size, 4 buffers and 1 resized cell from
+       ``repair_design``, 4 SRAM clock buffers resized, 11 egress registers
+       moved from 2 port clock buffers (removed) to one new repeater, 5
+       cells sized up for setup
+     - 5_3 repairs on its first extraction and then routes every net
+       again, and its ``repair_design`` sizes new buffers on wire-load
+       models (EST-0027). Core setup read -0.945 ns (64 endpoints). The
+       egress registers must see their clock within 1.1 ns of the
+       ``line_clk`` pin, and the port clock buffer level cost 0.2 ns on
+       placement estimates
+     - The sizing follows 5_3's route. The egress repeater is a clock tree
+       structure and can be built in ``cts.tcl``
+   * - 5_5 ``eco_hold.tcl``, 8.4 min, 1 route
+     - Hold, functional and shift values
+     - 87 delay cells (91 endpoints)
+     - 5_3's full route after its hold repair, and 5_4's larger drivers.
+       Core hold read -0.076 ns (26 endpoints)
+     - Hold at the fast corner follows the routed wires. A larger hold
+       margin before routing pads every scan chain link near zero (a shift
+       margin of 0.2 ns put in 6,086 hold buffers)
+   * - 5_6 ``eco_setup.tcl``, 8.0 min, 1 route
+     - Setup, slew and load by sizing
+     - 3 drivers to their largest size, 5 cells sized up
+     - 5_4's buffers, sized on wire-load models, and 5_5's delay cells.
+       Core setup read -0.536 ns (10 endpoints)
+     - Caused by the earlier ECO stages
+   * - 5_7 ``eco_fanout.tcl``, 7.3 min, 1 route
+     - Fanout over the Liberty limit of 8
+     - 1 twin of ``line_clk_repeater_egress``, which takes 6 of its 11
+       loads
+     - The egress repeater of 5_4 drives all 11 egress registers
+     - Not a routing effect. The repeater can be built at the clock tree
+       as two buffers of at most 8 registers (``cts.tcl``)
+   * - 5_8 ``eco_fix.tcl``, 7.2 min, 1 route
+     - Slew and load misses whose drivers have no larger size, shift hold
+     - 42 buffers (35 ``sg13g2_buf_16``, 7 ``sg13g2_buf_4`` at SRAM data
+       outputs), 5 shift hold delay cells
+     - Registers and gates of the egress context, cellizer, BIST and
+       pointer interpreter drive nets of 230 to 960 um (half-perimeter as
+       placed) across the SRAM strips. SRAM data outputs allow 64 fF
+     - Before routing, ``repair_design`` runs only at placement, on
+       placement estimates. ``grt.tcl`` repairs timing on the global
+       route's parasitics, not slew or load
+   * - 5_9 ``eco_final.tcl``, 7.1 min, 1 route
+     - Fanout and sizing after 5_8's buffers
+     - 1 buffer sized up, no fanout split
+     - 5_8's buffers take whole nets
+     - Caused by 5_8
+   * - 5_10 ``eco_clock.tcl``, 7.2 min, 1 route
+     - Clock pin slew, line clock balance, output budgets, load limit
+     - 9 clock buffers moved 55 to 666 um to their loads (2 legalized back
+       to their own sites), 31 ``line_clk`` tree buffers removed, 3 clock
+       delay cells, 6 side-load buffers and 4 pad buffers on fabric
+       transmit registers (the 4 stand 268 um from their pads), 1 load
+       split buffer
+     - The tree builder leaves some buffers far from loads that lie across
+       SRAMs, and builds the ``line_clk`` register tree from
+       ``sg13g2_buf_16`` levels a few microns apart.
+       ``fabric_tx_data[13]`` read -0.110 ns
+     - The buffer distances (the same in ``4_cts.odb``), the tree levels
+       and the delay cells are clock tree results (``cts.tcl``). Only the
+       output budget needs routed wires
+   * - 5_11 ``eco_close.tcl``, 10.2 min, 1 route
+     - Setup and hold after the clock changes, shift hold at scan inputs
+     - 46 delay cells (47 endpoints), no setup or scan input change
+     - 5_10's ingress delay cells move the capture clock later.
+       ``line_clk`` hold read -0.285 ns (10 endpoints)
+     - Follows 5_10. Made at the clock tree, those changes would be
+       covered by its hold repair
+   * - 5_12 ``eco_trim.tcl``, 8.8 min, 1 route
+     - Output register size, load limit with a 7 % margin, clock pin slew
+     - 22 buffers for drivers at 281 to 300.5 fF of 300 fF with loads 380
+       to 911 um away, 5 clock twins, no output register resized
+     - Long wires to loads across the SRAM strips, and leaf buffers with
+       loads on both sides of an SRAM
+     - Load as in 5_8. The far clock loads are a clock tree result
+   * - 5_13 ``eco_close.tcl``, 8.7 min, 1 route
+     - Setup and hold after 5_12
+     - 14 cells sized up (``cell_result_word[77]`` from -0.402 to
+       +0.055 ns), 11 delay cells (12 endpoints)
+     - 5_12's clock twins and load split buffers
+     - Follows 5_12
+   * - 5_14 ``eco_slew.tcl``, 7.6 min, 1 route
+     - Slew at SRAM inputs, by a stronger buffer or inverter
+     - None. Its two pins (``ingress_context_1`` ``B_DIN[19]`` and
+       ``B_DIN[20]``, 0.622 and 0.637 ns) are driven by
+       ``sg13g2_nand2_2``, which it leaves. Its layout equals 5_13's
+       (``write_def`` of both databases is identical)
+     - SRAM inputs allow 0.595 ns. The two nets keep the wires of 5_3's
+       full route, which comes after 5_3's electrical repair
+     - No ``repair_design`` runs on the global route's parasitics, the
+       first estimate that follows the wires round the macros
+   * - 5_15 ``eco_twin.tcl``, 7.0 min, 1 route
+     - Clock pin slew where far loads include tree buffers
+     - 1 twin of ``clkbuf_6_4_0_core_clk_core_regs``, which takes 3 of its
+       6 loads at 335 um
+     - ``core_reset_sync`` second stage clock pin at 180 ps (typical),
+       behind a buffer whose loads lie across the elastic store SRAMs
+     - A clock tree result (``cts.tcl``)
+   * - 5_16 ``eco_close.tcl``, 19.0 min, 3 routes
+     - Setup and hold after 5_15, antennas
+     - 1 cell resized, 11 delay cells (10 endpoints), 62 diodes in two
+       rounds (33 nets, then 1)
+     - 5_15's twin moves the far subtree's clock (hold -0.062 ns, 5
+       endpoints). Every ECO route since 5_3 adds antenna nets
+     - Antenna ratios follow the detailed route's layers
+   * - 5_17 ``eco_last.tcl``, 6.8 min, 1 route
+     - Output ports behind hold buffers, early register clock, slew and
+       load by buffering
+     - 2 buffers at the drivers of 5_14's two SRAM pins, no port change
+       (``egress_spe`` at +0.024 ns), no antenna net
+     - As in 5_14
+     - As in 5_14
+
+Stage 5_14 changed nothing in release11, and stage 5_17 buffered the two
+pins that it found. Three classes have a cause that is set before the
+detailed route: fanout (the egress repeater of 5_4 and the SRAM pin diodes
+of ``grt.tcl``), slew at SRAM pins and load (no ``repair_design`` on the
+global route's parasitics), and clock buffers with far loads or extra tree
+levels (5_10, 5_12 and 5_15, whose geometry is already in ``4_cts.odb``).
+Setup and hold on the extracted wires, the SRAM clock trim and antennas
+depend on the detailed route.

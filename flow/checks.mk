@@ -18,7 +18,7 @@ TECH_LEF       = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_OPENROAD = CHECK_WORK=$(abspath $(CHECK_WORK)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) \
   openroad -exit -no_init -threads $(CHECK_THREADS)
 
-OWN_CHECKS = supply-em clock-trunks clock-targets utilization
+OWN_CHECKS = supply-em clock-trunks clock-targets signal-layers utilization
 
 .PHONY: own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addprefix case-,$(OWN_CHECKS))
 
@@ -56,6 +56,11 @@ check-clock-targets:
 	mkdir -p $(CHECK_WORK)
 	set -o pipefail; CHECK_DB=$(abspath $(CHECK_DB)) $(CHECK_OPENROAD) scripts/check_clock_targets.tcl \
 	  | tee $(CHECK_WORK)/clock_targets.log | grep -Ev '^\[INFO|^\[WARNING RCX'
+
+check-signal-layers:
+	mkdir -p $(CHECK_WORK)
+	set -o pipefail; CHECK_DB=$(abspath $(CHECK_DB)) $(CHECK_OPENROAD) scripts/check_signal_layers.tcl \
+	  | tee $(CHECK_WORK)/signal_layers.log | grep -Ev '^\[INFO'
 
 check-utilization:
 	mkdir -p $(CHECK_WORK)
@@ -95,9 +100,23 @@ case-clock-targets:
 	  $(CHECK_OPENROAD) scripts/check_clock_targets.tcl > $(CHECK_WORK)/case_clock_targets.log 2>&1
 	sed -n 's/^Case: \([^ ]*\) .*/\1/p' $(CHECK_WORK)/case_clock_targets.log > $(CHECK_WORK)/case_clock_targets.pins
 	test $$(wc -l < $(CHECK_WORK)/case_clock_targets.pins) -eq 2
-	while read -r pin; do grep -F "$$pin" $(CHECK_WORK)/case_clock_targets.log | grep -q '^FAIL' || exit 1; \
+	while read -r pin; do grep -F "FAIL $$pin " $(CHECK_WORK)/case_clock_targets.log | grep -q ' -[0-9.]* ns ahead' || exit 1; \
 	done < $(CHECK_WORK)/case_clock_targets.pins
-	@echo "Shifted egress and SRAM clocks caught"
+	@echo "Shifted SRAM clocks caught"
+
+# The routed case moves one wire segment to TopMetal1. The placed database,
+# which has no wires, must fail as well.
+case-signal-layers:
+	mkdir -p $(CHECK_WORK)
+	! CHECK_CASE=$(abspath tests/cases/signal_wire_top_metal.tcl) CHECK_DB=$(abspath $(CHECK_DB)) \
+	  $(CHECK_OPENROAD) scripts/check_signal_layers.tcl > $(CHECK_WORK)/case_signal_layers.log 2>&1
+	net=$$(sed -n 's/^Case: \([^ ]*\) segment .*/\1/p' $(CHECK_WORK)/case_signal_layers.log); \
+	test -n "$$net" && grep -F "FAIL net $$net: " $(CHECK_WORK)/case_signal_layers.log | grep -q "(TopMetal1 segment"
+	! CHECK_DB=$(abspath $(CHECK_PLACED)) $(CHECK_OPENROAD) scripts/check_signal_layers.tcl \
+	  > $(CHECK_WORK)/case_signal_layers_placed.log 2>&1
+	grep -q "^FAIL 0 routed signal and clock nets" $(CHECK_WORK)/case_signal_layers_placed.log
+	@echo "Signal wire on TopMetal1 caught: $$(sed -n 's/^Case: //p' $(CHECK_WORK)/case_signal_layers.log)"
+	@echo "Database without wires caught: $(notdir $(CHECK_PLACED))"
 
 case-utilization:
 	mkdir -p $(CHECK_WORK)

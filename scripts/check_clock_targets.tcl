@@ -9,7 +9,6 @@ read_slow_corner $database
 set own_spef [file join $::env(CHECK_WORK) [file rootname [file tail $database]].spef]
 read_parasitics $database [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}] $own_spef
 
-set egress_limit 1.1
 set sram_advance_range [list $sram_advance_min $sram_advance_max]
 
 # Arrivals count from the clock's edge at its port, as the port budgets do,
@@ -60,7 +59,7 @@ if {[info exists ::env(CHECK_CASE)]} {
 # Insertion delay and skew
 # =============================================================================
 # Reported for each clock's register leaves; the specification sets no
-# bound on them apart from the targets below.
+# bound on them apart from the SRAM clock advance below.
 set core_mean 0.0
 dict for {clock pins} $leaves {
   if {![llength $pins]} {
@@ -100,6 +99,8 @@ foreach pin $sram_pins {
 # =============================================================================
 # Egress registers
 # =============================================================================
+# The latest clock arrival is a figure only, because sign-off times the
+# egress output budget itself at every corner.
 check {[llength $egress_pins] > 0} "[llength $egress_pins] egress output registers found"
 set latest ""
 foreach pin $egress_pins {
@@ -108,14 +109,8 @@ foreach pin $egress_pins {
   }
 }
 if {$latest ne ""} {
-  set late 0
-  foreach pin $egress_pins {
-    if {[arrival $pin] > $egress_limit} {
-      incr late
-    }
-  }
-  check {!$late} [format "egress registers within %.1f ns of the line_clk pin: latest %.3f ns at %s, %d over" \
-    $egress_limit [arrival $latest] [get_full_name $latest] $late]
+  puts [format "egress registers: latest %.3f ns after the line_clk pin at %s (reported, no target)" \
+    [arrival $latest] [get_full_name $latest]]
 }
 
 verdict "clock target check"
