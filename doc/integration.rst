@@ -1,3 +1,8 @@
+..
+   -----------------------------------------------------------------------------
+   integration.rst : chip integration notes for vtsar_chip
+   -----------------------------------------------------------------------------
+
 ===============================
 Trunkfish-VTSAR integration
 ===============================
@@ -9,11 +14,29 @@ Trunkfish-VTSAR integration
 1 Device
 ========
 
-Trunkfish-VTSAR is a pad-limited square die of about 2,800 um (estimate) in
-IHP SG13G2, with 90 pads of 80 um on a ring of 180 um deep pad cells, 70 um
-bond pads and a seal ring. It keeps the pinout corner of the part it replaces,
-including the empty 250 x 250 um keep-out for the process monitor. The top
-cell is ``vtsar_chip``.
+Trunkfish-VTSAR is a square die in IHP SG13G2 with 90 pads, a seal ring at
+the die edge and metal, Activ and GatPoly fill. Its size is set by the core,
+since the longest pad side (south, 26 pads) needs a die of only 2,720 um. It
+keeps the pinout corner of the part it replaces, including the empty
+250 x 250 um keep-out for the process monitor. The top cell is
+``vtsar_chip``, and these notes describe the release layout, run release11
+(commit ``5bb04db``, ``runs/release11.rst``). Figures below are release11's
+unless another run is named. The chip is not signed off (see the README).
+
+The outline is given below.
+
+=================================  ===================================
+Item                               Value
+=================================  ===================================
+Die                                2,881 x 2,881 um (8,300,161 um2)
+Core, lower left corner            (362.88, 362.88) um
+Core                               2,152.8 x 2,154.6 um
+Core to pad cells                  40 um
+Pad cells (``sg13g2_IOPad*``)      180 um deep, 80 um pitch at least
+Bond pads (``bondpad_70x70``)      70 x 70 um, 70 to 140 um from the
+                                   die edge, outside their pad cells
+Seal ring                          within 70 um of the die edge
+=================================  ===================================
 
 2 Pinout
 ========
@@ -105,8 +128,131 @@ Pos    Pad                         Cell
 Gaps between pads are closed with ``sg13g2_Filler`` cells, which also keep
 supply pads from abutting. The corners are ``sg13g2_Corner`` cells.
 
-3 Supplies
-==========
+3 Clocks and I/O timing
+=======================
+
+The chip needs three clocks, which are asynchronous to each other. Their
+sources are given below.
+
+==============  ==========  ================================================
+Clock           Frequency   Source
+==============  ==========  ================================================
+``core_clk``    116.64 MHz  board oscillator, on its own pad (west)
+``line_clk``    77.76 MHz   forwarded by the framer with the ingress bus (west)
+``fabric_clk``  77.76 MHz   forwarded by the fabric with the receive bus (south)
+==============  ==========  ================================================
+
+``line_clk`` times three buses. The ingress bus is captured on it, and the
+egress bus and the fabric transmit bus are launched on it, so neither output
+bus has a clock of its own. The framer's egress input and the fabric's
+receive input must therefore take ``line_clk`` from the same board net as the
+chip, and the board skew between the chip's ``line_clk`` pin and theirs comes
+out of the output budgets. The fabric receive bus is captured on
+``fabric_clk``. In shift mode every clock pin carries the tester's 25 MHz scan
+clock.
+
+Every budget counts from the rising edge of its clock at the chip's pin, at
+10 pF of board load, with a minimum delay of 0 ns. An input may change from
+the edge and must be stable from its budget after it. An output changes
+after the edge and is stable from the period less its budget and the 0.39 ns
+setup uncertainty, 6.27 ns for the egress bus and 7.27 ns for the fabric
+transmit bus (interface document, section 2.2). The table below gives each
+interface's budget and the worst slack that release11's sign-off found on
+its ports in the functional mode, setup at the slow corner and hold at the
+fast corner, which are the worst corners of every interface.
+
+===============  ==================  ==========  =============  ==========  =====================  =========  =====================
+Interface        Ports               Clock       Budget         Setup (ns)  Worst setup port       Hold (ns)  Worst hold port
+===============  ==================  ==========  =============  ==========  =====================  =========  =====================
+line ingress     ``ingress_*``       line_clk    input 5.6 ns   +4.420      ``ingress_data[1]``    +0.060     ``ingress_data[0]``
+line egress      ``egress_*``        line_clk    output 6.2 ns  +0.023      ``egress_spe``         +2.166     ``egress_parity``
+fabric transmit  ``fabric_tx_*``     line_clk    output 5.2 ns  +0.058      ``fabric_tx_data[0]``  +2.315     ``fabric_tx_data[5]``
+fabric receive   ``fabric_rx_*``     fabric_clk  input 6.4 ns   +3.609      ``fabric_rx_data[7]``  +0.060     ``fabric_rx_credit``
+BIST start       ``bist_start``      core_clk    input 4.0 ns   +1.762      ``bist_start``         +0.120     ``bist_start``
+BIST status      ``bist_*`` outputs  core_clk    output 4.0 ns  +0.134      ``bist_fail``          +4.830     ``bist_fail``
+===============  ==================  ==========  =============  ==========  =====================  =========  =====================
+
+The BIST status outputs are timed over two core cycles (specification,
+section 4.5). ``test_mode`` and ``scan_enable`` are static in both modes and
+are not timed. The reset pins are bounded by one period of their own clock,
+and their least slack is +3.049 ns (``core_rst_n``). The slacks are the worst
+over each interface's endpoints in the sign-off's timing reports of the
+functional mode at the three corners (``timing/func/*/sta.tsv`` in the
+sign-off folder). Section 8.1 gives the scan ports in shift mode.
+
+The egress and fabric transmit buses keep the least slack. On their worst
+paths the pad takes 4.38 ns (``egress_spe``, ``sg13g2_IOPadOut30mA``) and
+4.54 ns (``fabric_tx_data[0]``, ``sg13g2_IOPadOut16mA``) into 10 pF, and the
+register receives ``line_clk`` 1.36 ns and 1.45 ns after the edge at the pin.
+The latest egress register is clocked 1.365 ns after the pin
+(``egress_data[0]``, own clock target check), and the ``line_clk`` port
+registers lie within 0.436 ns of their clock's mean, both at the slow corner.
+These clock latencies are reported figures, and the output budgets are the
+requirement.
+
+4 Resets
+========
+
+Each clock domain has its own active-low reset pin. Assertion is
+asynchronous, and the release is synchronized inside the chip. Every clock
+must run while any reset is asserted, because the reset handshakes cross
+between the domains. The minimum lengths below are derived in the
+specification (Trunkfish-VTSAR chip specification, section 5.2) from the
+slowest crossing that each reset must clear, and shorter pulses are not
+specified.
+
+================  ===========  ==================  ========================================================
+Reset             Minimum      Own clock cycles    Effect at the ports
+================  ===========  ==================  ========================================================
+``core_rst_n``    200 ns       24 core cycles      The egress bus sends idle bytes and ingress bytes are
+                                                   dropped until the contexts are cleared, about 520 core
+                                                   cycles (4.5 us) after the release. A started fabric
+                                                   transmit cell is finished. Received cells are taken
+                                                   again from at most 8 fabric cycles after the release.
+                                                   Registers and counters return to their reset values,
+                                                   and ``bist_done`` and ``bist_fail`` are 0. Credits keep
+                                                   counting.
+``line_rst_n``    100 ns       8 line cycles       The egress and fabric transmit outputs are held at their
+                                                   idle values, and a cell on the fabric transmit bus is
+                                                   cut off, so the fabric must drop it as a cell with a
+                                                   missing word. The credit count restarts from zero.
+                                                   Ingress bytes are used again from the first frame start
+                                                   after the release, and the egress bus resumes at an
+                                                   arbitrary frame position.
+``fabric_rst_n``  200 ns       16 fabric cycles    The fabric receive port drops a partly received cell,
+                                                   and a cell whose ``soc`` comes within 13 fabric cycles
+                                                   of the release can be dropped. The credit count
+                                                   restarts from zero. A started fabric transmit cell is
+                                                   finished. Every egress path is sent as AIS-V until its
+                                                   next structure cell.
+================  ===========  ==================  ========================================================
+
+Credit pulses are not counted while the line or fabric reset is asserted,
+nor in the first 16 fabric cycles after its release, so the fabric must
+return its whole credit pool, one credit per free buffer, from the
+seventeenth cycle on. Apart from the waits in the table, every port takes
+transfers again within 200 ns of the last release. The interface document,
+section 9, gives the outcome of a transfer in the first cycle after each
+release.
+
+At power-up the sequence below applies.
+
+#. Hold ``core_rst_n``, ``line_rst_n`` and ``fabric_rst_n`` low while the
+   supplies ramp, with ``test_mode`` and ``scan_enable`` at 0.
+#. Start all three clocks, and keep each reset low with the clocks running
+   for at least its minimum length.
+#. Release the resets in any order.
+#. From 16 ``fabric_clk`` cycles (206 ns) after the later of the
+   ``line_rst_n`` and ``fabric_rst_n`` releases, let the fabric return its
+   credit pool. The same applies after any later reset of either domain.
+#. Set ``sts_mode`` by a control cell if any STS-1 carries VC-12. Both
+   directions are enabled from reset, with every STS-1 in VT1.5.
+
+5 Power
+=======
+
+5.1 Supplies
+------------
 
 The core runs from VDD at 1.2 V nominal and is specified down to 1.08 V. The
 pad ring runs from IOVDD at 3.3 V nominal. The supply pads are listed below.
@@ -122,70 +268,157 @@ IOVSS      1       1       1       1       4
 
 Every core supply pad feeds the core ring at its own position, and the IR
 and electromigration limits of the specification (section 9) hold only when
-all ten core pads are bonded. The static drop limit of 17.3 mV at the
-workload's power belongs to the chip alone. A package or board drop comes on
-top of it.
+all ten core pads are bonded.
 
-4 Clocks
-========
+5.2 Power, IR drop and electromigration
+---------------------------------------
 
-The chip needs three clocks, which are asynchronous to each other. Their
-sources are given below.
+Power and IR drop are analysed by the sign-off at the slow corner (1.08 V,
+125 C) with the activity of the full-load workload run, and the supply
+electromigration by the project's own check on the sign-off's currents. The
+table below gives release11's figures. ``runs/power_integrity.rst`` has the
+IR maps, the worst place of every layer and the clock trunk currents.
 
-==============  ==========  ================================================
-Clock           Frequency   Source
-==============  ==========  ================================================
-``core_clk``    116.64 MHz  board oscillator, on its own pad
-``line_clk``    77.76 MHz   forwarded by the framer with the ingress bus
-``fabric_clk``  77.76 MHz   forwarded by the fabric with the receive bus
-==============  ==========  ================================================
+========================================  ==================================  =========================================
+Figure                                    Limit                               release11
+========================================  ==================================  =========================================
+workload power                            reported                            82.65 mW, of which 24.29 mW in the pads
+                                                                              and 58.4 mW in the core
+static IR drop, VDD                       1.6 % (17.3 mV)                     0.717 % (7.74 mV), in the rows north of
+                                                                              ``egress_context_2``
+static IR drop, VSS                       1.6 % (17.3 mV)                     0.634 % (6.85 mV), in the south corridor
+                                                                              east of ``elastic_store_2``
+supply electromigration, wires            0.336 x DCCURRENTDENSITY            0.868 of it (Metal1 followpin of VSS at
+                                                                              the core's west edge)
+supply electromigration, vias             0.336 x DCCURRENTDENSITY            0.165 of it (TopVia2 of VDD over
+                                                                              ``ingress_context_0``)
+clock trunk charging current              same derated limit                  0.307 of it (``line_clk_core``)
+========================================  ==================================  =========================================
 
-The egress bus and the fabric transmit bus are timed by ``line_clk`` at the
-chip's pin and have no clock of their own. The framer's egress input and the
-fabric's receive input must therefore take ``line_clk`` from the same board
-net, and the board skew between the chip's ``line_clk`` pin and theirs comes
-out of the output budgets (6.2 ns and 5.2 ns). In shift mode every clock pin
-carries the tester's 25 MHz scan clock.
-
-5 Reset sequencing
-==================
-
-The three resets are independent, and any one can be asserted alone in
-operation. At power-up the sequence below applies.
-
-#. Hold ``core_rst_n``, ``line_rst_n`` and ``fabric_rst_n`` low while the
-   supplies ramp, with ``test_mode`` and ``scan_enable`` at 0.
-#. Start all three clocks. Every clock must run while any reset is asserted,
-   because the reset handshakes cross between the domains.
-#. Keep each reset low with the clocks running for at least its minimum
-   length: 200 ns for ``core_rst_n`` and ``fabric_rst_n``, 100 ns for
-   ``line_rst_n``.
-#. Release the resets in any order.
-#. From 16 ``fabric_clk`` cycles (206 ns) after the later of the
-   ``line_rst_n`` and ``fabric_rst_n`` releases, let the fabric return its
-   credit pool, one credit per free buffer (interface document, section
-   5.2). The same applies after any later reset of either domain.
-#. Set ``sts_mode`` by a control cell if any STS-1 carries VC-12. Both
-   directions are enabled from reset, with every STS-1 in VT1.5.
-
-A memory BIST run can be started by ``bist_start`` before traffic. It takes
-about 120 us with the context sweep that follows, and the chip carries no
-traffic during the run. ``bist_done`` and ``bist_fail`` change only at the
-start and the end of a run and are read as levels.
+The static drop limit belongs to the chip alone, and a package or board drop
+comes on top of it. The analysis feeds each rail at its five pads with an
+ideal supply, leaves out the pads' own current and does not analyse IOVDD
+and IOVSS. The electromigration check does not judge the current in pad,
+cell and macro pins. The clock trunks miss their double width at the pin
+tapers and on the egress repeaters' nets (``signoff/pending``, row
+``clock_trunks``).
 
 6 Process monitor keep-out
 ==========================
 
 The southeast corner of the core, 250 x 250 um, is kept free for the process
-monitor of the earlier part. It holds no cell, macro or signal wire on any
-layer. Only the TopMetal1 and TopMetal2 straps of the core grid cross it. In
-die coordinates it spans x = 2,190 to 2,440 um and y = 360 to 610 um for the
-estimated 2,080 um core and 2,800 um die, and it moves with the core's
-southeast corner when the final core size is set. The flow writes the exact
-box into the floorplan as a placement blockage and as routing obstructions
-on Metal1 to Metal5.
+monitor of the earlier part. In die coordinates it spans x = 2,265.68 to
+2,515.68 um and y = 362.88 to 612.88 um. The flow writes the box into the
+floorplan as a placement blockage and as routing obstructions on Metal1 to
+Metal5, ends the rows at its west edge and marks it as no-fill (datatype 23)
+on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 before any fill
+is placed. The kit's metal fill and the project's core fill skip those marks.
 
-7 Hand-off views
+The release GDS holds the shapes below inside the box, which were read from
+release11's ``6_final.gds`` with KLayout.
+
+=====================  ==================================================
+Layer                  Content
+=====================  ==================================================
+TopMetal1, TopMetal2   the core grid's straps, 8.1 % and 7.7 % of the area
+TopVia2                25 via arrays where the straps cross
+NWell                  5 slivers 0.16 um wide at the west edge, from the
+                       standard cells whose rows end there (1.7 um2 in all)
+no-fill marks          the whole box on the 9 layers above
+=====================  ==================================================
+
+Apart from these and the outline layers of the die and the seal ring, the
+box is empty. It holds no cell, row, Activ, GatPoly, contact or fill and no
+shape on Metal1 to Metal5 or TopVia1. The three south pads in front of the
+keep-out are supply pads. A process monitor placed here at chip level must
+keep clear of the TopMetal1 and TopMetal2 straps or have them removed with
+the grid's IR and electromigration figures analysed again.
+
+7 Seal ring label
+=================
+
+The seal ring is made by the kit's generator (``sealring.py`` among the
+kit's KLayout scripts), which ``make flow-final`` runs at the die size. The
+generator writes two text labels, 5 um high, on the TEXT layer (63/0) of the
+``sealring`` cell, and release11's ``6_final.gds`` holds them as below.
+
+================  ===========================================================
+Position (um)     Text
+================  ===========================================================
+(5, 2871)         ``PDK version: Unknown (Not a Git repo or Git not installed)``
+(5, 5)            ``Device registration size: x=2881.0 um ; y=2881.0 um``,
+                  then ``Calculated area: 8.3e-06 sq mm``
+================  ===========================================================
+
+The generator takes the version from the git history of the kit's
+installation, and the kit on the build machine is installed without one
+(its change log names no release either), so the label names no version.
+The area line is wrong by a factor of 10\ :sup:`6`, because the generator
+divides the area in um2 by 10\ :sup:`12`, and the die is 8.30 mm2. Before the
+GDS is submitted, integration must establish which kit release the chip was
+built and checked with, write that release into the version label or
+regenerate the seal ring from an installation that carries it, and correct
+the area line. DRC must then be run again on the GDS that is submitted.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Full scan runs in 8 chains on muxed-D flops. Shift mode has ``test_mode`` and
+``scan_enable`` at 1 and the three reset pins held at 1, and every clock pin
+carries the tester's clock at 25 MHz. ``test_mode`` takes every reset straight
+from its pin, opens every clock gate and selects the chains onto
+``fabric_tx_data[7:0]``. The chains are listed below with the lengths of
+release11's final netlist.
+
+=======  ==============  ======================  ======================  ======
+Chain    Clock           Scan in                 Scan out                Flops
+=======  ==============  ======================  ======================  ======
+0 to 4   ``core_clk``    ``fabric_rx_data[n]``   ``fabric_tx_data[n]``   989
+5        ``core_clk``    ``fabric_rx_data[5]``   ``fabric_tx_data[5]``   987
+6        ``line_clk``    ``fabric_rx_data[6]``   ``fabric_tx_data[6]``   540
+7        ``fabric_clk``  ``fabric_rx_data[7]``   ``fabric_tx_data[7]``   1,207
+=======  ==============  ======================  ======================  ======
+
+A full load of the longest chain takes 1,207 shift cycles (48.3 us at
+25 MHz). The scan ports are timed in shift mode against a 40 ns period with
+10 ns input and output budgets. In release11 the scan inputs keep +25.544 ns
+of setup slack (slow) and +0.176 ns of hold slack (fast,
+``fabric_rx_data[4]``), and the scan outputs +20.652 ns (slow,
+``fabric_tx_data[0]``) and +2.392 ns (fast, ``fabric_tx_data[7]``). The scan
+shift simulation of release11's final netlist (``make netlist-checks``)
+passed, with every chain shifting out after exactly its length in 2,574 and
+1,287 shift cycles around one capture.
+
+8.2 Memory BIST
+---------------
+
+The table below gives the BIST pins. A run tests all 11 macros with March
+C- and a masked-write pass, and the chip carries no traffic during it
+(interface document, section 8).
+
+================  =====  ===================================================
+Pin               Dir    Use
+================  =====  ===================================================
+``bist_start``    in     a rising edge starts a run, with the pin low and
+                         then high for at least 3 core cycles (26 ns) each
+``bist_done``     out    falls at the start and rises at the end of a run
+``bist_fail``     out    cleared at the start, 1 at the end if a macro failed
+================  =====  ===================================================
+
+A run takes 13,318 core cycles (114.2 us) from the fall of ``bist_done`` to
+its rise, and the contexts are cleared in the 512 core cycles after it.
+``bist_done`` and ``bist_fail`` hold until the next start and are read as
+levels, because their 4 mA pads take about 10 ns into 10 pF. A run can also
+be started by writing bit 0 of register ``bist_control``, which holds the
+same result and the failing macros. In the simulation of release11's final
+netlist (``make netlist-checks``), ``bist_done`` rose 13,323 core cycles after
+the ``bist_start`` edge, a count that includes the start synchronizer, with
+``bist_fail`` at 0.
+
+9 Hand-off views
 ================
 
 The views below are handed to chip integration. They are built from the
@@ -195,11 +428,15 @@ the repository, and the table shows which the Makefile builds at present.
 ========  =============================================  ==========================================
 View      Content                                        Built by
 ========  =============================================  ==========================================
-GDS       full chip with seal ring and fill              no target yet
+GDS       full chip with seal ring and fill              ``make flow-final``, ``6_final.gds``
 LEF       abstract of ``vtsar_chip`` with its pads       no target yet
 Liberty   timing model of ``vtsar_chip``, slow and fast  no target yet
-netlist   Verilog netlist of ``vtsar_chip``              ``make synth`` (synthesized netlist only)
-SPEF      extracted parasitics, slow and fast corners    no target yet
+netlist   Verilog netlist of ``vtsar_chip``              ``make flow-final``, ``6_final.v``
+SPEF      extracted parasitics, slow and fast corners    ``make flow-final``, ``6_final.slow.spef``
+                                                         and ``6_final.fast.spef``
 SDC       constraints of the func and shift modes        kept in ``constraints/func`` and
                                                          ``constraints/shift``
 ========  =============================================  ==========================================
+
+The flow's results are written to ``build/flow/results/vtsar_chip/``. The
+sign-off extracts its own parasitics, which are the ones its timing uses.

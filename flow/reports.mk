@@ -1,20 +1,22 @@
 # -----------------------------------------------------------------------------
-# reports.mk : IR drop maps and sign-off excerpts for runs/
+# reports.mk : IR maps, sign-off excerpts and power records for runs/
 # -----------------------------------------------------------------------------
 
 # =============================================================================
 # Inputs
 # =============================================================================
-# Both generators read a finished sign-off folder and the global route log.
-# They build nothing, so a missing input fails its target.
+# The generators read a finished sign-off folder, the global route log and
+# the own checks' logs. They build nothing, so a missing input fails its
+# target.
 SIGNOFF_OUT  ?= build/signoff/vtsar_chip
 GRT_LOG      ?= $(FLOW_LOGS)/5_1_grt.log
 IMAGE_DIR    ?= doc/images
 EXCERPT_DIR  ?= runs
 REPORT_WORK  ?= build/reports
 RUN          ?=
+POWER_LEFS    = $(filter $(SRAM_VIEWS)/%,$(LAYOUT_LEFS))
 
-.PHONY: report-images report-excerpts report-cases
+.PHONY: report-images report-excerpts report-power-integrity report-cases
 
 # =============================================================================
 # Generated files
@@ -30,6 +32,15 @@ report-excerpts:
 	mkdir -p $(EXCERPT_DIR)
 	python3 scripts/report_excerpts.py --run $(RUN) --congestion $(GRT_LOG) \
 	  $(SIGNOFF_OUT) $(EXCERPT_DIR)/$(RUN)_reports.rst
+
+# Reads the logs of make check-supply-em and make check-clock-trunks on the
+# same sign-off folder, and the IR maps of make report-images.
+report-power-integrity:
+	@test -n "$(RUN)" || { echo "RUN must name the run, as in make report-power-integrity RUN=release11"; exit 1; }
+	mkdir -p $(EXCERPT_DIR)
+	python3 scripts/power_integrity.py --run $(RUN) --images $(IMAGE_DIR) \
+	  --supply-em $(CHECK_WORK)/supply_em.log --clock-trunks $(CHECK_WORK)/clock_trunks.log \
+	  $(addprefix --macro-lef ,$(POWER_LEFS)) $(SIGNOFF_OUT) $(EXCERPT_DIR)/power_integrity.rst
 
 # =============================================================================
 # Failing cases
@@ -49,3 +60,13 @@ report-cases:
 	grep -q "no hold/shift/fast_1p32V_m40C item in the slack check" $(REPORT_WORK)/case_excerpts.log
 	test ! -e $(REPORT_WORK)/case_excerpts.rst
 	@echo "Missing hold slack of one mode and corner caught"
+	printf '%s\n' 'VDD: 426607 resistors in VDD.current.csv' \
+	  'PASS Metal1     ratio 0.868: 0.292 mA/um of 0.336 in a 0.44 um followpin of VSS from (356.05, 2268.00) to (364.80, 2268.00)' \
+	  > $(REPORT_WORK)/case_supply_em.log
+	rm -f $(REPORT_WORK)/case_power.rst
+	! python3 scripts/power_integrity.py --run case --supply-em $(REPORT_WORK)/case_supply_em.log \
+	  --clock-trunks $(REPORT_WORK)/case_supply_em.log --macro-lef $(REPORT_WORK)/case_supply_em.log \
+	  tests/cases/signoff_hold_missing $(REPORT_WORK)/case_power.rst > $(REPORT_WORK)/case_power.log 2>&1
+	grep -q "case_supply_em.log: no verdict line, so the check did not finish" $(REPORT_WORK)/case_power.log
+	test ! -e $(REPORT_WORK)/case_power.rst
+	@echo "Supply electromigration log cut short caught"
