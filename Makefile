@@ -7,7 +7,7 @@ THREADS ?= 8
 # Extra arguments of the whole signoff run, such as --record
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci signoff-ci signoff clean
+.PHONY: all ci signoff-ci signoff drc-extra clean
 
 all: ci
 
@@ -20,13 +20,18 @@ ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
 # Whole sign-off from a clean checkout, then the project's own netlist and
-# layout checks on its results
+# layout checks on its results and the hand-off views
 signoff: flow-final
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules, which a whole run leaves out, on the final GDS
+drc-extra:
+	signoff run $(CONFIG) -D decks=extra --only drc -j $(THREADS) --out build/signoff/drc-extra
 
 clean:
 	rm -rf build/*
@@ -37,3 +42,4 @@ include tb/tb.mk
 include tb/netlist.mk
 include flow/checks.mk
 include flow/reports.mk
+include flow/views.mk

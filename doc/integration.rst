@@ -41,89 +41,13 @@ Seal ring                          within 70 um of the die edge
 2 Pinout
 ========
 
-The pads are placed in the order below, which is the order of the pad lists
-in ``flow/settings.tcl``. The west and east sides are listed from south to
-north, and the north and south sides from west to east. Supply pads are
-named by their net.
+The pads are placed in the order of the pad lists in ``flow/settings.tcl``.
+The tables below are generated from the final database and checked against
+it by ``make views``. Supply pads are named by their net, and the drive of an
+output is that of its pad cell. The last three pads of the south side face
+the process monitor keep-out and are supply pads.
 
-The west side holds 20 pads.
-
-=====  =====================  ==================
-Pos    Pad                    Cell
-=====  =====================  ==================
-1      VDD                    sg13g2_IOPadVdd
-2      IOVSS                  sg13g2_IOPadIOVss
-3      ``core_rst_n``         sg13g2_IOPadIn
-4      ``line_rst_n``         sg13g2_IOPadIn
-5      ``core_clk``           sg13g2_IOPadIn
-6-9    ``ingress_data[0:3]``  sg13g2_IOPadIn
-10     ``line_clk``           sg13g2_IOPadIn
-11-14  ``ingress_data[4:7]``  sg13g2_IOPadIn
-15     ``ingress_parity``     sg13g2_IOPadIn
-16     ``ingress_spe``        sg13g2_IOPadIn
-17     ``ingress_c1j1``       sg13g2_IOPadIn
-18     VSS                    sg13g2_IOPadVss
-19     IOVDD                  sg13g2_IOPadIOVdd
-20     VDD                    sg13g2_IOPadVdd
-=====  =====================  ==================
-
-The east side holds 21 pads.
-
-=====  =====================  ====================
-Pos    Pad                    Cell
-=====  =====================  ====================
-1      VSS                    sg13g2_IOPadVss
-2      IOVDD                  sg13g2_IOPadIOVdd
-3      ``bist_done``          sg13g2_IOPadOut4mA
-4      ``bist_fail``          sg13g2_IOPadOut4mA
-5      ``bist_start``         sg13g2_IOPadIn
-6-9    ``egress_data[0:3]``   sg13g2_IOPadOut30mA
-10     ``egress_c1j1``        sg13g2_IOPadOut30mA
-11     ``egress_spe``         sg13g2_IOPadOut30mA
-12     ``egress_parity``      sg13g2_IOPadOut30mA
-13-16  ``egress_data[4:7]``   sg13g2_IOPadOut30mA
-17     ``scan_enable``        sg13g2_IOPadIn
-18     ``test_mode``          sg13g2_IOPadIn
-19     IOVSS                  sg13g2_IOPadIOVss
-20     VDD                    sg13g2_IOPadVdd
-21     VSS                    sg13g2_IOPadVss
-=====  =====================  ====================
-
-The north side holds 23 pads.
-
-=====  ==========================  ====================
-Pos    Pad                         Cell
-=====  ==========================  ====================
-1      VDD                         sg13g2_IOPadVdd
-2      IOVSS                       sg13g2_IOPadIOVss
-3-10   ``fabric_tx_data[0:7]``     sg13g2_IOPadOut16mA
-11     ``fabric_tx_soc``           sg13g2_IOPadOut16mA
-12     ``fabric_tx_valid``         sg13g2_IOPadOut16mA
-13     ``fabric_tx_parity``        sg13g2_IOPadOut16mA
-14-21  ``fabric_tx_data[8:15]``    sg13g2_IOPadOut16mA
-22     IOVDD                       sg13g2_IOPadIOVdd
-23     VSS                         sg13g2_IOPadVss
-=====  ==========================  ====================
-
-The south side holds 26 pads. Its last three pads face the keep-out and are
-supply pads.
-
-=====  ==========================  ==================
-Pos    Pad                         Cell
-=====  ==========================  ==================
-1      IOVDD                       sg13g2_IOPadIOVdd
-2      ``fabric_rst_n``            sg13g2_IOPadIn
-3-10   ``fabric_rx_data[0:7]``     sg13g2_IOPadIn
-11     ``fabric_rx_soc``           sg13g2_IOPadIn
-12     ``fabric_rx_valid``         sg13g2_IOPadIn
-13     ``fabric_clk``              sg13g2_IOPadIn
-14     ``fabric_rx_parity``        sg13g2_IOPadIn
-15     ``fabric_rx_credit``        sg13g2_IOPadIn
-16-23  ``fabric_rx_data[8:15]``    sg13g2_IOPadIn
-24     VSS                         sg13g2_IOPadVss
-25     IOVSS                       sg13g2_IOPadIOVss
-26     VDD                         sg13g2_IOPadVdd
-=====  ==========================  ==================
+.. include:: pinout_table.rst
 
 Gaps between pads are closed with ``sg13g2_Filler`` cells, which also keep
 supply pads from abutting. The corners are ``sg13g2_Corner`` cells.

@@ -1,17 +1,14 @@
 # -----------------------------------------------------------------------------
 # vtsar_chip.toml : sign-off configuration of the chip
 # -----------------------------------------------------------------------------
-include = "signoff/vtsar_chip.limits.toml"
-design  = "design.json"
+include  = ["signoff/vtsar_chip.limits.toml", "signoff/decks_$decks.toml"]
+design   = "design.json"
 patience = 4
 
-# The kit's extra DRC rules are left out, as a --release run leaves them out
-# for a design of over 10,000 cells. They took 87 of the 106 minutes of the
-# whole run of release9, which ran them and passed them (863 rules, drc 6368 s);
-# without them a clean make signoff fits in one working session. The main
-# rules and the density rules still run on every whole run.
-[decks]
-extra_rules = false
+# Deck set: release (main and density rules) or extra (the kit's extra rules
+# too), chosen by -D decks=extra
+[vars]
+decks = "release"
 
 [files]
 synth = "build/flow/results/vtsar_chip/1_synth.v"
