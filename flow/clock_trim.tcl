@@ -2,11 +2,12 @@
 # clock_trim.tcl : SRAM and port clock trim on extracted wires
 # -----------------------------------------------------------------------------
 
-# The taps chosen on placement estimates came out up to 0.27 ns off the
-# advance once routed. Each SRAM clock buffer is resized, and where it is
-# still too early a delay cell goes in front of it. A new cell's input has no
-# extracted node, so pin arrivals are predicted from the old arrival at the
-# buffer input plus what was measured behind the new cell.
+# The taps are chosen at the tree on a global route, which put release10's
+# SRAM pins up to 0.08 ns off their extracted advance. Each SRAM clock
+# buffer is resized, and where it is still too early a delay cell goes in
+# front of it. A new cell's input has no extracted node, so pin arrivals are
+# predicted from the old arrival at the buffer input plus what was measured
+# behind the new cell.
 set sram_delay_cells     {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set sram_tap_reach       1000.0
 
@@ -127,18 +128,24 @@ proc trim_sram_clocks {allow_delay} {
     }
     replace_cell [get_cells $name] $best_master
 
-    # Still too late: an earlier tree net nearer the SRAM, with the wire
-    # delay per micron that the tap search at the tree used.
+    # Still too late: an earlier tree net nearer the SRAM. Its wire is given
+    # the extracted delay per micron of the present tap wire, because the
+    # 0.4 ps per micron that was used here put release10's cell_assembly
+    # taps 0.19 ns early (0.35 ns predicted for 872 um, 0.12 ns extracted).
     set moved ""
     set predicted [expr {$input_arrival + [get_property [get_pins $sram_pin] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
     if {$allow_delay && !$delay_ahead && $best_delay eq "" && $predicted > $target + 0.05} {
       set behind [expr {$predicted - $input_arrival}]
       lassign [$buffer getLocation] x y
+      set tap_driver [[$input_net getFirstOutput] getInst]
+      lassign [$tap_driver getLocation] driver_x driver_y
+      set present [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDefUnits])}]
+      set per_micron [expr {($input_arrival - [get_property [get_pins [$tap_driver getName]/X] arrival_max_rise]) / max($present, 100.0)}]
       set best_cost Inf
       foreach tap [sram_clock_taps] {
         lassign $tap tap_net tap_arrival tap_x tap_y
         set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDefUnits])}]
-        set estimate [expr {$tap_arrival + 0.0004 * $length + $behind}]
+        set estimate [expr {$tap_arrival + $per_micron * $length + $behind}]
         set cost [expr {abs($estimate - $target) + 0.0002 * $length}]
         if {$length < $::sram_tap_reach && $cost < $best_cost && abs($estimate - $target) < $best_error} {
           set best_cost $cost
@@ -161,7 +168,7 @@ proc trim_sram_clocks {allow_delay} {
 
 # Line port clocks: the repeater and each port clock buffer take the size
 # that gives their registers the earliest latest arrival, because the egress
-# registers must see the clock within 1.1 ns of the line_clk pin.
+# outputs have the least room in their 6.2 ns output budget.
 proc port_register_latest {buffer} {
   set latest 0.0
   foreach iterm [[[$buffer findITerm X] getNet] getITerms] {

@@ -39,8 +39,8 @@ foreach clock {core_clk line_clk fabric_clk} {
 # =============================================================================
 # Line port registers
 # =============================================================================
-# The line clock must reach the egress registers within 1.1 ns of its pin,
-# across the die, which a balanced tree does not. The port registers of the
+# The line clock must reach the egress registers early, across the die,
+# for their 6.2 ns output budget, which a balanced tree does not. The port registers of the
 # line interfaces leave the tree and are fed from the trunk by their own
 # buffers once it is built.
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
@@ -197,6 +197,32 @@ if {[llength $far_buffers]} {
 puts "Line port buffers: [llength $port_buffers], [llength $far_buffers] behind the repeater"
 estimate_parasitics -placement
 
+# The trunk runs from the pad through its buffer to the first level of the
+# tree and to the port clock buffers. Its rule is set ahead of the SRAM
+# taps, so that their global route sees it.
+# The tree builder's wire repeaters (wire*) on a root net, and the line
+# clock's repeater, continue the trunk: each net up to the first level of
+# tree, port or SRAM clock buffers carries the rule.
+dict for {clock pad} $root_pads {
+  set pending [list [[$pad findITerm p2c] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    puts "Trunk net of $clock: [$net getName]"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![string match clkbuf_* [$inst getName]]
+          && ![regexp {^(port|sram)_clock_buffer_} [$inst getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+}
+
 # =============================================================================
 # SRAM clock taps
 # =============================================================================
@@ -220,40 +246,15 @@ proc register_mean {clock} {
   return [expr {$total / $count}]
 }
 
-set core_mean [register_mean core_clk]
-set target    [expr {$core_mean - $sram_advance}]
-puts [format "core_clk register mean %.3f ns, SRAM target %.3f ns" $core_mean $target]
-
-# Tree nets: every clock buffer output of the core tree
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/X]
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"} {
-    continue
-  }
-  lappend taps [list [$output getNet] [arrival $pin] {*}[$inst getLocation]]
-}
-
 set by_inst [dict create]
 foreach {iterm net_name} $sram_clock_pins {
   dict lappend by_inst [$iterm getInst] $iterm
 }
 
-# The pin arrival is predicted as the tap's arrival plus a local delay that
-# grows with the wire to the SRAM. After each try the local delay is
-# corrected by what was measured.
+set sram_buffers {}
 set tap_index 0
 dict for {inst pins} $by_inst {
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set pin_name "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"
   set net    [odb::dbNet_create $block sram_clock_$tap_index]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$tap_index]
@@ -264,80 +265,204 @@ dict for {inst pins} $by_inst {
   foreach iterm $pins {
     $iterm connect $net
   }
+  lappend sram_buffers [list $buffer "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"]
+}
 
-  set local_delay 0.25
-  set tried {}
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set best ""
-    set best_cost Inf
-    foreach tap $taps {
-      lassign $tap tap_net tap_arrival x y
-      if {$tap_net in $tried} {
-        continue
-      }
-      set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set predicted [expr {$tap_arrival + $local_delay + 0.0004 * $length}]
-      set cost [expr {abs($predicted - $target) + 0.0002 * $length}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $tap
-        set best_prediction $predicted
-      }
+# Taps are judged on a global route. A tap wire runs round or over the strip
+# macros to the channel at the SRAM clock pins, which placement estimates
+# do not see: release10's cell_assembly pins were 0.886 ns ahead on those
+# estimates, 0.780 ns on a global route and 0.785 ns routed and extracted.
+detailed_placement
+set_routing_layers -signal $global_route_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+
+proc reroute {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+# Tree nets: every clock buffer output of the core tree
+proc tree_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
     }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/X]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"} {
+      continue
+    }
+    lappend taps [list [$output getNet] [arrival $pin] {*}[$inst getLocation]]
+  }
+  return $taps
+}
+
+proc advance {pin_name} {
+  return [expr {[register_mean core_clk] - [arrival [get_pins $pin_name]]}]
+}
+
+# The pin arrival is predicted as the tap's arrival plus a local delay that
+# grows with the wire to the SRAM, by about 0.15 ps per micron on a global
+# route. After each try the local delay is corrected by what was measured,
+# and a pin that never comes within a quarter of the window keeps its best
+# tap. The register mean is taken again before each try, because a long tap
+# wire on an early tree net delays the registers below that net.
+set tolerance [expr {0.25 * ($sram_advance_max - $sram_advance_min)}]
+
+proc choose_taps {entries} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach entry $entries {
+    lassign $entry buffer pin_name
+    lassign [$buffer getLocation] buffer_x buffer_y
     set input [$buffer findITerm A]
+    set local_delay 0.25
+    set tried {}
+    set best_miss Inf
     if {[$input getNet] ne "NULL"} {
+      set best_tap  [$input getNet]
+      set best_miss [expr {abs([advance $pin_name] - $::sram_advance)}]
+      set driver    [[$best_tap getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set length    [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+      set local_delay [expr {[arrival [get_pins $pin_name]] - [arrival [get_pins [$driver getName]/X]] - 0.00015 * $length}]
+      lappend tried $best_tap
+    }
+    for {set attempt 0} {$attempt < 4 && $best_miss > $::tolerance} {incr attempt} {
+      set target [expr {[register_mean core_clk] - $::sram_advance}]
+      set best ""
+      set best_cost Inf
+      foreach tap [tree_taps] {
+        lassign $tap tap_net tap_arrival x y
+        if {$tap_net in $tried} {
+          continue
+        }
+        set length [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+        set predicted [expr {$tap_arrival + $local_delay + 0.00015 * $length}]
+        set cost [expr {abs($predicted - $target) + 0.0002 * $length}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $tap
+          set best_prediction $predicted
+        }
+      }
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [lindex $best 0]
+      lappend tried [lindex $best 0]
+      reroute
+      set measured [arrival [get_pins $pin_name]]
+      set ahead    [advance $pin_name]
+      puts [format "  %s on %s: %.3f ns ahead" $pin_name [[lindex $best 0] getName] $ahead]
+      if {abs($ahead - $::sram_advance) < $best_miss} {
+        set best_miss [expr {abs($ahead - $::sram_advance)}]
+        set best_tap  [lindex $best 0]
+      }
+      set local_delay [expr {$local_delay + $measured - $best_prediction}]
+    }
+    if {[$input getNet] ne $best_tap} {
       $input disconnect
-    }
-    $input connect [lindex $best 0]
-    lappend tried [lindex $best 0]
-    estimate_parasitics -placement
-    set measured [arrival [get_pins $pin_name]]
-    if {abs($measured - $target) <= 0.5 * ($sram_advance_max - $sram_advance_min)} {
-      break
-    }
-    set local_delay [expr {$local_delay + $measured - $best_prediction}]
-  }
-
-  # The buffer's size then moves the pins by some tens of picoseconds.
-  set best_size  [[$buffer getMaster] getName]
-  set best_error [expr {abs([arrival [get_pins $pin_name]] - $target)}]
-  foreach size $sram_clock_sizes {
-    $buffer swapMaster [[ord::get_db] findMaster $size]
-    estimate_parasitics -placement
-    set error [expr {abs([arrival [get_pins $pin_name]] - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best_size  $size
-    }
-  }
-  $buffer swapMaster [[ord::get_db] findMaster $best_size]
-  puts [format "%s: %s, %.3f ns from the target" $pin_name $best_size $best_error]
-}
-
-# The trunk runs from the pad through its buffer to the first level of the
-# tree and to the port clock buffers.
-# The tree builder's wire repeaters (wire*) on a root net, and the line
-# clock's repeater, continue the trunk: each net up to the first level of
-# tree, port or SRAM clock buffers carries the rule.
-dict for {clock pad} $root_pads {
-  set pending [list [[$pad findITerm p2c] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    puts "Trunk net of $clock: [$net getName]"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-        continue
-      }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
-          && ![string match clkbuf_* [$inst getName]]
-          && ![regexp {^(port|sram)_clock_buffer_} [$inst getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
-      }
+      $input connect $best_tap
+      reroute
     }
   }
 }
+
+# The buffer's size then moves the pins by some tens of picoseconds.
+proc choose_sizes {entries} {
+  set best_size [dict create]
+  set best_miss [dict create]
+  set mean [register_mean core_clk]
+  foreach entry $entries {
+    lassign $entry buffer pin_name
+    dict set best_size $buffer [[$buffer getMaster] getName]
+    dict set best_miss $buffer [expr {abs($mean - [arrival [get_pins $pin_name]] - $::sram_advance)}]
+  }
+  foreach size $::sram_clock_sizes {
+    foreach entry $entries {
+      [lindex $entry 0] swapMaster [[ord::get_db] findMaster $size]
+    }
+    reroute
+    set mean [register_mean core_clk]
+    foreach entry $entries {
+      lassign $entry buffer pin_name
+      set miss [expr {abs($mean - [arrival [get_pins $pin_name]] - $::sram_advance)}]
+      if {$miss < [dict get $best_miss $buffer]} {
+        dict set best_miss $buffer $miss
+        dict set best_size $buffer $size
+      }
+    }
+  }
+  foreach entry $entries {
+    set buffer [lindex $entry 0]
+    $buffer swapMaster [[ord::get_db] findMaster [dict get $best_size $buffer]]
+  }
+  reroute
+}
+
+global_route -start_incremental
+choose_taps  $sram_buffers
+choose_sizes $sram_buffers
+global_route -end_incremental
+
+# A net routed again on its own can come out faster than in a route of the
+# whole design (elastic_store_0 0.856 ns ahead after the incremental
+# routes, 0.792 ns on a new route), so the pins are checked on a new route
+# of the legalized design. Those still off get new taps, then any pin that
+# a moved tap wire has pushed off, and every buffer is sized again.
+proc check_route {} {
+  detailed_placement
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+}
+
+proc off_target {entries} {
+  set off {}
+  foreach entry $entries {
+    if {abs([advance [lindex $entry 1]] - $::sram_advance) > $::tolerance} {
+      lappend off $entry
+    }
+  }
+  return $off
+}
+
+check_route
+set missed [off_target $sram_buffers]
+if {[llength $missed]} {
+  global_route -start_incremental
+  for {set round 0} {$round < 2 && [llength $missed]} {incr round} {
+    choose_taps $missed
+    set missed [off_target $sram_buffers]
+  }
+  choose_sizes $sram_buffers
+  global_route -end_incremental
+  check_route
+}
+
+foreach entry $sram_buffers {
+  lassign $entry buffer pin_name
+  puts [format "%s: %s on %s, %.3f ns ahead on the global route" $pin_name [[$buffer getMaster] getName] \
+    [[[$buffer findITerm A] getNet] getName] [advance $pin_name]]
+}
+report_sram_clocks $reports/4_cts_sram_clocks_global_route.txt
+
+# The route served the taps alone, and grt.tcl routes the placed design
+# again, so neither its guides nor its congestion map are kept.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+[$block getGCellGrid] resetCongestionMap
+[$block getGCellGrid] resetGrid
 
 # =============================================================================
 # Legalization

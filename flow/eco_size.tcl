@@ -108,7 +108,7 @@ trim_sram_clocks 0
 # Egress registers: their port clock buffers are removed and the registers
 # hang on a repeater of their own at their middle, fed from the trunk. One
 # buffer level less took 0.2 ns off their clock on placement estimates,
-# which the 1.1 ns target after the line_clk pin needs.
+# which the egress output budget needs.
 set db [ord::get_db]
 set repeater [$block findInst line_clk_repeater]
 set trunk    [[$repeater findITerm A] getNet]

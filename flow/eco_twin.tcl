@@ -14,12 +14,12 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
-set ::env(FLOW_EXTRACT_DB)   $results/5_14_eco_slew.odb
+set ::env(FLOW_EXTRACT_DB)   $results/5_13_eco_repair.odb
 set ::env(FLOW_EXTRACT_SPEF) $results/5_15_eco_before
 exec openroad -exit -no_init -threads [thread_count] -log $reports/5_15_extract.log \
   [file join [file dirname [info script]] extract.tcl] > /dev/null
 
-read_db $results/5_14_eco_slew.odb
+read_db $results/5_13_eco_repair.odb
 
 # Only the typical corner is loaded: this stage reads clock slew alone.
 foreach lib [list \

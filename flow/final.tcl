@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 
-read_db $results/5_17_eco_last.odb
+read_db $results/5_18_eco_trunks.odb
 read_corner_libraries
 
 # A net named as an instance gives a wire and a cell of one name in the

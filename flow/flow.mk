@@ -78,10 +78,10 @@ STAGE_INPUTS_eco_clock  = flow/eco_clock.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_close  = flow/eco_close.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_trim   = flow/eco_trim.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_repair = flow/eco_close.tcl $(FLOW_SETTINGS)
-STAGE_INPUTS_eco_slew   = flow/eco_slew.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_twin   = flow/eco_twin.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_settle = flow/eco_close.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_eco_last   = flow/eco_last.tcl $(FLOW_SETTINGS)
+STAGE_INPUTS_eco_trunks = flow/eco_trunks.tcl $(FLOW_SETTINGS)
 STAGE_INPUTS_final      = flow/final.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow-stamp-check
@@ -178,10 +178,7 @@ $(FLOW_RESULTS)/5_12_eco_trim.odb: $(FLOW_RESULTS)/5_11_eco_close.odb $(FLOW_STA
 $(FLOW_RESULTS)/5_13_eco_repair.odb: $(FLOW_RESULTS)/5_12_eco_trim.odb $(FLOW_STAMPS)/eco_repair.sum
 	FLOW_ECO_IN=5_12_eco_trim FLOW_ECO_OUT=5_13_eco_repair $(OPENROAD) -log $(FLOW_LOGS)/5_13_eco_repair.log flow/eco_close.tcl
 
-$(FLOW_RESULTS)/5_14_eco_slew.odb: $(FLOW_RESULTS)/5_13_eco_repair.odb $(FLOW_STAMPS)/eco_slew.sum
-	$(OPENROAD) -log $(FLOW_LOGS)/5_14_eco_slew.log flow/eco_slew.tcl
-
-$(FLOW_RESULTS)/5_15_eco_twin.odb: $(FLOW_RESULTS)/5_14_eco_slew.odb $(FLOW_STAMPS)/eco_twin.sum
+$(FLOW_RESULTS)/5_15_eco_twin.odb: $(FLOW_RESULTS)/5_13_eco_repair.odb $(FLOW_STAMPS)/eco_twin.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_15_eco_twin.log flow/eco_twin.tcl
 
 # The hold and setup ECO once more, on the twin's clock change
@@ -193,7 +190,11 @@ $(FLOW_RESULTS)/5_16_eco_settle.odb: $(FLOW_RESULTS)/5_15_eco_twin.odb $(FLOW_ST
 $(FLOW_RESULTS)/5_17_eco_last.odb: $(FLOW_RESULTS)/5_16_eco_settle.odb $(FLOW_STAMPS)/eco_last.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/5_17_eco_last.log flow/eco_last.tcl
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_17_eco_last.odb $(FLOW_STAMPS)/final.sum
+# The trunks at full width into every pin, once no stage routes them again
+$(FLOW_RESULTS)/5_18_eco_trunks.odb: $(FLOW_RESULTS)/5_17_eco_last.odb $(FLOW_STAMPS)/eco_trunks.sum
+	$(OPENROAD) -log $(FLOW_LOGS)/5_18_eco_trunks.log flow/eco_trunks.tcl
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_18_eco_trunks.odb $(FLOW_STAMPS)/final.sum
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 # =============================================================================

@@ -92,7 +92,12 @@ global_route \
 # =============================================================================
 # Repair on routed wires
 # =============================================================================
+# Slew at the SRAM inputs, load near the Liberty limits and the fanout that
+# the SRAM pin diodes add are repaired on the global route, with margins,
+# because the placement estimate would need a 66% slew margin there. The
+# diodes stay out of placement, whose utilization they would count in.
 estimate_parasitics -global_routing
+repair_design -slew_margin 40 -cap_margin 30
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_enable}]
