@@ -288,6 +288,40 @@ each run that decided something, with the record that explains it.
      - 0 (sign-off DRC clean, main and density rules)
      - 2,630,453
      - release11.rst
+   * - trunk1
+     - 2026-12-25
+     - a first stage 5_18 (trunk wires rewritten FIXED, not committed) on
+       release10's ``5_17_eco_last.odb``
+     - GDS and whole sign-off run
+     - setup met in every group (registers +0.107, outputs +0.023)
+     - 0
+     - +0.044 (sign-off, fast)
+     - 0
+     - 4 (sign-off M2.b), 9 router markers in sign-off's routing check
+     - 2,630,453
+     - trunk1.rst
+   * - trunk2
+     - 2026-12-25
+     - eb82a66's stage 5_18 on release10's ``5_17_eco_last.odb``
+     - GDS, sign-off routing, DRC and antenna checks
+     - flow's own report: line +0.023, core +0.107
+     - 
+     - +0.044 (flow's own report)
+     - 0
+     - 0 (sign-off DRC clean, main and density rules)
+     - 
+     - trunk1.rst
+   * - closure1
+     - 2026-12-25
+     - eb82a66 from release10's ``3_3_place.odb``
+     - ECO stage 5_12 when recorded (still running)
+     - +0.042 / +0.061 / 3.6 (5_12's input, extracted)
+     - 0
+     - +0.052
+     - 0
+     - 0 (router, 5_2)
+     - 
+     - closure1.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later

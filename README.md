@@ -46,8 +46,8 @@ but for the bench time.
 | Port registers from the mean of their clock's registers | 500 ps | line_clk 0.436 ns, fabric_clk 0.196 ns, core_clk 0.082 ns at most (slow) | release11 | 5bb04db |
 | Clock pin slew at the typical corner | 150 ps | 134.8 ps at worst | release11 | 5bb04db |
 | Egress register clock after the `line_clk` pin | reported (the 6.2 ns output budget is the requirement) | 1.365 ns at the latest (slow) | release11, `make check-clock-targets` | 5bb04db |
-| SRAM clock advance | 0.8 to 1.0 ns | 0.845 to 0.995 ns at 15 of 17 pins, 1.079 and 1.078 ns at the two cell assembly SRAMs (missed) | release11, `make check-clock-targets` | 5bb04db |
-| Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.307 of the limit at most (`line_clk_core`); width missed at the pin tapers of the pad nets and `line_clk_core` and on the egress repeaters' nets | release11, `make check-clock-trunks` | 5bb04db |
+| SRAM clock advance | 0.8 to 1.0 ns | 0.845 to 0.995 ns at 15 of 17 pins, 1.079 and 1.078 ns at the two cell assembly SRAMs (missed); the changed flow's run closure1 had the cell assembly SRAMs at 0.911 and 0.913 ns but three other pins late (0.670 to 0.797 ns) after its trim, which is fixed since and not yet run in a whole flow | release11, closure1 (`runs/closure1.rst`), `make check-clock-targets` | 5bb04db, eb82a66 |
+| Clock trunks, pad to first buffer level | double width, charging current under the limit | current 0.307 of the limit at most (`line_clk_core`); width missed at 40 pin-entry segments in release11; with stage 5_18 on release11's layout (trunk2) no narrow segment, and sign-off routing, DRC and antenna pass | release11, trunk2 (`runs/trunk1.rst`), `make check-clock-trunks` | 5bb04db, eb82a66 |
 | Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, constrained, crossings, equivalence, structure, gate-level simulation, RTL match | pass | pass | release11 | 5bb04db |
 | Workload power | reported | 82.65 mW, of which 24.29 mW in the pads | release11 | 5bb04db |
 | Static IR drop at the workload's power | 1.6% (17.3 mV) | VDD 0.717% (7.74 mV), VSS 0.634% (6.85 mV) | release11 | 5bb04db |
@@ -77,9 +77,11 @@ prints a pass count. The other targets are listed below.
 | `make model` | the two Murphi models and their failing variants (installs `rumur`, outside CI) |
 | `make synth`, `make place` | the flow up to synthesis or placement, a database per stage in `build/flow/` |
 | `make flow-final` | the back end to a routed, filled and sealed GDS, netlist and SPEF |
-| `make signoff` | the whole flow from a clean checkout (`FLOW_THREADS`, default 14), the full `signoff run` (`-j THREADS`, `SIGNOFF_ARGS` such as `--record`) and the netlist and own checks, in about 4 hours |
+| `make signoff` | the whole flow from a clean checkout (`FLOW_THREADS`, default 14), the full `signoff run` (`-j THREADS`, `SIGNOFF_ARGS` such as `--record`), the netlist and own checks and the views, in about 4 hours |
 | `make netlist-checks` | scan shift through all 8 chains, memory BIST and the four-state reset run (Icarus) on the netlist of `6_final.odb` |
 | `make own-checks` | supply electromigration, clock trunks, clock targets, signal layers and utilization on `6_final.odb` and the sign-off run's IR and SPEF files |
+| `make views` | the hand-off views of `6_final.odb` into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each read back by its tool; `make views-cases` feeds each read-back a bad input |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS (`signoff run -D decks=extra --only drc`) |
 | `make netlist-checks-cases`, `make own-checks-cases` | the same checks on bad inputs, each of which must fail |
 | `make report-images`, `make report-excerpts RUN=name`, `make report-power-integrity RUN=name` | the IR maps, the sign-off excerpts and the power integrity record of a sign-off folder, for `doc/images/` and `runs/` |
 
@@ -126,13 +128,16 @@ The RTL is frozen at commit `8deb38d`.
   the routing row, whose `tool:` entry counts the 72 bond-pad ports on
   TopMetal2 as signal routing above Metal5. The project's own check
   `make check-signal-layers` stands in for that row.
-* Open in `signoff/pending`: the routing `tool:` row, `clock_trunks` (double
-  width at the pin tapers and on the egress repeaters' nets) and
-  `clock_targets` (the cell assembly SRAM clocks at 1.079 and 1.078 ns).
-* Not run: the kit's extra DRC rules in release11 (a release run leaves them
-  out, and release9 ran them clean) and the liveness proof of the link model
-  with two data paths. No target builds the LEF and Liberty hand-off views
-  yet.
+* Open in `signoff/pending`: the routing `tool:` row, `clock_trunks` and
+  `clock_targets` (the cell assembly SRAM clocks at 1.079 and 1.078 ns in
+  release11). The flow now widens the trunks in a last stage (trunk2 passes
+  on release11's layout), picks the SRAM taps at the tree and trims them
+  with a fixed tap-move rule (`e605b3a`); no whole run of that flow has
+  ended yet.
+* Not run: the kit's extra DRC rules on a release GDS (a whole run leaves
+  them out; `make drc-extra` runs them, and release9 passed them) and the
+  liveness proof of the link model with two data paths. The LVS netlist of
+  `make views` is written but not read back.
 
 The history of the runs is in `runs/history.rst` and the run table in
 `runs/runs.rst`.
