@@ -57,7 +57,7 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 global_connect
 

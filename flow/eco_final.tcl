@@ -208,7 +208,7 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched]"
 
-global_route -end_incremental -congestion_report_file $reports/5_9_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_9_congestion.rpt
 global_connect
 
 # =============================================================================
