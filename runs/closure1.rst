@@ -106,10 +106,26 @@ The -1.02 ns path into 5_6 is ``cell_result_word[77]``, which 5_6's sizing
 took to within 0.13 ns, as in release11. Stage 5_9 changed nothing in
 closure1 and 5_7 one cell.
 
-4 Not run
+4 Stage 5_13 stopped
+====================
+
+Stage 5_13 stopped at its incremental global route after 57 nets were
+routed again::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Run again with ``-allow_congestion`` on that route, the stage ended with the
+warning GRT-0115, and the detailed route cleared the overflow (613 markers
+after its first pass, then 47, 37 and 0), with 23 antenna nets left for the
+last stages as usual. Every ECO stage's incremental route now takes
+``-allow_congestion`` (``5e3aad6``); a stage that meets no overflow is
+unchanged by it. The run went on from that 5_13 database with the
+committed scripts.
+
+5 Not run
 =========
 
-The stages after 5_12, stage 5_18 on this layout, the GDS, the sign-off run
+The stages after 5_13, stage 5_18 on this layout, the GDS, the sign-off run
 and the own checks on the final database had not ended when this record was
 written. Closure1 carries the trim that left three SRAM pins late, so its
 layout is not the one to release; the next run is a clean ``make signoff``

@@ -314,7 +314,7 @@ each run that decided something, with the record that explains it.
    * - closure1
      - 2026-12-25
      - eb82a66 from release10's ``3_3_place.odb``
-     - ECO stage 5_12 when recorded (still running)
+     - ECO stage 5_15 when recorded (5_13 stopped on GRT-0116 once; still running)
      - +0.042 / +0.061 / 3.6 (5_12's input, extracted)
      - 0
      - +0.052
