@@ -107,6 +107,11 @@ The table below compares the checks.
      - pass
      - pass
 
+The kit's extra DRC rules were run once on trunk2's GDS, with the
+configuration of ``make drc-extra`` (``signoff run -D decks=extra --only drc
+-j 4``), and passed: 3 of 3 items in 5,776 s, with the 1,068 markers where a
+bond pad meets its I/O cell noted and not counted, as in every run.
+
 The charging current in both checks rests on release10's sign-off SPEF, so
 it leaves out the capacitance that the wider pin entries add. The vias are
 the router's single-cut vias, inside the wide metal, and are not sized to

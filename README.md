@@ -135,7 +135,8 @@ The RTL is frozen at commit `8deb38d`.
   with a fixed tap-move rule (`e605b3a`); no whole run of that flow has
   ended yet.
 * Not run: the kit's extra DRC rules on a release GDS (a whole run leaves
-  them out; `make drc-extra` runs them, and release9 passed them) and the
+  them out; `make drc-extra` runs them, and they passed on release9 and on
+  trunk2's GDS) and the
   liveness proof of the link model with two data paths. The LVS netlist of
   `make views` is written but not read back.
 
