@@ -85,8 +85,13 @@ set moved_insts [dict create]
 # Setup by sizing
 # =============================================================================
 # The moved leaf buffers shift the arrival at a few gated branches of the
-# egress context, whose worst path had 0.012 ns.
-repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100
+# egress context, whose worst path had 0.012 ns. Where the antenna rounds
+# follow in the same stage, the sizing keeps their margin, since no setup
+# repair comes after them.
+set setup_margin [expr {[lsearch -exact $antenna_repair_steps $step] < 0 ? 0.0 : $antenna_setup_margin}]
+puts "Setup margin of the sizing repair: $setup_margin ns"
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -repair_tns 100
 
 # =============================================================================
 # Hold

@@ -395,18 +395,32 @@ proc too_close {shape} {
   return [lsort -unique $found]
 }
 
-set reroute [dict create]
-set fixed_conflicts {}
-foreach net [$block getNets] {
-  if {[dict exists $trunk_of [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach item [wire_items [$net getWire]] {
-    foreach shape [item_shapes $item [layer_widths NULL]] {
-      if {[llength [too_close $shape]]} {
-        dict set reroute [$net getName] $net
+# Signal nets with a wire too close to a trunk, and the trunk shapes that
+# they come too close to.
+proc signal_conflicts {} {
+  set conflicts [dict create]
+  foreach net [$::block getNets] {
+    if {[dict exists $::trunk_of [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach item [wire_items [$net getWire]] {
+      foreach shape [item_shapes $item [layer_widths NULL]] {
+        foreach entry [too_close $shape] {
+          dict lappend conflicts [$net getName] [lindex $entry 0]
+        }
       }
     }
+  }
+  return $conflicts
+}
+
+set reroute [dict create]
+set guarded [dict create]
+set fixed_conflicts {}
+dict for {name shapes} [signal_conflicts] {
+  dict set reroute $name [$block findNet $name]
+  foreach shape $shapes {
+    dict set guarded $shape 1
   }
 }
 
@@ -526,15 +540,34 @@ puts "Trunk segments written FIXED: $widened at the rule's width, $narrow at the
 # Detailed route
 # =============================================================================
 # The router takes the FIXED trunks as they are and routes the moved nets
-# again from their guides.
+# again from their guides. It does not keep a new wire clear of a FIXED
+# trunk's full width: in release12 it put elastic_store_1/net19711 back on
+# its Metal2 track, 0.18 um from the end of a widened segment (0.21 um
+# needed), and reported no marker, while sign-off's routing check found it.
+# So while the moved nets are routed, each trunk shape that one of them came
+# too close to is covered by a routing obstruction of the shape's own size,
+# which the router keeps clear by the layer's spacing. The obstructions are
+# removed before the database is written, and the clearances are measured
+# again on the new wires.
 dict for {name net} $reroute {
   odb::dbWire_destroy [$net getWire]
 }
+set obstructions {}
+foreach shape [dict keys $guarded] {
+  lassign $shape layer x0 y0 x1 y1
+  lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+}
+puts "Trunk shapes covered while the moved nets are routed: [llength $obstructions]"
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 detailed_route \
   -output_drc $reports/5_18_eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set left [signal_conflicts]
+puts "Signal nets too close to a trunk after the reroute: [llength [dict keys $left]][expr {[dict size $left] ? " ([join [dict keys $left] {, }])" : ""}]"
 puts "Antenna nets: [check_antennas]"
 
 write_db $results/5_18_eco_trunks.odb

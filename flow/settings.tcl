@@ -153,6 +153,12 @@ set cts_buffer_distance  100
 set sram_advance_min     0.8
 set sram_advance_max     1.0
 set hold_margin          0.05
+# Setup margin of the last sizing repair, which the antenna rounds follow:
+# their diodes and rerouted nets took 0.017 ns from the worst core_clk path
+# of release-1.0 (+0.011 ns into them, -0.006 ns after), with no repair
+# behind them. The earlier repairs keep no margin, since later stages repair
+# again.
+set antenna_setup_margin 0.05
 # A wider shift margin would pad every chain link that is near zero: 0.2 ns
 # put in 6,086 hold buffers.
 set shift_hold_margin    0.05
