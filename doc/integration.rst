@@ -223,9 +223,10 @@ The static drop limit belongs to the chip alone, and a package or board drop
 comes on top of it. The analysis feeds each rail at its five pads with an
 ideal supply, leaves out the pads' own current and does not analyse IOVDD
 and IOVSS. The electromigration check does not judge the current in pad,
-cell and macro pins. The clock trunks miss their double width at the pin
-tapers and on the egress repeaters' nets (``signoff/pending``, row
-``clock_trunks``).
+cell and macro pins. In release11 the clock trunks miss their double width at the pin
+tapers and on the egress repeaters' nets; from release12 on, stage 5_18
+draws every trunk segment at double width, and ``make check-clock-trunks``
+passes in release12 and settle1.
 
 6 Process monitor keep-out
 ==========================

@@ -1256,23 +1256,44 @@ their run records, and timing is at the slow corner.
        release10's figures (its databases equal release10's byte for
        byte), the bench in 79 s; ``make`` ends with status 2 on the clock
        target and clock trunk own checks
+   * - one uninterrupted ``make signoff`` of ``6deba8a`` from a clean
+       checkout at 14 threads (3 h 40 min; ``runs/release12.rst``)
+     - ``make signoff``, ``signoff run`` (main and density DRC rules)
+     - release12
+     - SIGNOFF FAIL: setup -0.006 ns at ``cell_result_word[77]`` (slow),
+       one Metal2 spacing marker at a widened trunk end (routing and DRC
+       M2.b), and the ``tool:`` routing row; netlist checks 3 of 3, own
+       checks 0 of 5 failed, views 0 of 5 failed
+   * - ``92caf06``'s stages from 5_16 on release12's databases, then
+       ``make signoff`` (``runs/settle1.rst``)
+     - ``make signoff``, ``signoff run`` (main and density DRC rules)
+     - settle1
+     - SIGNOFF OPEN, open only on the ``tool:`` routing row: setup
+       +0.050 ns (registers) and +0.067 ns (outputs), hold +0.023 ns
+       (fast), no electrical miss, port registers within 0.448 ns of their
+       clock's mean, clock slew 144.2 ps (typical), DRC clean, no router
+       marker, LVS 26 of 26, IR 0.71 %, power 82.54 mW; netlist checks 3 of
+       3, own checks 0 of 5 failed, views 0 of 5 failed. Not a clean run
+       in one piece
    * - supply electromigration
      - ``make check-supply-em``
-     - release11 (as on release6 to release10)
-     - passes, 0.868 of the limit at worst (Metal1 followpin of VSS)
+     - release12 and settle1 (release6 to release11 at 0.868)
+     - passes, 0.867 of the limit at worst (Metal1 followpin of VSS)
    * - clock targets and trunks
      - ``make check-clock-targets``, ``make check-clock-trunks``
-     - release6 to release11
-     - fail: the cell assembly SRAM clocks 1.079 ns ahead (0.8 to 1.0 ns)
-       in release10 and release11 (1.086 ns in release9, 1.080 ns in
-       release7), trunk width at the pin tapers and on the egress
-       repeaters' nets; charging current passes. The egress register
-       latency (1.365 ns) is reported with no target
+     - release12 and settle1 (failed in release6 to release11)
+     - pass: all 17 SRAM clock pins 0.827 to 0.944 ns ahead (0.8 to
+       1.0 ns), every trunk net at double width with its charging current
+       under the limit; the egress register latency (1.273 ns) is reported
+       with no target. Up to release11 the cell assembly SRAM clocks were
+       1.079 ns ahead and the trunks narrow at the pin tapers and on the
+       egress repeaters' nets
    * - clock trunks after stage 5_18
      - ``make check-clock-trunks``, ``signoff run --only routing,drc,antenna``
      - trunk2 (stage 5_18 on release10's ``5_17_eco_last.odb``)
      - trunk check passes with no narrow segment; routing, DRC and
-       antenna pass (``runs/trunk1.rst``); no whole run yet
+       antenna pass (``runs/trunk1.rst``); in the whole runs release12 and
+       settle1 the trunk check passes too
    * - SRAM clock advance of the changed flow
      - ``make check-clock-targets`` on the ECO stages
      - closure1
@@ -1281,18 +1302,18 @@ their run records, and timing is at the slow corner.
        trim's tap moves, fixed in the trim since (``runs/closure1.rst``)
    * - signal layers
      - ``make check-signal-layers``
-     - release11's layout
+     - release11's layout, release12, settle1
      - passes, every signal and clock wire and via on Metal1 to Metal5,
        only the 72 bond-pad port pins above
    * - hand-off views
      - ``make views``
-     - release11's layout
+     - release11's layout, release12, settle1
      - 5 of 5 read-backs pass: LEF, GDS, netlist with SPEF and SDC within
        1 ps of sign-off's slacks, Liberty models within 2 ps of the
        netlist, pinout table
    * - scan shift, memory BIST and four-state reset on the netlist
      - Icarus 13, kit cell models
-     - ``6_final.odb`` of release6 to release11
+     - ``6_final.odb`` of release6 to release12 and settle1
      - pass, as on release2
 
 The checks below have not been run to a verdict.
@@ -1505,6 +1526,13 @@ The flow was changed at the causes that the table names, as listed below.
   tap by the extracted delay per micron of the present tap wire.
 * Stage 5_18 writes the trunk wires at the rule's width into every pin
   (``runs/trunk1.rst``), once no later stage routes them again.
+* After release12 (``runs/release12.rst``): the sizing repair of 5_16, the
+  stage that the antenna rounds follow, keeps a setup margin of 0.05 ns,
+  since their diodes and reroutes took 0.017 ns from the worst path with no
+  repair behind them; and 5_18 covers each trunk shape that a moved net came
+  too close to with a routing obstruction while it routes that net again,
+  since the router put one back 0.18 um from a widened segment's end. Both
+  ran in settle1 (``runs/settle1.rst``).
 
 The egress repeater of 5_4 and its twin of 5_7 are not yet built at the
 tree. Building them there moves the egress register clock, and with it the

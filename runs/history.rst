@@ -181,3 +181,27 @@ and release11's databases, still counts the same 72 ports. That row starts
 with ``tool:``, and the router's own report shows every signal wire on
 Metal1 to Metal5. The locked limits set 62,000 cells, twice the planned
 31,000 (row ``planned_cells``).
+
+9 Release12 and settle1
+=======================
+
+release12 is a clean ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` of
+``6deba8a`` in a fresh clone, 3 h 40 min in one invocation
+(``runs/release12.rst``). It was the first whole run of the SRAM taps chosen
+at the tree, the fixed trim, ``repair_design`` on the global route and the
+trunk stage 5_18. All five own checks passed in it for the first time: every
+trunk net at double width, and all 17 SRAM clock pins 0.827 to 0.944 ns
+ahead. Its ``signoff run`` failed on one register path, 0.006 ns short
+after stage 5_16's antenna rounds, and on one Metal2 spacing marker (routing
+and DRC M2.b) where the router had put a signal net back 0.18 um from a
+widened trunk segment's end.
+
+Commit ``92caf06`` keeps a 0.05 ns setup margin in the sizing repair ahead
+of the antenna rounds, and covers the conflicting trunk shapes with
+obstructions while the trunk stage reroutes the nets near them. settle1 ran
+that commit's stages from 5_16 on release12's databases
+(``runs/settle1.rst``): SIGNOFF OPEN on the ``tool:`` routing row alone,
+setup +0.050 ns, hold +0.023 ns, DRC and router markers 0, own checks 0 of
+5 failed and views 0 of 5 failed. The ``tool:`` row, tried again in both
+runs with signoff 1.6d, still counts the 72 bond-pad ports. Release 1.0,
+a clean run of the fixed commit, is still to be made.

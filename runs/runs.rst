@@ -322,6 +322,28 @@ each run that decided something, with the record that explains it.
      - 0 (router, 5_2)
      - 
      - closure1.rst
+   * - release12
+     - 2026-12-26
+     - 6deba8a (clean checkout, one ``make signoff``, 3 h 40 min)
+     - GDS, whole sign-off run, netlist and own checks, views
+     - -0.006 (registers, ``cell_result_word[77]``) / +0.118 (``egress_spe``) / +3.609
+     - -0.006
+     - +0.023 (sign-off, fast)
+     - 0
+     - 1 (sign-off M2.b and one router marker, at a widened trunk end)
+     - 2,626,311
+     - release12.rst
+   * - settle1
+     - 2026-12-26
+     - 92caf06's stages from 5_16 on release12's ``5_15_eco_twin.odb``
+     - GDS, whole sign-off run, netlist and own checks, views
+     - +0.050 (registers) / +0.118 (``egress_spe``) / +3.609
+     - 0
+     - +0.023 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC clean, main and density rules; no router marker)
+     - 2,626,312
+     - settle1.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later
