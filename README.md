@@ -41,14 +41,14 @@ name release12.
 | Paths carried at full load | 336 VT1.5, 252 VC-12 | 336 (`FIGURE carried_paths`), 252 | settle1, bench runs `workload` and `vc12` | 92caf06 |
 | Bench runs | all pass | 5 of 5 pass | settle1 | 92caf06 |
 | Bench time | reported | 66 s for the five runs | settle1 | 92caf06 |
-| CI run | aims at 20 minutes | 13 min 31 s | CI | 8a8a6e1 |
+| CI run | aims at 20 minutes | 13 min 28 s (`ci: 3 passed, 0 failed`) | `.ci/run` on a clean clone with an empty HOME | 92caf06 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | settle1 | 92caf06 |
 | Line and branch coverage | 90% | 97.9%, 96.8% | settle1 | 92caf06 |
 | Murphi models | no error in 5 min | link 3,575,904 states in 57 s, pipeline 3,391,008 states in 42 s | `make model` | fdb86c2 |
 | Logic cells | about 31,000 (planned) | 32,055 (`CDC_FIFO_DEPTH` 32) | settle1, sign-off size check | 92caf06 (RTL of 8deb38d) |
 | Die area | at most 8.31e6 um2 | 8,300,161 um2 (2,881 um square) | settle1, sign-off goals check | 92caf06 |
 | Utilization after placement | 53% | 53.87% (57.39% on the final layout, reported) | release12, `make check-utilization` | 6deba8a |
-| Floorplan: 90 pads with 5 VDD and 5 VSS pads over all sides, pad sides, 250 x 250 um keep-out, macros never at 90 degrees, 8 chains | as specified | pass | CI flow step, `make flow-check` | 8a8a6e1 |
+| Floorplan: 90 pads with 5 VDD and 5 VSS pads over all sides, pad sides, 250 x 250 um keep-out, macros never at 90 degrees, 8 chains | as specified | pass | CI flow step, `make flow-check` | 92caf06 |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5, only the 72 bond-pad port pins above | settle1, `make check-signal-layers` | 92caf06 |
 | Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.462, line +0.172, fabric +4.998 ns | CI flow run, `flow/timing.tcl` | c81acff |
 | I/O budgets at 10 pF: ingress input 5.6 ns, egress output 6.2 ns, fabric receive input 6.4 ns, fabric transmit output 5.2 ns | slack >= 0 | setup +4.399, +0.118, +3.609, +0.067 ns (slow), hold +0.023 ns at least (fast) | settle1 (views read-back) | 92caf06 |
