@@ -40,12 +40,12 @@ From stage 5_3 on, the SRAM clock trim of ``e605b3a`` and the incremental
 route with ``-allow_congestion`` of ``5e3aad6`` ran for the first time in a
 whole flow.
 
-The clone had no ``../shared`` folder beside it, so the run's ``lock``
-check printed N/A (``there is no ../shared/lock, so nothing was
-compared``). With that folder linked in afterwards,
-``signoff run --only lock --out build/signoff/lock`` in the same clone
-passed 2 of 2 items. A second flow run (settle1) shared the machine from
-04:22 UTC, during the sign-off run and the checks after it.
+The clone had no copy of the locked limits' folder beside it, so the
+run's ``lock`` check printed N/A, with nothing compared. With that folder
+linked in afterwards, ``signoff run --only lock --out build/signoff/lock``
+in the same clone passed 2 of 2 items. A second flow run (settle1) shared
+the machine from 04:22 UTC, during the sign-off run and the checks after
+it.
 
 2 Stage times
 =============
