@@ -114,12 +114,12 @@ check. The specification, section 12, lists the same results by check.
        checked at both corners.
      - flow clock tree and SRAM clock trim on extracted wires,
        ``make check-clock-targets`` and the whole sign-off runs (release2,
-       release6 to release12, settle1)
+       release6 to release12, settle1, release-1.0)
      - functional hold passes at all three corners in sign-off (release2,
-       release6 to release12, settle1). With the SRAM taps chosen on a
+       release6 to release12, settle1, release-1.0). With the SRAM taps chosen on a
        global route at the tree and the trim of ``e605b3a``, all 17 SRAM
-       clock pins lie 0.827 to 0.944 ns ahead, inside the window (release12,
-       ``make check-clock-targets``). Before that the two cell assembly SRAMs
+       clock pins lie 0.827 to 0.944 ns ahead, inside the window (release12
+       and release-1.0, ``make check-clock-targets``). Before that the two cell assembly SRAMs
        were 1.079 and 1.078 ns ahead, missing by 0.079 ns (release10 and
        release11; release9 read 1.086 ns, release7 1.080 ns, release2
        1.078 ns)
@@ -140,10 +140,11 @@ check. The specification, section 12, lists the same results by check.
        clock repeater of the sizing ECO, sign-off timing of the egress
        ports (release2)
      - egress outputs pass in sign-off (release2, release6, release7,
-       release9 to release12, settle1; +0.023 ns at ``egress_spe`` in
-       release10 and release11, +0.118 ns in release12); the egress
-       registers are 1.273 ns after the ``line_clk`` edge at the port at the
-       latest in release12 (``make check-clock-targets``, reported with no
+       release9 to release12, settle1, release-1.0; +0.023 ns at
+       ``egress_spe`` in release10 and release11, +0.118 ns in release12
+       and release-1.0); the egress registers are 1.273 ns after the
+       ``line_clk`` edge at the port at the latest in release12 and
+       release-1.0 (``make check-clock-targets``, reported with no
        target; release10 and release11 read 1.365 ns, release9 1.374 ns,
        release7 1.325 ns). In release7's sign-off the earliest egress
        register is at 1.226 ns, 0.436 ns ahead of the mean of all line_clk

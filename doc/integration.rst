@@ -19,9 +19,10 @@ the die edge and metal, Activ and GatPoly fill. Its size is set by the core,
 since the longest pad side (south, 26 pads) needs a die of only 2,720 um. It
 keeps the pinout corner of the part it replaces, including the empty
 250 x 250 um keep-out for the process monitor. The top cell is
-``vtsar_chip``, and these notes describe the release layout, run release11
-(commit ``5bb04db``, ``runs/release11.rst``). Figures below are release11's
-unless another run is named. The chip is not signed off (see the README).
+``vtsar_chip``, and these notes describe release 1.0, a clean
+``make signoff`` of commit ``ae3feb2`` (``runs/release-1.0.rst``). Figures
+below are release 1.0's unless another run is named. The chip is not signed
+off (see the README).
 
 The outline is given below.
 
@@ -81,36 +82,39 @@ the edge and must be stable from its budget after it. An output changes
 after the edge and is stable from the period less its budget and the 0.39 ns
 setup uncertainty, 6.27 ns for the egress bus and 7.27 ns for the fabric
 transmit bus (interface document, section 2.2). The table below gives each
-interface's budget and the worst slack that release11's sign-off found on
+interface's budget and the worst slack that release 1.0's sign-off found on
 its ports in the functional mode, setup at the slow corner and hold at the
 fast corner, which are the worst corners of every interface.
 
-===============  ==================  ==========  =============  ==========  =====================  =========  =====================
-Interface        Ports               Clock       Budget         Setup (ns)  Worst setup port       Hold (ns)  Worst hold port
-===============  ==================  ==========  =============  ==========  =====================  =========  =====================
-line ingress     ``ingress_*``       line_clk    input 5.6 ns   +4.420      ``ingress_data[1]``    +0.060     ``ingress_data[0]``
-line egress      ``egress_*``        line_clk    output 6.2 ns  +0.023      ``egress_spe``         +2.166     ``egress_parity``
-fabric transmit  ``fabric_tx_*``     line_clk    output 5.2 ns  +0.058      ``fabric_tx_data[0]``  +2.315     ``fabric_tx_data[5]``
-fabric receive   ``fabric_rx_*``     fabric_clk  input 6.4 ns   +3.609      ``fabric_rx_data[7]``  +0.060     ``fabric_rx_credit``
-BIST start       ``bist_start``      core_clk    input 4.0 ns   +1.762      ``bist_start``         +0.120     ``bist_start``
-BIST status      ``bist_*`` outputs  core_clk    output 4.0 ns  +0.134      ``bist_fail``          +4.830     ``bist_fail``
-===============  ==================  ==========  =============  ==========  =====================  =========  =====================
+===============  ==================  ==========  =============  ==========  ======================  =========  =====================
+Interface        Ports               Clock       Budget         Setup (ns)  Worst setup port        Hold (ns)  Worst hold port
+===============  ==================  ==========  =============  ==========  ======================  =========  =====================
+line ingress     ``ingress_*``       line_clk    input 5.6 ns   +4.399      ``ingress_data[1]``     +0.023     ``ingress_parity``
+line egress      ``egress_*``        line_clk    output 6.2 ns  +0.118      ``egress_spe``          +2.098     ``egress_parity``
+fabric transmit  ``fabric_tx_*``     line_clk    output 5.2 ns  +0.067      ``fabric_tx_data[12]``  +2.294     ``fabric_tx_data[0]``
+fabric receive   ``fabric_rx_*``     fabric_clk  input 6.4 ns   +3.609      ``fabric_rx_data[14]``  +0.054     ``fabric_rx_credit``
+BIST start       ``bist_start``      core_clk    input 4.0 ns   +1.017      ``bist_start``          +0.380     ``bist_start``
+BIST status      ``bist_*`` outputs  core_clk    output 4.0 ns  +0.105      ``bist_done``           +4.849     ``bist_fail``
+===============  ==================  ==========  =============  ==========  ======================  =========  =====================
 
 The BIST status outputs are timed over two core cycles (specification,
 section 4.5). ``test_mode`` and ``scan_enable`` are static in both modes and
 are not timed. The reset pins are bounded by one period of their own clock,
-and their least slack is +3.049 ns (``core_rst_n``). The slacks are the worst
+and their least slack is +2.754 ns (``core_rst_n``, at the slow corner). The slacks are the worst
 over each interface's endpoints in the sign-off's timing reports of the
 functional mode at the three corners (``timing/func/*/sta.tsv`` in the
 sign-off folder). Section 8.1 gives the scan ports in shift mode.
 
-The egress and fabric transmit buses keep the least slack. On their worst
-paths the pad takes 4.38 ns (``egress_spe``, ``sg13g2_IOPadOut30mA``) and
-4.54 ns (``fabric_tx_data[0]``, ``sg13g2_IOPadOut16mA``) into 10 pF, and the
-register receives ``line_clk`` 1.36 ns and 1.45 ns after the edge at the pin.
-The latest egress register is clocked 1.365 ns after the pin
-(``egress_data[0]``, own clock target check), and the ``line_clk`` port
-registers lie within 0.436 ns of their clock's mean, both at the slow corner.
+The fabric transmit and egress buses keep the least setup slack. On their
+worst paths the pad takes 4.55 ns (``fabric_tx_data[12]``,
+``sg13g2_IOPadOut16mA``) and 4.38 ns (``egress_spe``,
+``sg13g2_IOPadOut30mA``) into 10 pF, and the register receives ``line_clk``
+1.58 ns and 1.26 ns after the edge at the pin. The latest egress register is
+clocked 1.273 ns after the pin (``egress_data[0]``, own clock target check),
+and the ``line_clk`` port registers lie within 0.448 ns of their clock's
+mean, both at the slow corner. The least hold slack of any port,
++0.023 ns at ``ingress_parity`` (fast corner), leaves the board little room
+for ingress data that changes early.
 These clock latencies are reported figures, and the output budgets are the
 requirement.
 
@@ -200,33 +204,33 @@ all ten core pads are bonded.
 Power and IR drop are analysed by the sign-off at the slow corner (1.08 V,
 125 C) with the activity of the full-load workload run, and the supply
 electromigration by the project's own check on the sign-off's currents. The
-table below gives release11's figures. ``runs/power_integrity.rst`` has the
+table below gives release 1.0's figures. ``runs/power_integrity.rst`` has the
 IR maps, the worst place of every layer and the clock trunk currents.
 
 ========================================  ==================================  =========================================
-Figure                                    Limit                               release11
+Figure                                    Limit                               release 1.0
 ========================================  ==================================  =========================================
-workload power                            reported                            82.65 mW, of which 24.29 mW in the pads
-                                                                              and 58.4 mW in the core
-static IR drop, VDD                       1.6 % (17.3 mV)                     0.717 % (7.74 mV), in the rows north of
-                                                                              ``egress_context_2``
-static IR drop, VSS                       1.6 % (17.3 mV)                     0.634 % (6.85 mV), in the south corridor
-                                                                              east of ``elastic_store_2``
-supply electromigration, wires            0.336 x DCCURRENTDENSITY            0.868 of it (Metal1 followpin of VSS at
+workload power                            reported                            82.54 mW, of which 24.29 mW in the pads
+                                                                              and 58.3 mW in the core
+static IR drop, VDD                       1.6 % (17.3 mV)                     0.710 % (7.67 mV), in the rows 15 um
+                                                                              north of ``egress_context_2``
+static IR drop, VSS                       1.6 % (17.3 mV)                     0.606 % (6.54 mV), in the rows 19 um
+                                                                              north of ``egress_context_2``
+supply electromigration, wires            0.336 x DCCURRENTDENSITY            0.867 of it (Metal1 followpin of VSS at
                                                                               the core's west edge)
 supply electromigration, vias             0.336 x DCCURRENTDENSITY            0.165 of it (TopVia2 of VDD over
                                                                               ``ingress_context_0``)
-clock trunk charging current              same derated limit                  0.307 of it (``line_clk_core``)
+clock trunk charging current              same derated limit                  0.151 of it (``line_clk_core``)
 ========================================  ==================================  =========================================
 
 The static drop limit belongs to the chip alone, and a package or board drop
 comes on top of it. The analysis feeds each rail at its five pads with an
 ideal supply, leaves out the pads' own current and does not analyse IOVDD
 and IOVSS. The electromigration check does not judge the current in pad,
-cell and macro pins. In release11 the clock trunks miss their double width at the pin
-tapers and on the egress repeaters' nets; from release12 on, stage 5_18
-draws every trunk segment at double width, and ``make check-clock-trunks``
-passes in release12 and settle1.
+cell and macro pins. Stage 5_18 draws every clock trunk segment, from the
+pad to the first buffer level and on the egress repeaters' nets, at double
+width, and ``make check-clock-trunks`` finds no narrower segment on the 8
+trunk nets.
 
 6 Process monitor keep-out
 ==========================
@@ -240,14 +244,14 @@ on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 before any fill
 is placed. The kit's metal fill and the project's core fill skip those marks.
 
 The release GDS holds the shapes below inside the box, which were read from
-release11's ``6_final.gds`` with KLayout.
+release 1.0's ``6_final.gds`` with KLayout.
 
 =====================  ==================================================
 Layer                  Content
 =====================  ==================================================
 TopMetal1, TopMetal2   the core grid's straps, 8.1 % and 7.7 % of the area
 TopVia2                25 via arrays where the straps cross
-NWell                  5 slivers 0.16 um wide at the west edge, from the
+NWell                  3 slivers at the west edge, from the
                        standard cells whose rows end there (1.7 um2 in all)
 no-fill marks          the whole box on the 9 layers above
 =====================  ==================================================
@@ -265,7 +269,7 @@ the grid's IR and electromigration figures analysed again.
 The seal ring is made by the kit's generator (``sealring.py`` among the
 kit's KLayout scripts), which ``make flow-final`` runs at the die size. The
 generator writes two text labels, 5 um high, on the TEXT layer (63/0) of the
-``sealring`` cell, and release11's ``6_final.gds`` holds them as below.
+``sealring`` cell, and release 1.0's ``6_final.gds`` holds them as below.
 
 ================  ===========================================================
 Position (um)     Text
@@ -296,7 +300,7 @@ Full scan runs in 8 chains on muxed-D flops. Shift mode has ``test_mode`` and
 carries the tester's clock at 25 MHz. ``test_mode`` takes every reset straight
 from its pin, opens every clock gate and selects the chains onto
 ``fabric_tx_data[7:0]``. The chains are listed below with the lengths of
-release11's final netlist.
+release 1.0's final netlist.
 
 =======  ==============  ======================  ======================  ======
 Chain    Clock           Scan in                 Scan out                Flops
@@ -309,11 +313,11 @@ Chain    Clock           Scan in                 Scan out                Flops
 
 A full load of the longest chain takes 1,207 shift cycles (48.3 us at
 25 MHz). The scan ports are timed in shift mode against a 40 ns period with
-10 ns input and output budgets. In release11 the scan inputs keep +25.544 ns
-of setup slack (slow) and +0.176 ns of hold slack (fast,
-``fabric_rx_data[4]``), and the scan outputs +20.652 ns (slow,
-``fabric_tx_data[0]``) and +2.392 ns (fast, ``fabric_tx_data[7]``). The scan
-shift simulation of release11's final netlist (``make netlist-checks``)
+10 ns input and output budgets. In release 1.0 the scan inputs keep
++25.251 ns of setup slack (slow) and +0.188 ns of hold slack (fast,
+``fabric_rx_data[4]``), and the scan outputs +20.683 ns (slow,
+``fabric_tx_data[0]``) and +2.388 ns (fast, ``fabric_tx_data[7]``). The scan
+shift simulation of release 1.0's final netlist (``make netlist-checks``)
 passed, with every chain shifting out after exactly its length in 2,574 and
 1,287 shift cycles around one capture.
 
@@ -338,7 +342,7 @@ its rise, and the contexts are cleared in the 512 core cycles after it.
 ``bist_done`` and ``bist_fail`` hold until the next start and are read as
 levels, because their 4 mA pads take about 10 ns into 10 pF. A run can also
 be started by writing bit 0 of register ``bist_control``, which holds the
-same result and the failing macros. In the simulation of release11's final
+same result and the failing macros. In the simulation of release 1.0's final
 netlist (``make netlist-checks``), ``bist_done`` rose 13,323 core cycles after
 the ``bist_start`` edge, a count that includes the start synchronizer, with
 ``bist_fail`` at 0.
@@ -346,22 +350,56 @@ the ``bist_start`` edge, a count that includes the start synchronizer, with
 9 Hand-off views
 ================
 
-The views below are handed to chip integration. They are built from the
-repository with the installed tools under ``build/``, which is not part of
-the repository, and the table shows which the Makefile builds at present.
+``make views`` writes the views below from the final database
+(``6_final.odb``) and GDS into ``build/views/``, and ``make signoff`` runs
+it after the sign-off run. They are built from the repository with the
+installed tools and are not part of the repository.
 
-========  =============================================  ==========================================
-View      Content                                        Built by
-========  =============================================  ==========================================
-GDS       full chip with seal ring and fill              ``make flow-final``, ``6_final.gds``
-LEF       abstract of ``vtsar_chip`` with its pads       no target yet
-Liberty   timing model of ``vtsar_chip``, slow and fast  no target yet
-netlist   Verilog netlist of ``vtsar_chip``              ``make flow-final``, ``6_final.v``
-SPEF      extracted parasitics, slow and fast corners    ``make flow-final``, ``6_final.slow.spef``
-                                                         and ``6_final.fast.spef``
-SDC       constraints of the func and shift modes        kept in ``constraints/func`` and
-                                                         ``constraints/shift``
-========  =============================================  ==========================================
+==================================  ==============================================================
+File                                Content
+==================================  ==============================================================
+``vtsar_chip.gds``                  the chip with seal ring and fill (``6_final.gds``)
+``vtsar_chip.lef``                  abstract: outline, the 76 signal pins on their bond pads,
+                                    obstructions on the routing layers
+``vtsar_chip_CORNER.lib``           timing model at each corner (``slow_1p08V_125C``,
+                                    ``typ_1p20V_25C``, ``fast_1p32V_m40C``), with an
+                                    ``_early`` twin for hold (``read_liberty -min``)
+``vtsar_chip.v``                    the final netlist for timing (without filler and corner cells)
+``vtsar_chip_lvs.v``                the netlist with supply pins and every physical cell, for LVS
+``vtsar_chip_CORNER.spef``          parasitics of each corner, with the sign-off's extraction
+                                    settings
+``vtsar_chip_func.sdc``,            the constraints of each mode as the sign-off reads them, with
+``vtsar_chip_shift.sdc``            the clocks propagated
+==================================  ==============================================================
 
-The flow's results are written to ``build/flow/results/vtsar_chip/``. The
-sign-off extracts its own parasitics, which are the ones its timing uses.
+Each timing model is written in a session of its own with one corner
+loaded. Its arcs count from the pad pins, so a board driver that the
+integrator's constraints set is not counted twice, and its port checks
+are taken against ``core_clk``, ``line_clk`` and ``fabric_clk`` at their
+pins.
+
+In the same target each view is read back by the tool that uses it.
+
+* The LEF is read into OpenROAD, which must find one pin for each port,
+  each on its bond pad.
+* The GDS is opened in KLayout, which must find one top cell, the
+  outline, the seal ring and fill.
+* The netlist is timed in OpenSTA with each corner's SPEF and each mode's
+  SDC, one session for each of the six points, and must give the sign-off
+  run's worst setup and hold slacks within 1 ps.
+* Each Liberty model is timed on a board netlist that holds only the chip,
+  and each port check must lie within 2 ps of the netlist's.
+* ``doc/pinout_table.rst`` must equal the table that
+  ``scripts/pinout_table.tcl`` makes of the final database.
+
+``make views-cases`` feeds each read-back a bad input (an abstract without
+a pin, a model with a shifted setup arc, the typical SPEF timed as the slow
+corner, a sign-off report of another database, a GDS with a second top
+cell and a pinout with a wrong drive), each of which must fail. The LVS
+netlist is written but not read back.
+
+In release 1.0 every read-back passed (``views: 0 of 5 read-backs
+failed``): the netlist was 0.0 ps from the sign-off's worst setup and hold
+slack at all six mode and corner points, no port check of the three models
+lay more than 2 ps from the netlist's, and the six bad inputs of
+``make views-cases`` each failed (``runs/release-1.0.rst``, section 4).

@@ -1275,13 +1275,25 @@ their run records, and timing is at the slow corner.
        marker, LVS 26 of 26, IR 0.71 %, power 82.54 mW; netlist checks 3 of
        3, own checks 0 of 5 failed, views 0 of 5 failed. Not a clean run
        in one piece
+   * - release 1.0: one uninterrupted ``make signoff`` of ``ae3feb2`` from
+       a clean checkout at 14 threads (3 h 55 min;
+       ``runs/release-1.0.rst``)
+     - ``make signoff``, ``signoff run`` (main and density DRC rules),
+       ``make drc-extra`` (the extra rules)
+     - release-1.0
+     - SIGNOFF OPEN, open only on the ``tool:`` routing row, with
+       settle1's figures (its ``6_final.odb`` equals settle1's byte for
+       byte), the bench in 63 s, ``lock`` 2 of 2; netlist checks 3 of 3,
+       own checks 0 of 5 failed, views 0 of 5 failed, ``make views-cases``
+       6 of 6 bad inputs caught; the extra rules pass 3 of 3 items on
+       settle1's GDS, which release 1.0's equals but for its dates
    * - supply electromigration
      - ``make check-supply-em``
-     - release12 and settle1 (release6 to release11 at 0.868)
+     - release12, settle1, release-1.0 (release6 to release11 at 0.868)
      - passes, 0.867 of the limit at worst (Metal1 followpin of VSS)
    * - clock targets and trunks
      - ``make check-clock-targets``, ``make check-clock-trunks``
-     - release12 and settle1 (failed in release6 to release11)
+     - release12, settle1, release-1.0 (failed in release6 to release11)
      - pass: all 17 SRAM clock pins 0.827 to 0.944 ns ahead (0.8 to
        1.0 ns), every trunk net at double width with its charging current
        under the limit; the egress register latency (1.273 ns) is reported
@@ -1292,8 +1304,8 @@ their run records, and timing is at the slow corner.
      - ``make check-clock-trunks``, ``signoff run --only routing,drc,antenna``
      - trunk2 (stage 5_18 on release10's ``5_17_eco_last.odb``)
      - trunk check passes with no narrow segment; routing, DRC and
-       antenna pass (``runs/trunk1.rst``); in the whole runs release12 and
-       settle1 the trunk check passes too
+       antenna pass (``runs/trunk1.rst``); in the whole runs release12,
+       settle1 and release-1.0 the trunk check passes too
    * - SRAM clock advance of the changed flow
      - ``make check-clock-targets`` on the ECO stages
      - closure1
@@ -1302,18 +1314,18 @@ their run records, and timing is at the slow corner.
        trim's tap moves, fixed in the trim since (``runs/closure1.rst``)
    * - signal layers
      - ``make check-signal-layers``
-     - release11's layout, release12, settle1
+     - release11's layout, release12, settle1, release-1.0
      - passes, every signal and clock wire and via on Metal1 to Metal5,
        only the 72 bond-pad port pins above
    * - hand-off views
      - ``make views``
-     - release11's layout, release12, settle1
+     - release11's layout, release12, settle1, release-1.0
      - 5 of 5 read-backs pass: LEF, GDS, netlist with SPEF and SDC within
        1 ps of sign-off's slacks, Liberty models within 2 ps of the
        netlist, pinout table
    * - scan shift, memory BIST and four-state reset on the netlist
      - Icarus 13, kit cell models
-     - ``6_final.odb`` of release6 to release12 and settle1
+     - ``6_final.odb`` of release6 to release12, settle1 and release-1.0
      - pass, as on release2
 
 The checks below have not been run to a verdict.
@@ -1323,12 +1335,14 @@ The checks below have not been run to a verdict.
 13 Implementation flow
 ======================
 
-The release11 layout (commit ``5bb04db``) is built by ``flow/flow.mk``:
-synthesis in ORFS, then the project's own OpenROAD stages for floorplan, pad
-ring, macros and grid (2_1 to 2_4), placement and scan (3_1 to 3_3), clock
-trees and shift hold (4_cts, 4_2), global and detailed route (5_1, 5_2),
-fifteen ECO stages (5_3 to 5_17) and the final stage with GDS, seal ring and
-fill.
+Release 1.0 (commit ``ae3feb2``) is built by ``flow/flow.mk``: synthesis
+in ORFS, then the project's own OpenROAD stages for floorplan, pad ring,
+macros and grid (2_1 to 2_4), placement and scan (3_1 to 3_3), clock trees
+and shift hold (4_cts, 4_2), global and detailed route (5_1, 5_2), fourteen
+ECO stages (5_3 to 5_17, without 5_14), the trunk stage 5_18 and the final
+stage with GDS, seal ring and fill. The table of section 13.1 gives
+release11's layout, the one that the stages were judged on; section 13.2
+lists the changes since.
 
 13.1 Post-route ECO stages
 --------------------------
@@ -1532,7 +1546,8 @@ The flow was changed at the causes that the table names, as listed below.
   repair behind them; and 5_18 covers each trunk shape that a moved net came
   too close to with a routing obstruction while it routes that net again,
   since the router put one back 0.18 um from a widened segment's end. Both
-  ran in settle1 (``runs/settle1.rst``).
+  ran in settle1 (``runs/settle1.rst``) and in release 1.0
+  (``runs/release-1.0.rst``).
 
 The egress repeater of 5_4 and its twin of 5_7 are not yet built at the
 tree. Building them there moves the egress register clock, and with it the

@@ -205,3 +205,17 @@ setup +0.050 ns, hold +0.023 ns, DRC and router markers 0, own checks 0 of
 5 failed and views 0 of 5 failed. The ``tool:`` row, tried again in both
 runs with signoff 1.6d, still counts the 72 bond-pad ports. Release 1.0,
 a clean run of the fixed commit, is still to be made.
+
+10 Release 1.0
+==============
+
+Release 1.0 is a clean ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` of
+``ae3feb2`` (whose flow files are ``92caf06``'s) in a fresh clone, 3 h 55
+min in one invocation (``runs/release-1.0.rst``). Every database up to
+``5_15_eco_twin.odb`` came out byte for byte release12's, and from
+``5_16_eco_settle.odb`` to ``6_final.odb`` settle1's, so settle1's
+prediction held. Its ``signoff run`` ends in SIGNOFF OPEN on the ``tool:``
+routing row alone (28 passed, ``lock`` 2 of 2): setup +0.050 ns, hold
++0.023 ns, no router or DRC marker, LVS 26 of 26. The netlist checks pass 3
+of 3, the own checks 0 of 5 failed and the views 0 of 5 failed. The chip is
+not signed off, because the routing row stays open.
