@@ -1285,8 +1285,8 @@ their run records, and timing is at the slow corner.
        settle1's figures (its ``6_final.odb`` equals settle1's byte for
        byte), the bench in 63 s, ``lock`` 2 of 2; netlist checks 3 of 3,
        own checks 0 of 5 failed, views 0 of 5 failed, ``make views-cases``
-       6 of 6 bad inputs caught; the extra rules pass 3 of 3 items on
-       settle1's GDS, which release 1.0's equals but for its dates
+       6 of 6 bad inputs caught; ``make drc-extra`` on its GDS passes 3 of
+       3 items (863 rules and density, 5,352 s at 4 threads)
    * - supply electromigration
      - ``make check-supply-em``
      - release12, settle1, release-1.0 (release6 to release11 at 0.868)

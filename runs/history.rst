@@ -218,4 +218,6 @@ prediction held. Its ``signoff run`` ends in SIGNOFF OPEN on the ``tool:``
 routing row alone (28 passed, ``lock`` 2 of 2): setup +0.050 ns, hold
 +0.023 ns, no router or DRC marker, LVS 26 of 26. The netlist checks pass 3
 of 3, the own checks 0 of 5 failed and the views 0 of 5 failed. The chip is
-not signed off, because the routing row stays open.
+not signed off, because the routing row stays open. ``make drc-extra`` on
+its GDS passed the kit's extra rules, 3 of 3 items (863 rules and density,
+5,352 s at 4 threads).

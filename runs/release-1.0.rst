@@ -263,8 +263,17 @@ density rules.
 * On settle1's GDS, which this run's GDS equals in every record but the
   dates, it passed 3 of 3 items (``PASS drc 3 of 3 items passed, 6379 s``,
   at 4 threads beside this run's flow, from 07:13 UTC).
-* On this run's own GDS it was started at 10:23 UTC at 4 threads, beside
-  the sign-off run, and had not ended when this record was written.
+* On this run's own GDS, at 4 threads from 10:23 UTC (beside the sign-off
+  run until 10:59), it passed 3 of 3 items::
+
+     PASS  drc          3 of 3 items passed, 5352 s
+             note: not counted: 1068 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+  The items are the database's shapes in the GDS (0 missing), its cells
+  (0 differ) and the deck (863 KLayout rules and density, no marker
+  counted). The markers that are not counted lie inside the kit's pad
+  cells and bond pads, which the check treats as black boxes, as in the
+  main rules of the whole run.
 
 6 Still open
 ============

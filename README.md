@@ -29,14 +29,14 @@ figure, with the run and commit that gave it.
 | Paths carried at full load | 336 VT1.5, 252 VC-12 | 336 (`FIGURE carried_paths`), 252 | release-1.0, bench runs `workload` and `vc12` | ae3feb2 |
 | Bench runs | all pass | 5 of 5 pass | release-1.0 | ae3feb2 |
 | Bench time | reported | 63 s for the five runs | release-1.0 | ae3feb2 |
-| CI run | aims at 20 minutes | 13 min 28 s (`ci: 3 passed, 0 failed`) | `.ci/run` on a clean clone with an empty HOME | 92caf06 |
+| CI run | aims at 20 minutes | 15 min 57 s (`ci: 3 passed, 0 failed`) | `.ci/run` on a clean clone with an empty HOME | 5a98f1d |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | release-1.0 | ae3feb2 |
 | Line and branch coverage | 90% | 97.9%, 96.8% | release-1.0 | ae3feb2 |
 | Murphi models | no error in 5 min | link 3,575,904 states in 57 s, pipeline 3,391,008 states in 42 s | `make model` | fdb86c2 |
 | Logic cells | about 31,000 (planned) | 32,055 (`CDC_FIFO_DEPTH` 32) | release-1.0, sign-off size check | ae3feb2 (RTL of 8deb38d) |
 | Die area | at most 8.31e6 um2 | 8,300,161 um2 (2,881 um square) | release-1.0, sign-off goals check | ae3feb2 |
 | Utilization after placement | 53% | 53.87% (56.62% on the final layout, reported) | release-1.0, `make check-utilization` | ae3feb2 |
-| Floorplan: 90 pads with 5 VDD and 5 VSS pads over all sides, pad sides, 250 x 250 um keep-out, macros never at 90 degrees, 8 chains | as specified | pass | CI flow step, `make flow-check` | 92caf06 |
+| Floorplan: 90 pads with 5 VDD and 5 VSS pads over all sides, pad sides, 250 x 250 um keep-out, macros never at 90 degrees, 8 chains | as specified | pass | CI flow step, `make flow-check` | 5a98f1d |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5, only the 72 bond-pad port pins above | release-1.0, `make check-signal-layers` | ae3feb2 |
 | Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.462, line +0.172, fabric +4.998 ns | CI flow run, `flow/timing.tcl` | c81acff |
 | I/O budgets at 10 pF: ingress input 5.6 ns, egress output 6.2 ns, fabric receive input 6.4 ns, fabric transmit output 5.2 ns | slack >= 0 | setup +4.399, +0.118, +3.609, +0.067 ns (slow), hold +0.023 ns at least (fast) | release-1.0 | ae3feb2 |
@@ -51,7 +51,7 @@ figure, with the run and commit that gave it.
 | Workload power | reported | 82.54 mW, of which 24.29 mW in the pads | release-1.0 | ae3feb2 |
 | Static IR drop at the workload's power | 1.6% (17.3 mV) | 0.710% (7.67 mV) on VDD, 0.606% on VSS | release-1.0 | ae3feb2 |
 | Supply electromigration at the workload's current | 0.336 x DCCURRENTDENSITY | 0.867 of it at worst (Metal1 followpin of VSS), vias 0.165 at most | release-1.0, `make check-supply-em` | ae3feb2 |
-| DRC, LVS | clean | DRC clean with the kit's main and density rules, the kit's extra rules (863) pass on settle1's GDS, which release 1.0's equals but for its dates; LVS 26 of 26 items | release-1.0 | ae3feb2 |
+| DRC, LVS | clean | DRC clean with the kit's main and density rules, the kit's extra rules (863, `make drc-extra`) pass too; LVS 26 of 26 items | release-1.0 | ae3feb2 |
 | Seal ring and fill | present | present (the seal ring's label names no kit version, `doc/integration.rst` section 7) | release-1.0, views GDS read-back | ae3feb2 |
 | Scan shift, memory BIST, four-state reset on the final netlist | pass | 8 chains of 989 (5), 987, 540 and 1,207 flops shift out after exactly their length; `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0; no unknown control output in 10 us | release-1.0, `make netlist-checks` | ae3feb2 |
 | Hand-off views read back | pass | 0 of 5 read-backs failed; each of the 6 bad inputs of `make views-cases` fails | release-1.0 | ae3feb2 |
