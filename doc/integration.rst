@@ -382,6 +382,13 @@ In the same target each view is read back by the tool that uses it.
 
 * The LEF is read into OpenROAD, which must find one pin for each port,
   each on its bond pad.
+* The LVS netlist is parsed in OpenROAD and compared with the final
+  database. Every instance (fillers, pads and SRAMs too) must have the
+  database's name and master, every signal pin must be on the same net, and
+  every supply pin (``VDD`` and ``VSS`` of the standard cells, ``VDD!``,
+  ``VSS!`` and ``VDDARRAY!`` of the SRAMs, ``vdd``, ``vss``, ``iovdd`` and
+  ``iovss`` of the pad cells) must be on its supply net in the database. A
+  line that the parser does not know fails the read-back.
 * The GDS is opened in KLayout, which must find one top cell, the
   outline, the seal ring and fill.
 * The netlist is timed in OpenSTA with each corner's SPEF and each mode's
@@ -393,13 +400,15 @@ In the same target each view is read back by the tool that uses it.
   ``scripts/pinout_table.tcl`` makes of the final database.
 
 ``make views-cases`` feeds each read-back a bad input (an abstract without
-a pin, a model with a shifted setup arc, the typical SPEF timed as the slow
-corner, a sign-off report of another database, a GDS with a second top
-cell and a pinout with a wrong drive), each of which must fail. The LVS
-netlist is written but not read back.
+a pin, an LVS netlist with ``VDDARRAY!`` of one SRAM on ``VSS``, a model
+with a shifted setup arc, the typical SPEF timed as the slow corner, a
+sign-off report of another database, a GDS with a second top cell and a
+pinout with a wrong drive), each of which must fail.
 
 In release 1.0 every read-back passed (``views: 0 of 5 read-backs
 failed``): the netlist was 0.0 ps from the sign-off's worst setup and hold
 slack at all six mode and corner points, no port check of the three models
 lay more than 2 ps from the netlist's, and the six bad inputs of
 ``make views-cases`` each failed (``runs/release-1.0.rst``, section 4).
+The LVS read-back was added after release 1.0, so these figures cover the
+other five read-backs and six bad inputs.

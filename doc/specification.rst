@@ -577,8 +577,13 @@ Paths                                     Exception                             
 ``bist_done``, ``bist_fail``              setup over 2 core cycles, hold on the       the 4 mA pads take about 10 ns into 10 pF,
                                           launching edge                              and neither output changes on consecutive
                                                                                       core cycles (RTL assertion)
-``fabric_rx_data[7:0]`` to core and       max delay 12.86 ns                          with ``scan_enable`` at 0 these paths reach
-line registers                                                                        scan inputs only
+``fabric_rx_data[7:0]`` to core and       max delay 25.72 ns (two fabric              with ``scan_enable`` at 0 these paths reach
+line registers                            periods), no hold check                     only the scan data pins of the first flops
+                                                                                      of chains 0 to 6 and carry nothing, and the
+                                                                                      shift mode times them. The bound leaves room
+                                                                                      for the delay cells that fix shift hold there
+                                                                                      (one period was missed by 0.224 ns in run
+                                                                                      release4)
 reset pins                                max delay of one own-clock period, no       asynchronous assertion, synchronized release
                                           hold check
 crossings between the three clocks        max delay 8.573 ns, no hold check           Gray pointers and synchronizers, bits kept
@@ -1172,8 +1177,9 @@ their run records, and timing is at the slow corner.
      - fails, eco3 core -0.064 ns at 8 endpoints, line +0.082 ns, fabric
        +3.855 ns, hold +0.004 ns at both corners, no router violation, 17
        nets over the antenna limit, egress register clock 1.28 ns from the
-       pin against 1.1 ns, utilization 56 %. The netlist predates the
-       latest ``decellizer`` and ``vtsar_core`` changes
+       pin against 1.1 ns, utilization 56 % of the core less the keep-out.
+       The netlist predates the latest ``decellizer`` and ``vtsar_core``
+       changes
 
    * - scan shift, memory BIST and four-state reset on the netlist
        (section 7.3)

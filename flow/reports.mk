@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# reports.mk : IR maps, sign-off excerpts and power records for runs/
+# reports.mk : IR maps, sign-off excerpts, power and timing records
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -16,7 +16,8 @@ REPORT_WORK  ?= build/reports
 RUN          ?=
 POWER_LEFS    = $(filter $(SRAM_VIEWS)/%,$(LAYOUT_LEFS))
 
-.PHONY: report-images report-excerpts report-power-integrity report-cases
+.PHONY: report-images report-excerpts report-power-integrity report-cases \
+  report-setup-hold-cells report-setup-hold-cells-case
 
 # =============================================================================
 # Generated files
@@ -41,6 +42,45 @@ report-power-integrity:
 	python3 scripts/power_integrity.py --run $(RUN) --images $(IMAGE_DIR) \
 	  --supply-em $(CHECK_WORK)/supply_em.log --clock-trunks $(CHECK_WORK)/clock_trunks.log \
 	  $(addprefix --macro-lef ,$(POWER_LEFS)) $(SIGNOFF_OUT) $(EXCERPT_DIR)/power_integrity.rst
+
+# =============================================================================
+# Hold cells on setup paths
+# =============================================================================
+# Reads a run's final database and the SPEF files of its sign-off folder,
+# each corner in a session of its own, so that no clock latency mixes
+# corners. A run folder is named by FLOW_BUILD and SIGNOFF_OUT, and its
+# constraints by FLOW_SDC.
+HOLD_CELLS_DB  ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_CELLS_DIR ?= $(REPORT_WORK)/setup_hold_cells
+SLOW_SPEF      ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+FAST_SPEF      ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+REPORT_THREADS ?= 2
+HOLD_CELLS_OUT  = $(abspath $(HOLD_CELLS_DIR))/$(RUN)
+
+HOLD_CELLS_OPENROAD = REPORT_DB=$(abspath $(HOLD_CELLS_DB)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  openroad -exit -no_init -threads $(REPORT_THREADS) scripts/report_setup_hold_cells.tcl
+
+report-setup-hold-cells:
+	@test -n "$(RUN)" || { echo "RUN must name the run, as in make report-setup-hold-cells RUN=release-1.0"; exit 1; }
+	mkdir -p $(HOLD_CELLS_DIR)
+	rm -f $(HOLD_CELLS_OUT).txt $(HOLD_CELLS_OUT).cells
+	set -o pipefail; REPORT_CORNER=slow REPORT_SPEF=$(abspath $(SLOW_SPEF)) REPORT_TABLE=$(HOLD_CELLS_OUT).txt \
+	  REPORT_CELLS=$(HOLD_CELLS_OUT).cells $(HOLD_CELLS_OPENROAD) | tee $(HOLD_CELLS_OUT).slow.log | grep -Ev '^\[INFO'
+	set -o pipefail; REPORT_CORNER=fast REPORT_SPEF=$(abspath $(FAST_SPEF)) REPORT_TABLE=$(HOLD_CELLS_OUT).txt \
+	  REPORT_CELLS=$(HOLD_CELLS_OUT).cells $(HOLD_CELLS_OPENROAD) | tee $(HOLD_CELLS_OUT).fast.log | grep -Ev '^\[INFO'
+
+# A SPEF whose name map matches no net of the database leaves every driver
+# without parasitics. The case needs a finished run, so CI leaves it out.
+report-setup-hold-cells-case:
+	mkdir -p $(REPORT_WORK)
+	rm -f $(REPORT_WORK)/case_hold_cells.txt $(REPORT_WORK)/case_hold_cells.cells
+	sed '1,/^\*PORTS/ s/^\(\*[0-9][0-9]* \)/\1case_/' $(SLOW_SPEF) > $(REPORT_WORK)/case_renamed.spef
+	! REPORT_CORNER=slow REPORT_SPEF=$(abspath $(REPORT_WORK))/case_renamed.spef \
+	  REPORT_TABLE=$(abspath $(REPORT_WORK))/case_hold_cells.txt REPORT_CELLS=$(abspath $(REPORT_WORK))/case_hold_cells.cells \
+	  $(HOLD_CELLS_OPENROAD) > $(REPORT_WORK)/case_hold_cells.log 2>&1
+	grep -Eq "^FAIL [0-9]+ drivers without parasitics from .*case_renamed.spef" $(REPORT_WORK)/case_hold_cells.log
+	test ! -e $(REPORT_WORK)/case_hold_cells.txt
+	@echo "SPEF of other net names caught"
 
 # =============================================================================
 # Failing cases

@@ -29,7 +29,7 @@ VIEWS_LIBS     = $(VIEWS_CORNERS:%=$(VIEWS_OUT)/vtsar_chip_%.lib)
 VIEWS_FILES    = $(VIEWS_WRITTEN) $(VIEWS_SDC) $(VIEWS_LIBS) $(VIEWS_OUT)/vtsar_chip.gds
 
 VIEWS_TIMING   = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_WORK)/timing_$(mode)_%.log))
-VIEW_CHECKS    = lef gds timing model pinout
+VIEW_CHECKS    = lef lvs gds timing model pinout
 
 .PHONY: views views-files views-cases pinout-table views-force $(addprefix view-check-,$(VIEW_CHECKS))
 
@@ -88,6 +88,11 @@ view-check-lef:
 	@set -o pipefail; $(VIEWS_OPENROAD) -threads 1 scripts/views_readback_lef.tcl 2>&1 \
 	  | tee $(VIEWS_WORK)/lef.log | grep -E '^(PASS|FAIL|ABSTRACT)'
 
+view-check-lvs:
+	@mkdir -p $(VIEWS_WORK)
+	@set -o pipefail; $(VIEWS_OPENROAD) -threads 1 scripts/views_readback_lvs.tcl 2>&1 \
+	  | tee $(VIEWS_WORK)/lvs.log | grep -E '^(PASS|FAIL|LVS NETLIST)'
+
 view-check-gds:
 	@mkdir -p $(VIEWS_WORK)
 	@set -o pipefail; $(PYTHON_EXE) scripts/views_readback_gds.py --lef $(VIEWS_OUT)/vtsar_chip.lef \
@@ -141,6 +146,12 @@ views-cases:
 	  > $(VIEWS_WORK)/cases/lef.log 2>&1
 	grep -q '^FAIL 75 pins for 76 ports, each on its bond pad: egress_data\[3\] missing$$' $(VIEWS_WORK)/cases/lef.log
 	@echo "Abstract without the egress_data[3] pin caught"
+	sed -f tests/cases/lvs_supply_moved.sed $(VIEWS_OUT)/vtsar_chip_lvs.v > $(VIEWS_WORK)/cases/supply_moved_lvs.v
+	! VIEWS_LVS=$(abspath $(VIEWS_WORK))/cases/supply_moved_lvs.v $(VIEWS_OPENROAD) -threads 1 scripts/views_readback_lvs.tcl \
+	  > $(VIEWS_WORK)/cases/lvs.log 2>&1
+	grep -q '^FAIL [0-9]* supply pins, .* 1 wrong: u_core/cellizer/cell_assembly_0/macro VDDARRAY! on VSS, database VDD$$' \
+	  $(VIEWS_WORK)/cases/lvs.log
+	@echo "LVS netlist with the array supply of one SRAM on VSS caught"
 	python3 tests/cases/liberty_setup_shifted.py $(VIEWS_OUT)/vtsar_chip_slow_1p08V_125C.lib \
 	  $(VIEWS_WORK)/cases/setup_shifted.lib > $(VIEWS_WORK)/cases/shifted.txt
 	! VIEWS_CORNER=slow_1p08V_125C VIEWS_LIB=$(abspath $(VIEWS_WORK))/cases/setup_shifted.lib \
@@ -166,4 +177,4 @@ views-cases:
 	  > $(VIEWS_WORK)/cases/pinout.log 2>&1
 	grep -q '^< 3 .*``bist_done``.*8 mA' $(VIEWS_WORK)/cases/pinout.log
 	@echo "Pinout table with a wrong drive caught"
-	@echo "Every view read-back failed on its bad input"
+	@echo "Every view read-back failed on its bad input (7 cases)"

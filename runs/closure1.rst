@@ -20,7 +20,8 @@ the GDS and a whole ``signoff run`` once 5_17 is written.
 
 The run started at 22:00 UTC. The clock tree took 13 minutes, the global
 route with its repair 17 and the detailed route 14; the ECO stages took 7
-to 15 minutes each. A CI run and helper runs shared the machine.
+to 15 minutes each. A CI run and other runs shared the machine, and no
+record names them.
 
 2 SRAM clocks
 =============

@@ -35,7 +35,8 @@ figure, with the run and commit that gave it.
 | Murphi models | no error in 5 min | link 3,575,904 states in 57 s, pipeline 3,391,008 states in 42 s | `make model` | fdb86c2 |
 | Logic cells | about 31,000 (planned) | 32,055 (`CDC_FIFO_DEPTH` 32) | release-1.0, sign-off size check | ae3feb2 (RTL of 8deb38d) |
 | Die area | at most 8.31e6 um2 | 8,300,161 um2 (2,881 um square) | release-1.0, sign-off goals check | ae3feb2 |
-| Utilization after placement | 53% | 53.87% (56.62% on the final layout, reported) | release-1.0, `make check-utilization` | ae3feb2 |
+| Utilization after placement, cells and macros over the core less the keep-out | 53% | 53.87% of `3_3_place.odb` | release-1.0, `make check-utilization` | ae3feb2 |
+| Utilization of the final layout | reported | 57.39% over the core less the keep-out (`make check-utilization`), 56.62% over the whole core (sign-off's placement figure) | settle1 (57.39%) and release-1.0 (56.62%), whose `6_final.odb` are byte for byte equal | 92caf06, ae3feb2 |
 | Floorplan: 90 pads with 5 VDD and 5 VSS pads over all sides, pad sides, 250 x 250 um keep-out, macros never at 90 degrees, 8 chains | as specified | pass | CI flow step, `make flow-check` | 5a98f1d |
 | Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5, only the 72 bond-pad port pins above | release-1.0, `make check-signal-layers` | ae3feb2 |
 | Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.462, line +0.172, fabric +4.998 ns | CI flow run, `flow/timing.tcl` | c81acff |
