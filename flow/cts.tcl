@@ -94,12 +94,115 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
+# Gated subtrees
+# =============================================================================
+# Each clock gate drives its own small tree, built here from its loads, so
+# the tree builder leaves these nets alone. Loads are split by location into
+# leaf groups of at most cts_cluster_size, each with a leaf buffer at its
+# centre. A gate drives one leaf buffer itself. With more leaves a root
+# buffer beside the gate drives them, and past eight leaves a middle level
+# is added.
+proc split_loads {iterms groups} {
+  if {$groups <= 1} {
+    return [list $iterms]
+  }
+  set placed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $iterm $x $y]
+  }
+  set xs [lmap entry $placed {lindex $entry 1}]
+  set ys [lmap entry $placed {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  set low_groups [expr {$groups / 2}]
+  set count [expr {int(round(double([llength $placed]) * $low_groups / $groups))}]
+  set low  [lmap entry [lrange $placed 0 [expr {$count - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $placed $count end] {lindex $entry 0}]
+  return [concat [split_loads $low $low_groups] [split_loads $high [expr {$groups - $low_groups}]]]
+}
+
+proc load_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set gated_index 0
+proc gated_buffer {master iterms name_prefix} {
+  set block [ord::get_db_block]
+  set name ${name_prefix}_$::gated_index
+  incr ::gated_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  lassign [load_centre $iterms] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $buffer
+}
+
+set gated_counts [dict create]
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set leaf_count [expr {int(ceil(double([llength $loads]) / $cts_cluster_size))}]
+  set leaves {}
+  foreach group [split_loads $loads $leaf_count] {
+    set leaf [gated_buffer $gated_leaf_buffer $group gated_leaf]
+    lappend leaves [$leaf findITerm A]
+  }
+  if {[llength $leaves] > $cts_cluster_size} {
+    set middles {}
+    foreach group [split_loads $leaves [expr {int(ceil(double([llength $leaves]) / $cts_cluster_size))}]] {
+      lappend middles [[gated_buffer $gated_root_buffer $group gated_middle] findITerm A]
+    }
+    set leaves $middles
+  }
+  if {[llength $leaves] > 1} {
+    set root [gated_buffer $gated_root_buffer $leaves gated_root]
+    lassign [$gate getLocation] x y
+    $root setLocation $x $y
+    set leaves [list [$root findITerm A]]
+  }
+  foreach iterm $leaves {
+    $iterm connect $gated_net
+  }
+  dict incr gated_counts [llength $loads]
+}
+puts "Gated subtrees: [dict size $gated_counts] load counts, $gated_index buffers"
+
+# =============================================================================
 # Register trees
 # =============================================================================
 repair_clock_inverters
 clock_tree_synthesis \
+  -clk_nets [lmap net [dict values $root_nets] {$net getName}] \
   -buf_list $clock_buffers \
-  -root_buf $clock_pad_buffer \
+  -root_buf $cts_root_buffer \
+  -tree_buf $cts_tree_buffer \
+  -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -139,6 +242,9 @@ dict for {clock pad} $root_pads {
 set port_buffers {}
 set port_buffer_index 0
 foreach {name clock_pins} $port_groups {
+  if {$name eq "egress"} {
+    continue
+  }
   set placed [lmap iterm $clock_pins {list $iterm {*}[[$iterm getInst] getLocation]}]
   set xs [lmap entry $placed {lindex $entry 1}]
   set ys [lmap entry $placed {lindex $entry 2}]
@@ -195,6 +301,35 @@ if {[llength $far_buffers]} {
   }
 }
 puts "Line port buffers: [llength $port_buffers], [llength $far_buffers] behind the repeater"
+
+# The egress registers hang on the trunk by two repeaters of their own, each
+# at its half of the registers. A port clock buffer behind the line clock
+# repeater put one buffer level more on their clock, 0.2 ns on placement
+# estimates, which the egress output budget needs, and one repeater for all
+# eleven would break the fanout limit.
+set placed [lmap iterm [dict get $port_groups egress] {list $iterm {*}[[$iterm getInst] getLocation]}]
+set xs [lmap entry $placed {lindex $entry 1}]
+set ys [lmap entry $placed {lindex $entry 2}]
+set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+set placed [lsort -integer -index $axis $placed]
+set half [expr {[llength $placed] / 2}]
+foreach {name net_name members} [list \
+  line_clk_repeater_egress      line_clk_egress      [lrange $placed 0 [expr {$half - 1}]] \
+  line_clk_repeater_egress_twin line_clk_egress_twin [lrange $placed $half end]] {
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_buffer] $name]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect [dict get $trunks line_clk]
+  [$repeater findITerm X] connect $net
+  foreach entry $members {
+    [lindex $entry 0] connect $net
+  }
+  puts "Egress registers: [llength $members] on $name"
+}
 estimate_parasitics -placement
 
 # The trunk runs from the pad through its buffer to the first level of the

@@ -40,10 +40,10 @@ foreach inst [$block getInsts] {
 # =============================================================================
 # Repair by sizing
 # =============================================================================
-# Liberty's fanout limit of 8 was missed by the egress clock repeater (11
-# registers), one tree buffer and one repair buffer. Each such driver gets
-# a twin of its own size beside it, on the same input net, which takes the
-# loads of the far half.
+# A driver over Liberty's fanout limit of 8 gets a twin of its own size
+# beside it, on the same input net, which takes the loads of the far half.
+# In release 1.0 this split the egress clock repeater, which the clock tree
+# stage now builds as two repeaters.
 remove_fillers
 set_routing_layers -signal $global_route_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 foreach {layer adjustment} $layer_adjustments {

@@ -105,57 +105,6 @@ repair_design
 
 trim_sram_clocks 0
 
-# Egress registers: their port clock buffers are removed and the registers
-# hang on a repeater of their own at their middle, fed from the trunk. One
-# buffer level less took 0.2 ns off their clock on placement estimates,
-# which the egress output budget needs.
-set db [ord::get_db]
-set repeater [$block findInst line_clk_repeater]
-set trunk    [[$repeater findITerm A] getNet]
-set registers {}
-set removed {}
-foreach inst [$block getInsts] {
-  if {![regexp {^port_clock_buffer_} [$inst getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {![string match u_core/egress_port/* [[[lindex $loads 0] getInst] getName]]} {
-    continue
-  }
-  lappend registers {*}$loads
-  lappend removed $inst
-}
-set xs [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]
-set ys [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]
-set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-foreach inst $removed {
-  set net [[$inst findITerm X] getNet]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-}
-set egress [odb::dbInst_create $block [$db findMaster $::clock_pad_buffer] line_clk_repeater_egress]
-$egress setLocation $x $y
-$egress setPlacementStatus PLACED
-set net [odb::dbNet_create $block line_clk_egress]
-$net setSigType CLOCK
-[$egress findITerm A] connect $trunk
-[$egress findITerm X] connect $net
-foreach iterm $registers {
-  $iterm connect $net
-}
-assign_ndr -ndr clock_trunk -net line_clk_egress
-puts "Egress registers: [llength $registers] on line_clk_repeater_egress, [llength $removed] port clock buffers removed"
 
 trim_port_clocks
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -repair_tns 100

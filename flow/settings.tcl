@@ -141,7 +141,21 @@ proc report_timing_summary {file_name title} {
 # =============================================================================
 # Clock tree
 # =============================================================================
-set clock_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Tree buffers are sized from their loads. A clock wire on Metal4 and Metal5
+# reads about 0.18 fF and 1.27 ohm per micron at the slow corner (release
+# 1.0's SPEF, tree level nets over 300 um), so 250 um of it adds about 45 fF
+# and 10 ps, and a buffer's slew follows its load. A leaf of eight flops (22 fF
+# of clock pins, 30 to 40 fF of wire) gives sg13g2_buf_4 a slew of about
+# 110 ps at the slow corner, and a tree level of eight buffer inputs over
+# 250 um gives sg13g2_buf_8 about 80 ps. sg13g2_buf_16, which the tree
+# builder took nearly everywhere before, takes four times the internal power
+# of sg13g2_buf_4 and its input five times the charge.
+set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_8
+set cts_tree_buffer      sg13g2_buf_8
+set cts_leaf_buffer      sg13g2_buf_4
+set gated_root_buffer    sg13g2_buf_8
+set gated_leaf_buffer    sg13g2_buf_4
 set clock_pad_buffer     sg13g2_buf_16
 set sram_clock_buffer    sg13g2_buf_8
 set sram_clock_sizes     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -149,7 +163,7 @@ set port_clock_buffer    sg13g2_buf_8
 set line_trunk_reach     1000.0
 set cts_cluster_size     8
 set cts_cluster_diameter 60
-set cts_buffer_distance  100
+set cts_buffer_distance  250
 set sram_advance_min     0.8
 set sram_advance_max     1.0
 set hold_margin          0.05
@@ -163,14 +177,26 @@ set antenna_setup_margin 0.05
 # put in 6,086 hold buffers.
 set shift_hold_margin    0.05
 
-# Clock arrival of the registers behind each interface, against their clock's
-# mean over all its port registers
+# Clock arrival of the registers behind each interface, against the mean over
+# every register of their clock, SRAMs included, as the sign-off's port skew
+# items take it. An arrival is the middle of the early and late arrival, since
+# the derates move both. Registers of another clock on a port path are left
+# out.
+proc clock_pin_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
 proc report_port_registers {file_name} {
   set groups {
     line_clk   "line ingress"    input  ingress_*
     line_clk   "line egress"     output egress_*
     line_clk   "fabric transmit" output fabric_tx_*
     fabric_clk "fabric receive"  input  fabric_rx_*
+  }
+  set means [dict create]
+  foreach clock {line_clk fabric_clk} {
+    set all [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {clock_pin_arrival $pin}]
+    dict set means $clock [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   }
   set arrivals [dict create]
   foreach {clock name direction pattern} $groups {
@@ -185,12 +211,11 @@ proc report_port_registers {file_name} {
         lappend cells [get_full_name $cell]
       }
     }
-    set cells [lsort -unique $cells]
-    foreach cell $cells {
+    foreach cell [lsort -unique $cells] {
       foreach pin [get_pins -of_objects [get_cells $cell]] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-          dict lappend arrivals $clock [get_property $pin arrival_max_rise]
-          dict lappend arrivals $name [get_property $pin arrival_max_rise]
+        if {[get_property $pin lib_pin_name] eq "CLK"
+            && $clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+          dict lappend arrivals $name [clock_pin_arrival $pin]
         }
       }
     }
@@ -203,12 +228,15 @@ proc report_port_registers {file_name} {
       continue
     }
     set values [dict get $arrivals $name]
-    set all    [dict get $arrivals $clock]
-    set mean   [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set mean   [dict get $means $clock]
     set worst  [expr {max(abs([tcl::mathfunc::min {*}$values] - $mean), abs([tcl::mathfunc::max {*}$values] - $mean))}]
     puts $out [format "%-16s %6d %9.3f %9.3f %9.3f %11.3f" $name [llength $values] \
       [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
       [tcl::mathfunc::max {*}$values] $worst]
+  }
+  puts $out ""
+  dict for {clock mean} $means {
+    puts $out [format "Mean over every %s register: %.3f ns" $clock $mean]
   }
   close $out
   puts [read [open $file_name]]
