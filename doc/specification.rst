@@ -590,6 +590,51 @@ crossings between the three clocks        max delay 8.573 ns, no hold check     
                                                                                       within one capture cycle of each other
 ========================================  ==========================================  =============================================
 
+4.6 Clock trees
+---------------
+
+The clock tree stage builds each tree from its loads. The table below gives
+its parts, from the pad to the clock pins.
+
+=========================  ==============================================  ===========================
+Part                       Structure                                       Cells
+=========================  ==============================================  ===========================
+Pad buffer and trunk       one buffer at each clock pad, trunk rule of     ``sg13g2_buf_16``
+                           section 4.1 up to the first buffer level
+Register trees             ungated flops of each clock, levels at most     ``sg13g2_buf_8`` levels,
+                           250 um apart, leaves of at most 8 flops         ``sg13g2_buf_4`` leaves
+                           within 60 um
+Gated subtrees             one per clock gate, leaf groups of at most 8    ``sg13g2_buf_4`` leaves,
+                           registers split by location, each leaf at its   ``sg13g2_buf_8`` root and
+                           group's centre; a single leaf hangs on the      middle level
+                           gate, more on a root buffer beside it, and
+                           more than 8 on a middle level
+Line port clocks           ingress and fabric transmit registers in        ``sg13g2_buf_8`` port
+                           groups of at most 8 on the trunk or on the      buffers, ``sg13g2_buf_16``
+                           line clock repeater; egress registers on two    repeaters
+                           repeaters of their own on the trunk
+SRAM taps                  one buffer beside each SRAM's clock pins,       ``sg13g2_buf_2`` to
+                           tapped for the advance of section 4.3           ``sg13g2_buf_16``
+=========================  ==============================================  ===========================
+
+A clock wire on Metal4 and Metal5 reads about 0.18 fF and 1.27 ohm per
+micron at the slow corner (release 1.0's tree level nets over 300 um, 205
+nets). 250 um of it adds about 45 fF and 10 ps, so each buffer is sized for
+its load and not for the wire. A leaf of eight flops (22 fF of clock pins
+and 30 to 40 fF of wire) gives ``sg13g2_buf_4`` a slew of about 110 ps at the
+slow corner, and eight buffer inputs over 250 um give ``sg13g2_buf_8`` about
+80 ps. ``sg13g2_buf_16`` takes 3.7 times the internal energy of
+``sg13g2_buf_4`` for each edge and its input 4.6 times the capacitance, so it
+is kept where delay matters more than power: the pad buffers, the line clock
+repeater and the egress repeaters, which together take under 0.1 mW.
+
+A clock gate's own subtree is built before the tree builder runs, which then
+builds only the three register trees and treats each gate as a sink. The
+gated flops of ``core_clk`` therefore arrive about 0.1 ns before the ungated
+ones at the tree stage, where release 1.0's tree put them 0.24 ns before
+(``runs/tree1.rst``). The SRAM clock pins stay 0.8 to 1.0 ns ahead of the
+register mean, so the register tree's stem needs no added delay.
+
 5 Resets
 ========
 

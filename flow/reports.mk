@@ -17,7 +17,7 @@ RUN          ?=
 POWER_LEFS    = $(filter $(SRAM_VIEWS)/%,$(LAYOUT_LEFS))
 
 .PHONY: report-images report-excerpts report-power-integrity report-cases \
-  report-setup-hold-cells report-setup-hold-cells-case
+  report-setup-hold-cells report-setup-hold-cells-case report-clock-tree report-clock-tree-case
 
 # =============================================================================
 # Generated files
@@ -81,6 +81,36 @@ report-setup-hold-cells-case:
 	grep -Eq "^FAIL [0-9]+ drivers without parasitics from .*case_renamed.spef" $(REPORT_WORK)/case_hold_cells.log
 	test ! -e $(REPORT_WORK)/case_hold_cells.txt
 	@echo "SPEF of other net names caught"
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+# Clock buffers, register arrivals, port registers and clock power of the
+# tree database (placement estimates) and of the final one (the sign-off's
+# slow SPEF). Power takes the sign-off folder's workload activity.
+TREE_DIR      ?= $(REPORT_WORK)/clock_tree
+TREE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+TREE_OUT       = $(abspath $(TREE_DIR))/$(RUN)
+TREE_OPENROAD  = FLOW_SDC=$(abspath $(FLOW_SDC)) TREE_ACTIVITY=$(abspath $(TREE_ACTIVITY)) \
+  openroad -exit -no_init -threads $(REPORT_THREADS) scripts/report_clock_tree.tcl
+
+report-clock-tree:
+	@test -n "$(RUN)" || { echo "RUN must name the run, as in make report-clock-tree RUN=release-1.1"; exit 1; }
+	mkdir -p $(TREE_DIR)
+	set -o pipefail; TREE_DB=$(abspath $(FLOW_RESULTS))/4_cts.odb TREE_PARASITICS=placement \
+	  TREE_REPORT=$(TREE_OUT)_4_cts.txt $(TREE_OPENROAD) > $(TREE_OUT)_4_cts.log 2>&1
+	set -o pipefail; TREE_DB=$(abspath $(FLOW_RESULTS))/6_final.odb TREE_PARASITICS=$(abspath $(SLOW_SPEF)) \
+	  TREE_REPORT=$(TREE_OUT)_6_final.txt $(TREE_OPENROAD) > $(TREE_OUT)_6_final.log 2>&1
+	@grep -A4 "^Clock network power" $(TREE_OUT)_4_cts.txt $(TREE_OUT)_6_final.txt
+
+# A missing activity file fails the report.
+report-clock-tree-case:
+	mkdir -p $(REPORT_WORK)
+	! TREE_DB=$(abspath $(FLOW_RESULTS))/4_cts.odb TREE_PARASITICS=placement TREE_REPORT=$(abspath $(REPORT_WORK))/case_tree.txt \
+	  FLOW_SDC=$(abspath $(FLOW_SDC)) TREE_ACTIVITY=$(abspath $(REPORT_WORK))/no_activity.tcl \
+	  openroad -exit -no_init -threads 1 scripts/report_clock_tree.tcl > $(REPORT_WORK)/case_tree.log 2>&1
+	grep -q "^FAIL not readable: .*no_activity.tcl" $(REPORT_WORK)/case_tree.log
+	@echo "Clock tree report without its activity file caught"
 
 # =============================================================================
 # Failing cases

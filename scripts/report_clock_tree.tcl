@@ -147,26 +147,24 @@ puts $out ""
 # Register clock arrival
 # =============================================================================
 # Arrivals are the middle of the early and late arrival, and the mean is
-# taken over every register of the clock, SRAMs included, as the sign-off's
-# port skew items take them. The SRAM pins are also shown apart.
+# taken over the flops of the clock, which gives the sign-off's clock arrival
+# figures (release 1.0: 2.799, 1.625 and 1.706 ns). The SRAM pins are shown
+# apart.
 proc is_sram {pin} {
   return [string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]
 }
 
-set means [dict create]
 puts $out "Register clock arrival (ns)"
-puts $out [format "%-12s %6s %8s %8s %8s %8s %8s %8s %8s" Clock Pins Mean Min Max Flops SRAM Ungated Gated]
+puts $out [format "%-12s %6s %8s %8s %8s %8s %8s %6s %8s" Clock Flops Mean Min Max Ungated Gated SRAMs "SRAM"]
 set slew_max 0.0
 set slew_pin ""
 foreach clock {core_clk line_clk fabric_clk} {
-  set all {}
   set flops {}
   set srams {}
   set ungated {}
   set gated {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set arrival [clock_pin_arrival $pin]
-    lappend all $arrival
     if {[is_sram $pin]} {
       lappend srams $arrival
     } else {
@@ -184,17 +182,15 @@ foreach clock {core_clk line_clk fabric_clk} {
       set slew_pin [get_full_name $pin]
     }
   }
-  if {![llength $all]} {
+  if {![llength $flops]} {
     fail "no register of $clock"
   }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  dict set means $clock $mean
   set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
   set sram_mean [expr {[llength $srams] ? [tcl::mathop::+ {*}$srams] / [llength $srams] : 0.0}]
   set ungated_mean [expr {[llength $ungated] ? [tcl::mathop::+ {*}$ungated] / [llength $ungated] : 0.0}]
   set gated_mean [expr {[llength $gated] ? [tcl::mathop::+ {*}$gated] / [llength $gated] : 0.0}]
-  puts $out [format "%-12s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $clock [llength $all] $mean \
-    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $flop_mean $sram_mean $ungated_mean $gated_mean]
+  puts $out [format "%-12s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %6d %8.3f" $clock [llength $flops] $flop_mean \
+    [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $ungated_mean $gated_mean [llength $srams] $sram_mean]
 }
 puts $out [format "Largest clock pin slew: %.1f ps at %s" [expr {$slew_max * 1000.0}] $slew_pin]
 puts $out ""
