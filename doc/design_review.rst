@@ -6,7 +6,9 @@ Trunkfish-VTSAR design review
 ==========
 
 The plan was reviewed before any design work (findings R1 to R12), and the
-revised plan was reviewed again (findings R13 to R17). Each finding below
+revised plan was reviewed again (findings R13 to R17). Findings R18 to R21
+come from a review of release 1.0's hand-off, with the clock tree rebuild of
+section 4.6 of the specification. Each finding below
 gives the failing case, its severity, the fix now in the specification (or
 the reason for none), the test or run that covers it, and its status. Every
 fix is in the design. Bench runs are named by their ``+test=`` plusarg, and
@@ -247,3 +249,40 @@ check. The specification, section 12, lists the same results by check.
        pin and by register)
      - fix in the design, passes (unit bench fail mask 0x718, first in
        element 14), one mutant of ``memory_bist`` survives
+
+   * - R18
+     - The specification's table of timing exceptions bounds
+       ``fabric_rx_data[7:0]`` to core and line registers at 12.86 ns, while
+       the functional SDC sets 25.72 ns.
+     - minor
+     - The table gives the SDC's two fabric periods, with the reason (scan
+       data pins only, room for the shift hold cells, one period missed by
+       0.224 ns in release4).
+     - ``signoff run`` exceptions and sdc checks read the SDC; the table
+       is documentation
+     - fixed in the specification
+   * - R19
+     - The LVS netlist of ``make views`` is written but never read back, so
+       a wrong supply connection in it would reach the integrator.
+     - moderate
+     - ``scripts/views_readback_lvs.tcl`` compares instances, signal pins and
+       supply pins with ``6_final.odb``.
+     - ``make views``, and ``make views-cases`` with one SRAM's
+       ``VDDARRAY!`` moved to ``VSS``
+     - passes on release 1.0's views, bad input caught
+   * - R20
+     - The clock network takes 20.00 mW of 82.54 mW at the workload, with
+       2,694 ``sg13g2_buf_16`` among 2,712 clock buffers.
+     - moderate
+     - Trees built from their loads (specification section 4.6).
+     - ``make report-clock-tree``, the sign-off's power check
+     - see ``runs/tree1.rst`` and the release 1.1 record
+   * - R21
+     - The README's utilization row mixes the sign-off's figure over the
+       whole core with the flow's over the core less the keep-out, and a run
+       record speaks of unnamed runs sharing the machine.
+     - minor
+     - Each figure is named with its area, and the record says that no
+       record names the other runs.
+     - documentation
+     - fixed

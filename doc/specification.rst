@@ -1600,8 +1600,12 @@ The flow was changed at the causes that the table names, as listed below.
   ran in settle1 (``runs/settle1.rst``) and in release 1.0
   (``runs/release-1.0.rst``).
 
-The egress repeater of 5_4 and its twin of 5_7 are not yet built at the
-tree. Building them there moves the egress register clock, and with it the
-line port registers' spread, which stood at 0.436 ns of the 0.5 ns limit in
-release11. The clock buffers with far loads of 5_10, 5_12 and 5_15 are also
-still placed at their loads after the route.
+* After release 1.0 (``runs/tree1.rst``): the clock trees are built from
+  their loads (section 4.6), and the egress repeater of 5_4 and its twin of
+  5_7 are built at the tree as two repeaters on the line trunk. Stage 5_4
+  keeps its sizing and trims, and stage 5_7 splits any driver that is still
+  over the fanout limit.
+
+The line clock balance, the ingress clock delay cells, the fabric transmit
+clock buffers and the far-load buffer moves of 5_10, and the clock twins of
+5_12 and 5_15, are still made after the route.

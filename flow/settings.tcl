@@ -178,11 +178,15 @@ set antenna_setup_margin 0.05
 set shift_hold_margin    0.05
 
 # Clock arrival of the registers behind each interface, against the mean over
-# every register of their clock, SRAMs included, as the sign-off's port skew
-# items take it. An arrival is the middle of the early and late arrival, since
-# the derates move both. Registers of another clock on a port path are left
-# out.
+# every register of their clock, as the sign-off's port skew items take it.
+# With one corner loaded an arrival is the middle of the early and late
+# arrival, as in the sign-off's figures. With several, the early arrival
+# would come from the fast corner, so the late arrival alone is taken.
+# Registers of another clock on a port path are left out.
 proc clock_pin_arrival {pin} {
+  if {[llength [sta::scenes]] > 1} {
+    return [get_property $pin arrival_max_rise]
+  }
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
@@ -237,6 +241,11 @@ proc report_port_registers {file_name} {
   puts $out ""
   dict for {clock mean} $means {
     puts $out [format "Mean over every %s register: %.3f ns" $clock $mean]
+  }
+  if {[llength [sta::scenes]] > 1} {
+    puts $out "Late arrivals, [llength [sta::scenes]] corners loaded"
+  } else {
+    puts $out "Middle of early and late arrivals, one corner"
   }
   close $out
   puts [read [open $file_name]]

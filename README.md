@@ -85,6 +85,7 @@ prints a pass count. The other targets are listed below.
 | `make drc-extra` | the kit's extra DRC rules on the final GDS (`signoff run -D decks=extra --only drc`) |
 | `make netlist-checks-cases`, `make own-checks-cases` | the same checks on bad inputs, each of which must fail |
 | `make report-images`, `make report-excerpts RUN=name`, `make report-power-integrity RUN=name` | the IR maps, the sign-off excerpts and the power integrity record of a sign-off folder, for `doc/images/` and `runs/` |
+| `make report-clock-tree RUN=name`, `make report-setup-hold-cells RUN=name` | clock buffers, register arrivals, port registers and clock power at the workload of `4_cts.odb` and `6_final.odb`; the hold cells on the 100 worst setup paths and the short path that each serves |
 
 `build/` holds every result and can be a link to a cache folder. Nothing in it
 is committed. Never run a bare `make` in a build folder that holds results,
