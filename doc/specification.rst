@@ -635,6 +635,14 @@ ones at the tree stage, where release 1.0's tree put them 0.24 ns before
 (``runs/tree1.rst``). The SRAM clock pins stay 0.8 to 1.0 ns ahead of the
 register mean, so the register tree's stem needs no added delay.
 
+A gate's registers are not placed together, so a leaf group is split again
+until its loads span at most 120 um. Without that limit, in run tree2
+(``runs/tree2.rst``), the gated leaves spanned 205 um at the median, and the
+route's twin stages left 9 clock pins over the slew limit and 4 drivers over
+the fanout limit. That run's clock network took 8.77 mW of 71.06 mW at the
+workload, against 20.00 of 82.54 mW in release 1.0. The span limit has not
+yet run through the route.
+
 5 Resets
 ========
 
@@ -1604,7 +1612,11 @@ The flow was changed at the causes that the table names, as listed below.
   their loads (section 4.6), and the egress repeater of 5_4 and its twin of
   5_7 are built at the tree as two repeaters on the line trunk. Stage 5_4
   keeps its sizing and trims, and stage 5_7 splits any driver that is still
-  over the fanout limit.
+  over the fanout limit. In run tree2 (``runs/tree2.rst``) the fourteen
+  ECO stages took 99.4 minutes; 5_7 split three gated clock nets whose ninth
+  load was an antenna diode, 5_10 moved 10 clock buffers, and 5_12 and 5_15
+  gave 146 and 4 buffers a twin. Stages 5_12 and 5_15 now give no twin to a
+  buffer whose input net already has eight loads.
 
 The line clock balance, the ingress clock delay cells, the fabric transmit
 clock buffers and the far-load buffer moves of 5_10, and the clock twins of

@@ -99,7 +99,10 @@ foreach inst [$block getInsts] {
 # Each clock gate drives its own small tree, built here from its loads, so
 # the tree builder leaves these nets alone. Loads are split by location into
 # leaf groups of at most cts_cluster_size, each with a leaf buffer at its
-# centre. A gate drives one leaf buffer itself. With more leaves a root
+# centre, and a group whose loads span more than gated_leaf_span is split
+# again. A gate's registers are not placed together: split by count alone,
+# the leaves of run tree2 spanned 205 um at the median and up
+# to 883 um, and the route's slew stages twinned 146 of them. A gate drives one leaf buffer itself. With more leaves a root
 # buffer beside the gate drives them, and past eight leaves a middle level
 # is added.
 proc split_loads {iterms groups} {
@@ -131,6 +134,18 @@ proc load_centre {iterms} {
     incr y $iy
   }
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc load_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
 }
 
 set gated_index 0
@@ -168,8 +183,18 @@ foreach gate [$block getInsts] {
     }
   }
   set leaf_count [expr {int(ceil(double([llength $loads]) / $cts_cluster_size))}]
+  set groups {}
+  set pending [split_loads $loads $leaf_count]
+  while {[llength $pending]} {
+    set pending [lassign $pending group]
+    if {[llength $group] > 1 && [load_span $group] > $gated_leaf_span} {
+      lappend pending {*}[split_loads $group 2]
+    } else {
+      lappend groups $group
+    }
+  }
   set leaves {}
-  foreach group [split_loads $loads $leaf_count] {
+  foreach group $groups {
     set leaf [gated_buffer $gated_leaf_buffer $group gated_leaf]
     lappend leaves [$leaf findITerm A]
   }

@@ -277,6 +277,18 @@ dict for {name inst} $slow_drivers {
     puts "Clock slew: $name has a pin other than CLK among its far loads, left as it is"
     continue
   }
+  # The twin hangs on the same net, which must stay within the fanout
+  # limit; antenna diodes do not count.
+  set parent_loads 0
+  foreach load_pin [input_loads $input_net] {
+    if {[[[$load_pin getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr parent_loads
+    }
+  }
+  if {$parent_loads >= 8} {
+    puts "Clock slew: $name's input net has $parent_loads loads, and a twin would break the fanout limit, left as it is"
+    continue
+  }
   lassign [centroid $far] far_x far_y
   set twin [odb::dbInst_create $block $master clock_twin_$twins]
   set twin_net [odb::dbNet_create $block clock_twin_net_$twins]

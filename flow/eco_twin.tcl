@@ -8,8 +8,9 @@
 # buffer clkbuf_leaf_360. The trim ECO's twin takes only CLK pins, so it
 # left that buffer. Here the slew is read at the typical corner, which
 # sign-off judges, and the far loads of a buffer may also be the inputs of
-# the tree's own buffers (clkbuf_*). The twin moves the far subtree's clock,
-# so the hold and setup ECO runs once more after it (stage 5_16).
+# the tree's own buffers (clkbuf_*, and gated_* of the gated subtrees). The
+# twin moves the far subtree's clock, so the hold and setup ECO runs once
+# more after it (stage 5_16).
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
@@ -130,12 +131,24 @@ dict for {name inst} $slow_drivers {
   set clock_pins_only 1
   foreach load_pin $far {
     set pin_name [[$load_pin getMTerm] getName]
-    if {$pin_name ne "CLK" && !($pin_name eq "A" && [string match clkbuf_* [[$load_pin getInst] getName]])} {
+    if {$pin_name ne "CLK" && !($pin_name eq "A" && [regexp {^(clkbuf|gated)_} [[$load_pin getInst] getName]])} {
       set clock_pins_only 0
     }
   }
   if {!$clock_pins_only} {
     puts "Clock slew: $name has a pin other than CLK or a tree buffer's input among its far loads, left as it is"
+    continue
+  }
+  # The twin hangs on the same net, which must stay within the fanout
+  # limit; antenna diodes do not count.
+  set parent_loads 0
+  foreach load_pin [input_loads $input_net] {
+    if {[[[$load_pin getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr parent_loads
+    }
+  }
+  if {$parent_loads >= 8} {
+    puts "Clock slew: $name's input net has $parent_loads loads, and a twin would break the fanout limit, left as it is"
     continue
   }
   lassign [centroid $far] far_x far_y

@@ -156,6 +156,7 @@ set cts_tree_buffer      sg13g2_buf_8
 set cts_leaf_buffer      sg13g2_buf_4
 set gated_root_buffer    sg13g2_buf_8
 set gated_leaf_buffer    sg13g2_buf_4
+set gated_leaf_span      120.0
 set clock_pad_buffer     sg13g2_buf_16
 set sram_clock_buffer    sg13g2_buf_8
 set sram_clock_sizes     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

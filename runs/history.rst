@@ -221,3 +221,25 @@ of 3, the own checks 0 of 5 failed and the views 0 of 5 failed. The chip is
 not signed off, because the routing row stays open. ``make drc-extra`` on
 its GDS passed the kit's extra rules, 3 of 3 items (863 rules and density,
 5,352 s at 4 threads).
+
+11 Clock trees from the loads, tree1 and tree2
+==============================================
+
+Release 1.0's clock network took 20.00 mW of 82.54 mW at the workload. The
+tree stage was rebuilt from its loads (``runs/tree1.rst``): five trials on
+release 1.0's placement took the tree stage's clock power from 19.99 to
+8.62 mW on placement estimates, with each clock gate's subtree built before
+the tree builder runs and ``sg13g2_buf_4`` leaves under ``sg13g2_buf_8``
+levels. The egress repeater and its twin moved from stages 5_4 and 5_7 into
+the tree stage.
+
+Run tree2, a clean ``make signoff`` of ``161445e`` (``runs/tree2.rst``),
+gave 8.77 mW for the clock network and 71.06 mW in all, register setup
++0.082 ns, output setup +0.057 ns, hold +0.042 ns and no hold cell on the
+100 worst setup paths. Its ``signoff run`` failed fanout (4 pins) and clock
+pin slew (235.2 ps at the typical corner), both on gated leaves whose loads
+lay far apart, which the route's twin stages then hung on full parent nets.
+The gated leaves are now split to a 120 um span and the twins keep their
+parent within the fanout limit; those two misses stand in
+``signoff/pending`` until a whole run of the fix. Release 1.0 stays the
+hand-off.

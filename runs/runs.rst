@@ -355,6 +355,29 @@ each run that decided something, with the record that explains it.
      - 0 (sign-off DRC clean, main and density rules; no router marker)
      - 2,626,313
      - release-1.0.rst
+   * - tree1
+     - 2026-12-26
+     - trials of ``flow/cts.tcl`` on release-1.0's ``3_3_place.odb``
+     - clock tree (``4_cts.odb``), 4 threads
+     - +0.026 / -0.134 / +3.931 (ctv5, placement estimates)
+     - -0.886 (line outputs)
+     - +0.049
+     - -
+     - -
+     - 2,500,758 (ctv5)
+     - tree1.rst
+   * - tree2
+     - 2026-12-26
+     - 161445e (clean checkout, one ``make signoff``, 3 h 37 min)
+     - GDS, whole sign-off run (FAIL: fanout, clock slew), netlist and own
+       checks, views
+     - +0.082 (registers) / +0.057 (``egress_data[1]``) / +3.544
+     - 0
+     - +0.042 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC clean, main and density rules; no router marker)
+     - 2,536,607
+     - tree2.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later

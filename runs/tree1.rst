@@ -118,3 +118,25 @@ the slow corner, against 2.873, 1.677 and 1.674 ns in release 1.0's
 ``4_cts.odb``, and the SRAM clock pins lay 0.807 to 0.965 ns ahead of the
 register mean on the tree stage's global route, so no delay was needed in
 the register tree's stem.
+
+4 Gated leaves in the whole run
+===============================
+
+Release 1.1's run (``runs/release-1.1.rst``) showed the weak point of the
+gated leaves. A clock gate's registers are not placed together, and its
+leaf groups are split by count alone, so the loads of the 752 gated leaves
+in its ``4_cts.odb`` span a median half-perimeter of 205 um (90% under
+341 um, the largest 883 um), against the tree builder's 60 um clusters.
+After the route, stage 5_10 moved 7 gated leaves (46 to 238 um) and stage
+5_12 gave 146 leaves a twin for their far loads (4 in release 1.0). Stage
+5_7 split three gated clock nets (5 of 9 loads each) whose ninth load was an
+antenna diode of stage 5_3, which the flow's fanout report counts and the
+sign-off's leaves aside.
+
+A seventh trial (ctv7) split every gated leaf group further until its loads
+spanned at most 120 um. At the tree stage it gave 3,139 clock buffers and
+9.03 mW (gated buffers 2.05 mW against 1.65), core setup -0.035 ns and a
+largest clock pin slew of 366 ps on placement estimates, against 1,611,
+8.63 mW, -0.112 ns and 421 ps for the same tree without the limit (release
+1.1's ``4_cts.odb``). It was not taken into the release, and no whole run
+was made with it.

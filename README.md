@@ -120,20 +120,28 @@ Every package is used as named, and none was substituted.
 ## Status
 
 Every figure above that names release-1.0 comes from release 1.0, a clean
-`make signoff THREADS=14 SIGNOFF_ARGS=--record` of `ae3feb2`. The RTL is
-frozen at commit `8deb38d`.
+`make signoff THREADS=14 SIGNOFF_ARGS=--record` of `ae3feb2`, which stays
+the hand-off. The RTL is frozen at commit `8deb38d`.
 
 * Closed: every sign-off check but the routing row, the netlist checks, all
-  five own checks and all five view read-backs.
+  five own checks and all five view read-backs of release 1.0.
 * Not signed off: signoff 1.6d's routing row counts the 72 bond-pad ports on
-  TopMetal2 as signal routing above Metal5 (a `tool:` row, the only one in
+  TopMetal2 as signal routing above Metal5 (a `tool:` row in
   `signoff/pending`). The project's own check `make check-signal-layers`
   stands in for it.
-* Open: hold at the fast corner is +0.023 ns; the trunks' vias are the
-  router's single-cut vias, not sized to the trunk rule; the LVS netlist of
-  `make views` is not read back; five post-route ECO stages still fix
-  classes with a pre-route cause. The liveness proof of the link model with
-  two data paths has not been run.
+* Clock trees rebuilt from their loads after release 1.0
+  (`doc/specification.rst` section 4.6, `runs/tree1.rst`). Their whole run
+  tree2 (`runs/tree2.rst`, commit `161445e`) brought the clock network from
+  20.00 to 8.77 mW and the chip from 82.54 to 71.06 mW at the workload, with
+  setup +0.057 ns and hold +0.042 ns. It failed two sign-off checks, fanout
+  (4 pins) and clock pin slew (235.2 ps at the typical corner), both from
+  far-spread gated leaves; they stand in `signoff/pending`. The fix (gated
+  leaves split to a 120 um span, twins kept within the fanout limit) is in
+  the flow and has not yet run whole, so release 1.1 is not made.
+* Open: the trunks' vias are the router's single-cut vias, not sized to the
+  trunk rule; the line clock balance and far-load moves of stage 5_10 and the
+  clock twins of 5_12 and 5_15 are still post-route ECO stages. The liveness
+  proof of the link model with two data paths has not been run.
 
 The run history is in `runs/history.rst` and the run table in
 `runs/runs.rst`.
