@@ -378,6 +378,17 @@ each run that decided something, with the record that explains it.
      - 0 (sign-off DRC clean, main and density rules; no router marker)
      - 2,536,607
      - tree2.rst
+   * - trB
+     - 2026-12-26
+     - flow files of 2acc45c (gated leaves to a 120 um span), from synthesis
+     - global route (``5_1_grt.odb``), 14 threads
+     - +0.176 / -0.001 / +3.564 (global route)
+     - -0.001
+     - +0.044
+     - 0
+     - -
+     - -
+     - tree2.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later

@@ -187,7 +187,38 @@ net as the buffer. Neither stage looked at that net's fanout, so the twins took
   has eight loads (antenna diodes aside), and 5_15 also takes the gated
   subtrees' buffers among the far loads that it may move.
 
-Neither change has run through the route and the sign-off yet.
+The fix was judged at the global route (run trB, ``make grt`` with the flow
+files of ``2acc45c`` at 14 threads, from synthesis). Its 2,042 gated leaves span a
+median of 59 um (at most 120 um), the tree stage gives 3,139 clock buffers
+and 9.07 mW on placement estimates with this run's workload activity, and
+the global route has no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, slow corner
+     - release 1.0
+     - tree2
+     - trB (fix)
+   * - core_clk setup WNS
+     - -0.111 ns
+     - -0.192 ns
+     - +0.176 ns
+   * - line_clk setup WNS
+     - -0.067 ns (9 endpoints)
+     - -0.004 ns (1)
+     - -0.001 ns (1)
+   * - hold WNS, both corners
+     - +0.043 ns
+     - +0.041 ns
+     - +0.044 ns
+   * - wire length
+     - 4,115,073 um
+     - 3,922,207 um
+     - 3,967,747 um
+
+The route, the ECO stages and the sign-off of the fix have not run yet, so
+whether it closes the fanout and slew misses is still open.
 
 5 Not run
 =========
