@@ -1346,6 +1346,18 @@ their run records, and timing is at the slow corner.
        own checks 0 of 5 failed, views 0 of 5 failed, ``make views-cases``
        6 of 6 bad inputs caught; ``make drc-extra`` on its GDS passes 3 of
        3 items (863 rules and density, 5,352 s at 4 threads)
+   * - clock trees built from their loads: one uninterrupted ``make
+       signoff`` of ``161445e`` from a clean checkout at 14 threads (3 h
+       37 min; ``runs/tree2.rst``)
+     - ``make signoff``, ``signoff run``
+     - tree2
+     - SIGNOFF FAIL on fanout (4 pins, gated subtree buffers at 12 and 10
+       loads) and clock pin slew (235.2 ps at typical, 9 pins), both listed
+       pending, and the ``tool:`` routing row: setup +0.082 ns (registers)
+       and +0.057 ns (outputs), hold +0.042 ns (fast), clock network
+       8.77 mW, power 71.06 mW, DRC clean, LVS 26 of 26; netlist checks 3
+       of 3, own checks 0 of 5 failed, views 0 of 6 failed. The fix is
+       judged at the global route only (run trB)
    * - supply electromigration
      - ``make check-supply-em``
      - release12, settle1, release-1.0 (release6 to release11 at 0.868)
