@@ -29,7 +29,7 @@ figure, with the run and commit that gave it.
 | Paths carried at full load | 336 VT1.5, 252 VC-12 | 336 (`FIGURE carried_paths`), 252 | release-1.0, bench runs `workload` and `vc12` | ae3feb2 |
 | Bench runs | all pass | 5 of 5 pass | release-1.0 | ae3feb2 |
 | Bench time | reported | 63 s for the five runs | release-1.0 | ae3feb2 |
-| CI run | aims at 20 minutes | 15 min 57 s (`ci: 3 passed, 0 failed`) | `.ci/run` on a clean clone with an empty HOME | 5a98f1d |
+| CI run | aims at 20 minutes | 13 min 51 s (`ci: 3 passed, 0 failed`) | `.ci/run` on a clean clone with an empty HOME | 3cf479f |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | release-1.0 | ae3feb2 |
 | Line and branch coverage | 90% | 97.9%, 96.8% | release-1.0 | ae3feb2 |
 | Murphi models | no error in 5 min | link 3,575,904 states in 57 s, pipeline 3,391,008 states in 42 s | `make model` | fdb86c2 |
