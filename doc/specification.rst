@@ -612,7 +612,18 @@ Gated subtrees             one per clock gate, leaf groups of at most 8    ``sg1
 Line port clocks           ingress and fabric transmit registers in        ``sg13g2_buf_8`` port
                            groups of at most 8 on the trunk or on the      buffers, ``sg13g2_buf_16``
                            line clock repeater; egress registers on two    repeaters
-                           repeaters of their own on the trunk
+                           repeaters of their own on the trunk, each 0.9
+                           of the way from the pad buffer to its
+                           registers' centre
+Line clock balance         tree levels that the parent net can take        ``sg13g2_dlygate4sd3_1``
+                           within the fanout limit removed; a delay cell   ahead of each ingress
+                           ahead of each ingress port buffer, a buffer     port buffer,
+                           ahead of the fabric transmit port buffer on     ``sg13g2_buf_1`` ahead of
+                           the trunk                                       the transmit one
+Far clock loads            a buffer that drives a clock pin over 150 ps    the buffer's own cell
+                           (placement estimates, slow corner) moves to
+                           its loads if none is within 150 um, or gives
+                           its far loads to a twin beside them
 SRAM taps                  one buffer beside each SRAM's clock pins,       ``sg13g2_buf_2`` to
                            tapped for the advance of section 4.3           ``sg13g2_buf_16``
 =========================  ==============================================  ===========================
@@ -640,8 +651,25 @@ until its loads span at most 120 um. Without that limit, in run tree2
 (``runs/tree2.rst``), the gated leaves spanned 205 um at the median, and the
 route's twin stages left 9 clock pins over the slew limit and 4 drivers over
 the fanout limit. That run's clock network took 8.77 mW of 71.06 mW at the
-workload, against 20.00 of 82.54 mW in release 1.0. The span limit has not
-yet run through the route.
+workload, against 20.00 of 82.54 mW in release 1.0.
+
+The line clock is balanced at the tree, for the port register spread of
+section 4.2, where stage 5_10 balanced it after the route until run tree2.
+The tree builder's binary top levels of the line register tree and of the
+tree of the line clock gates, behind which two thirds of the line registers
+hang, are removed where the parent net can take the loads (five buffers on
+trial trC2, ``runs/tree3.rst``), each ingress port buffer takes a delay cell
+ahead of it, and the fabric transmit port buffer on the trunk a small
+buffer. The egress repeaters stand a tenth of the way back toward the pad
+buffer, which shortens the trunk's longest wire. On trial trC2's tree
+(placement estimates, slow corner) the line mean is 1.594 ns and the
+ingress, egress and fabric transmit registers lie 0.047, 0.338 and 0.434 ns
+from it, against 0.763, 0.516 and 0.621 ns on run trB's tree without these
+changes. Buffers whose clock pins are slow on placement estimates because
+their loads are far are moved or twinned at the tree too (five moves and
+four twins on trC2, largest clock pin slew 188 ps at the slow corner
+against 366 ps), where stages 5_10, 5_12 and 5_15 did it after the route;
+those stages keep their rules for what only the routed wires show.
 
 5 Resets
 ========
@@ -1630,6 +1658,12 @@ The flow was changed at the causes that the table names, as listed below.
   gave 146 and 4 buffers a twin. Stages 5_12 and 5_15 now give no twin to a
   buffer whose input net already has eight loads.
 
-The line clock balance, the ingress clock delay cells, the fabric transmit
-clock buffers and the far-load buffer moves of 5_10, and the clock twins of
-5_12 and 5_15, are still made after the route.
+* After run tree2 (``runs/tree3.rst``): the line clock balance of 5_10 (tree
+  levels, the ingress delay cells, the fabric transmit clock buffer) is made
+  at the tree and removed from 5_10, and the far-load moves of 5_10 and the
+  twins of 5_12 and 5_15 are made at the tree on placement estimates, with
+  the same rules kept in those stages for the routed wires (section 4.6).
+  Stage 5_7 no longer counts antenna diodes as fanout, as sign-off does not.
+  The sizing repair of 5_16 keeps 0.10 ns of setup margin, for the outputs'
+  +0.067 ns of release 1.0. Whether 5_12 and 5_15 then change anything is
+  read from the next whole run.

@@ -291,7 +291,7 @@ foreach {name clock_pins} $port_groups {
     foreach entry $members {
       [lindex $entry 0] connect $net
     }
-    lappend port_buffers [list $buffer $x $y]
+    lappend port_buffers [list $buffer $x $y $name]
   }
 }
 
@@ -304,7 +304,7 @@ lassign [$trunk_buffer getLocation] trunk_x trunk_y
 set reach [expr {round($line_trunk_reach * $dbu)}]
 set far_buffers {}
 foreach entry $port_buffers {
-  lassign $entry buffer x y
+  lassign $entry buffer x y name
   if {abs($x - $trunk_x) > $reach} {
     lappend far_buffers $entry
   } else {
@@ -327,6 +327,98 @@ if {[llength $far_buffers]} {
 }
 puts "Line port buffers: [llength $port_buffers], [llength $far_buffers] behind the repeater"
 
+# =============================================================================
+# Line clock balance
+# =============================================================================
+# Sign-off holds the line port registers within 0.5 ns of the mean over every
+# line_clk register. The ingress registers hang on the trunk by their port
+# buffers alone, and the fabric transmit buffer near the pad too, while the
+# register tree puts four buffer levels and the gated registers a gate and
+# two levels behind the trunk: on run trB's tree the ingress registers were
+# 0.763 ns and the fabric transmit registers 0.621 ns ahead of the mean
+# (placement estimates, slow corner), and the egress registers 0.516 ns.
+# Stage 5_10 balanced them after the route until run tree2; the same three
+# changes are made here, so that every later repair sees the balanced tree:
+# - a tree level whose parent net can take its loads within the fanout
+#   limit is removed, in the register tree and in the tree of the clock
+#   gates, which holds two thirds of the line registers behind it (trial
+#   trC, register tree alone: mean 1.719 ns, egress registers 0.493 ns
+#   ahead of it);
+# - each ingress port buffer takes a delay cell ahead of it;
+# - a fabric transmit port buffer on the trunk itself takes a small buffer
+#   ahead of it (those behind the line repeater are late enough).
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc collapse_levels {net} {
+  set removed 0
+  set pending [input_loads $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set inst [$iterm getInst]
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads [input_loads $output_net]
+    if {[llength [input_loads $input_net]] - 1 + [llength $loads] > $::cts_cluster_size} {
+      lappend pending {*}$loads
+      continue
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $input_net
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend pending {*}$loads
+    incr removed
+  }
+  return $removed
+}
+puts "Line clock tree levels removed: [collapse_levels [dict get $trunks line_clk]]"
+
+proc clock_delay {buffer master name} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set net   [$input getNet]
+  lassign [$buffer getLocation] x y
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set delay_net [odb::dbNet_create $block ${name}_net]
+  $delay_net setSigType CLOCK
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  $input disconnect
+  $input connect $delay_net
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delay_net
+}
+set delayed 0
+foreach entry $port_buffers {
+  lassign $entry buffer x y name
+  set on_trunk [expr {[[$buffer findITerm A] getNet] eq [dict get $trunks line_clk]}]
+  if {$name eq "ingress"} {
+    set delay_name ingress_clock_delay_$delayed
+    clock_delay $buffer $ingress_clock_delay $delay_name
+  } elseif {$name eq "fabric_transmit" && $on_trunk} {
+    set delay_name transmit_clock_delay_$delayed
+    clock_delay $buffer $transmit_clock_delay $delay_name
+  } else {
+    continue
+  }
+  puts "Line port buffer [$buffer getName] ($name) behind $delay_name"
+  incr delayed
+}
+
 # The egress registers hang on the trunk by two repeaters of their own, each
 # at its half of the registers. A port clock buffer behind the line clock
 # repeater put one buffer level more on their clock, 0.2 ns on placement
@@ -338,11 +430,20 @@ set ys [lmap entry $placed {lindex $entry 2}]
 set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
 set placed [lsort -integer -index $axis $placed]
 set half [expr {[llength $placed] / 2}]
+# Each repeater stands a little way back from its registers' centre toward
+# the trunk buffer (egress_repeater_fraction of the way from the buffer):
+# the trunk's wire to it, the longest on the die, shortens, and the pad
+# buffer's load with it. On trial trC2's tree (placement estimates, slow
+# corner) 0.9 of the way took the egress registers 0.026 ns earlier, the
+# line mean 0.017 ns, with a register clock slew of 0.114 ns; 0.8 took
+# 0.042 ns at 0.158 ns, and 0.5 was later again at 0.379 ns.
 foreach {name net_name members} [list \
   line_clk_repeater_egress      line_clk_egress      [lrange $placed 0 [expr {$half - 1}]] \
   line_clk_repeater_egress_twin line_clk_egress_twin [lrange $placed $half end]] {
   set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+  set x [expr {round($trunk_x + $egress_repeater_fraction * ($x - $trunk_x))}]
+  set y [expr {round($trunk_y + $egress_repeater_fraction * ($y - $trunk_y))}]
   set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_buffer] $name]
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
@@ -376,12 +477,105 @@ dict for {clock pad} $root_pads {
       }
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
           && ![string match clkbuf_* [$inst getName]]
-          && ![regexp {^(port|sram)_clock_buffer_} [$inst getName]]} {
+          && ![regexp {^(port|sram)_clock_buffer_|_clock_delay_} [$inst getName]]} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
   }
 }
+
+# =============================================================================
+# Far clock loads
+# =============================================================================
+# The tree builder leaves some registers far from the buffer that drives
+# them: on run trB's tree, 20 clock pins had a slew over 150 ps on placement
+# estimates at the slow corner (366 ps at most, from a buffer whose six
+# registers lie 573 to 924 um away), and stages 5_10, 5_12 and 5_15 moved
+# or twinned such buffers after the route until run tree2. The same two
+# changes are made here, on every buffer that drives such a pin:
+# - a buffer with no load within far_load_distance moves to the centre of
+#   its loads, unless it is within far_load_move of it (as stage 5_10 did);
+# - a buffer with near and far loads keeps the near ones, and a twin of it
+#   beside the far ones takes those, driven from the same net while that net
+#   has room under the fanout limit (as stages 5_12 and 5_15 did). The twin
+#   takes the buffer's name with _twin, so that a port clock buffer's twin
+#   ends the trunk as the buffer does (section 4.1).
+# Sign-off's limit is 150 ps at the typical corner, about 195 ps at the slow
+# one; the route adds to these estimates, so they are read at 150 ps.
+proc load_distance {iterm x y} {
+  lassign [$iterm getAvgXY] found ix iy
+  return [expr {(abs($ix - $x) + abs($iy - $y)) / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc slow_clock_drivers {} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {$slew < $::clock_tree_slew} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return $drivers
+}
+
+estimate_parasitics -placement
+set far_moves 0
+set far_twins 0
+dict for {name inst} [slow_clock_drivers] {
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    puts "Far clock loads: $name is no buffer, left as it is"
+    continue
+  }
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  lassign [[$inst findITerm X] getAvgXY] found x y
+  set near {}
+  set far {}
+  foreach load [input_loads $output_net] {
+    if {[load_distance $load $x $y] > $far_load_distance} {
+      lappend far $load
+    } else {
+      lappend near $load
+    }
+  }
+  if {![llength $far]} {
+    puts "Far clock loads: $name has all [llength $near] loads within $far_load_distance um, left as it is"
+  } elseif {![llength $near]} {
+    lassign [load_centre $far] centre_x centre_y
+    if {abs($centre_x - $x) + abs($centre_y - $y) < $far_load_move * $dbu} {
+      puts "Far clock loads: $name sits at the centre of its [llength $far] loads already, left as it is"
+      continue
+    }
+    $inst setLocation $centre_x $centre_y
+    puts [format "Far clock loads: %s moved %.0f um to its %d loads" $name \
+      [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}] [llength $far]]
+    incr far_moves
+  } elseif {[llength [input_loads $input_net]] < $cts_cluster_size} {
+    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_twin]
+    set twin_net [odb::dbNet_create $block ${name}_twin_net]
+    $twin_net setSigType CLOCK
+    lassign [load_centre $far] centre_x centre_y
+    $twin setLocation $centre_x $centre_y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm X] connect $twin_net
+    foreach load $far {
+      $load disconnect
+      $load connect $twin_net
+    }
+    puts "Far clock loads: $name keeps [llength $near] loads, ${name}_twin takes [llength $far]"
+    incr far_twins
+  } else {
+    puts "Far clock loads: $name has [llength $far] far loads and a full input net, left as it is"
+  }
+}
+estimate_parasitics -placement
+puts "Far clock loads: $far_moves buffers moved, $far_twins twins, [dict size [slow_clock_drivers]] drivers still at $clock_tree_slew ns or more"
 
 # =============================================================================
 # SRAM clock taps

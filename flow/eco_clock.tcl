@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco_clock.tcl : line clock balance, clock slew and load ECO
+# eco_clock.tcl : clock slew, output budget and load ECO
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(FLOW_RESULTS)
@@ -65,7 +65,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-set fanout_limit 8
 set touched [dict create]
 set moved_insts [dict create]
 
@@ -226,8 +225,9 @@ foreach path [find_timing_paths -to [get_ports {egress_* fabric_tx_*}] -path_del
 # was tried first, but it broke the balance of the history and result gates
 # that share a leaf, on the worst core path (+0.012 ns).
 # Slew is read at the slow corner, where 0.175 ns stands for about 0.135 ns
-# at the typical corner that sign-off judges. Loads and slews are read before
-# the line clock changes, which leave nets without parasitics.
+# at the typical corner that sign-off judges. The tree stage moves buffers
+# whose loads are far on placement estimates (cts.tcl); this move is for
+# those that only the routed wires show.
 set slow_drivers [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max_rise] < 0.175} {
@@ -266,113 +266,10 @@ puts "Clock slew: $moved buffers moved"
 # =============================================================================
 # Line clock balance
 # =============================================================================
-# Sign-off holds the line port registers within 0.5 ns of the mean over all
-# line_clk registers. The tree builder gave the register tree binary levels
-# of sg13g2_buf_16 a few microns apart, and each ingress FIFO entry gate a
-# buffer ahead of its two leaves, so the mean sat 0.86 ns behind the ingress
-# registers, which hang from the trunk. Buffer levels whose parent can take
-# their loads within the fanout limit are removed, and the ingress registers
-# take a delay cell. Two levels of the FIFO entry trees stay: without the
-# buffer under the root, the root drove eight leaves 0.11 ns slower, and
-# without the buffer after each entry gate, the gate (sg13g2_slgcp_1) drove
-# two leaves 0.05 ns slower.
-proc remove_clock_level {pattern} {
-  set removed 0
-  foreach inst [$::block getInsts] {
-    if {![string match $pattern [$inst getName]]} {
-      continue
-    }
-    set input_net  [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    set loads [input_loads $output_net]
-    if {[llength [input_loads $input_net]] - 1 + [llength $loads] > $::fanout_limit} {
-      puts "Clock level kept at [$inst getName]: fanout over $::fanout_limit"
-      continue
-    }
-    foreach load $loads {
-      $load disconnect
-      $load connect $input_net
-    }
-    [$inst findITerm A] disconnect
-    dict unset ::touched [$output_net getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    touch $input_net
-    incr removed
-  }
-  puts "Clock buffers removed on $pattern: $removed"
-}
-remove_clock_level clkbuf_4_*_line_clk_core_regs
-remove_clock_level clkbuf_3_*_line_clk_core_regs
-remove_clock_level clkbuf_1_*_1_line_clk_core_regs
-remove_clock_level clkbuf_1_*_2_line_clk_core_regs
-remove_clock_level clkbuf_1_*_0_line_clk_core_regs
-remove_clock_level clkbuf_0_line_clk_core_regs
-
-# Ingress registers: a delay cell ahead of each of their clock buffers
-set ingress_drivers [dict create]
-foreach pin [get_fanout -from [get_ports ingress_*] -endpoints_only -flat] {
-  set cell [get_cells -of_objects $pin]
-  foreach clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
-    set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-    dict set ingress_drivers [[$driver getInst] getName] [$driver getInst]
-  }
-}
-set delayed 0
-dict for {name inst} $ingress_drivers {
-  set input [$inst findITerm A]
-  set net   [$input getNet]
-  lassign [$input getAvgXY] found x y
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] ingress_clock_delay_$delayed]
-  set delay_net [odb::dbNet_create $block ingress_clock_delay_net_$delayed]
-  $delay_net setSigType CLOCK
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  $input disconnect
-  $input connect $delay_net
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $delay_net
-  touch $net
-  touch $delay_net
-  incr delayed
-}
-puts "Ingress clock buffers delayed: $delayed ([join [dict keys $ingress_drivers] {, }])"
-
-# Fabric transmit registers whose clock buffer hangs on the trunk itself
-# arrive 0.5 ns ahead of the mean, so that buffer takes a small buffer ahead.
-set trunk NULL
-foreach iterm [input_loads [[[$block findInst u_pad_line_clk] findITerm p2c] getNet]] {
-  if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-    set trunk [[[$iterm getInst] findITerm X] getNet]
-  }
-}
-set transmit_drivers [dict create]
-foreach pin [get_fanin -to [get_ports fabric_tx_*] -startpoints_only -flat] {
-  set cell [get_cells -of_objects $pin]
-  foreach clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
-    set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-    if {[[[$driver getInst] findITerm A] getNet] eq $trunk} {
-      dict set transmit_drivers [[$driver getInst] getName] [$driver getInst]
-    }
-  }
-}
-dict for {name inst} $transmit_drivers {
-  set input [$inst findITerm A]
-  lassign [$input getAvgXY] found x y
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] transmit_clock_delay_$delayed]
-  set delay_net [odb::dbNet_create $block transmit_clock_delay_net_$delayed]
-  $delay_net setSigType CLOCK
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  $input disconnect
-  $input connect $delay_net
-  [$delay findITerm A] connect $trunk
-  [$delay findITerm X] connect $delay_net
-  touch $delay_net
-  incr delayed
-}
-touch $trunk
-puts "Fabric transmit clock buffers delayed: [dict size $transmit_drivers] ([join [dict keys $transmit_drivers] {, }])"
+# The line clock's balance (register tree levels, ingress delay cells and the
+# fabric transmit clock buffer) is made at the tree (cts.tcl), so that every
+# repair before and after the route sees it. This stage made it after the
+# route until run tree2.
 
 # =============================================================================
 # Legalization of the changed cells

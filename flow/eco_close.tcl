@@ -96,8 +96,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
 # =============================================================================
 # Hold
 # =============================================================================
-# The ingress delay cells push the capture clock later, and the line clock
-# trees lost levels, so hold is repaired once more on the extracted wires.
+# The clock ECO's moves and twins shift capture clocks, so hold is repaired
+# once more on the extracted wires.
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 
 # Shift hold from the scan inputs: the chain's first cell can hang deep in a

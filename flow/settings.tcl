@@ -161,7 +161,17 @@ set clock_pad_buffer     sg13g2_buf_16
 set sram_clock_buffer    sg13g2_buf_8
 set sram_clock_sizes     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set port_clock_buffer    sg13g2_buf_8
+# Line clock balance at the tree (cts.tcl): the cells of stage 5_10 until
+# run tree2.
+set ingress_clock_delay  sg13g2_dlygate4sd3_1
+set transmit_clock_delay sg13g2_buf_1
+# Far clock loads at the tree (cts.tcl): clock pin slew read on placement
+# estimates at the slow corner, and the distance of a far load (stage 5_15's).
+set clock_tree_slew      0.150
+set far_load_distance    150.0
+set far_load_move        30.0
 set line_trunk_reach     1000.0
+set egress_repeater_fraction 0.9
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  250
@@ -172,8 +182,11 @@ set hold_margin          0.05
 # their diodes and rerouted nets took 0.017 ns from the worst core_clk path
 # of release-1.0 (+0.011 ns into them, -0.006 ns after), with no repair
 # behind them. The earlier repairs keep no margin, since later stages repair
-# again.
-set antenna_setup_margin 0.05
+# again. The margin is 0.10 ns, so that the outputs keep release 1.0's
+# +0.067 ns: with 0.05 ns, run tree2 left egress_data[1] at +0.057 ns; on
+# tree2's 5_15_eco_twin.odb (trial trD, 4 threads) 0.10 ns sized 8 cells and
+# took the worst output from +0.049 to +0.064 ns.
+set antenna_setup_margin 0.10
 # A wider shift margin would pad every chain link that is near zero: 0.2 ns
 # put in 6,086 hold buffers.
 set shift_hold_margin    0.05

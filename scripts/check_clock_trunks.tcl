@@ -14,8 +14,8 @@ set tech  [ord::get_db_tech]
 # =============================================================================
 # Each trunk is the pad's core-side net and the net behind the pad buffer,
 # up to the first buffer level: the tree builder's buffers (clkbuf_*), the
-# flow's port and SRAM clock buffers, and the delay buffers that the clock
-# ECO puts ahead of port clock buffers (ingress_ and transmit_clock_delay_).
+# flow's port and SRAM clock buffers, and the delay buffers that the tree
+# stage puts ahead of port clock buffers (ingress_ and transmit_clock_delay_).
 # A repair buffer on the way continues the trunk.
 proc first_level {inst} {
   return [expr {![string match sg13g2_buf_* [[$inst getMaster] getName]]
