@@ -339,11 +339,11 @@ puts "Line port buffers: [llength $port_buffers], [llength $far_buffers] behind 
 # (placement estimates, slow corner), and the egress registers 0.516 ns.
 # Stage 5_10 balanced them after the route until run tree2; the same three
 # changes are made here, so that every later repair sees the balanced tree:
-# - a tree level whose parent net can take its loads within the fanout
-#   limit is removed, in the register tree and in the tree of the clock
-#   gates, which holds two thirds of the line registers behind it (trial
-#   trC, register tree alone: mean 1.719 ns, egress registers 0.493 ns
-#   ahead of it);
+# - a tree level below the trunk's own loads whose parent net can take its
+#   loads within the fanout limit is removed, in the register tree and in
+#   the tree of the clock gates, which holds two thirds of the line
+#   registers behind it (trial trC, register tree alone: mean 1.719 ns,
+#   egress registers 0.493 ns ahead of it);
 # - each ingress port buffer takes a delay cell ahead of it;
 # - a fabric transmit port buffer on the trunk itself takes a small buffer
 #   ahead of it (those behind the line repeater are late enough).
@@ -357,9 +357,18 @@ proc input_loads {net} {
   return $loads
 }
 
+# The first level on the trunk stays: its loads are the port clocks' and
+# the tree roots', and the trunk keeps the fanout limit (trial trC2, which
+# also took the roots off, left the pad buffer with ten loads).
 proc collapse_levels {net} {
   set removed 0
-  set pending [input_loads $net]
+  set pending {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend pending {*}[input_loads [[$inst findITerm X] getNet]]
+    }
+  }
   while {[llength $pending]} {
     set pending [lassign $pending iterm]
     set inst [$iterm getInst]
