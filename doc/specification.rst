@@ -657,19 +657,20 @@ The line clock is balanced at the tree, for the port register spread of
 section 4.2, where stage 5_10 balanced it after the route until run tree2.
 The tree builder's binary top levels of the line register tree and of the
 tree of the line clock gates, behind which two thirds of the line registers
-hang, are removed where the parent net can take the loads (five buffers on
-trial trC2, ``runs/tree3.rst``), each ingress port buffer takes a delay cell
-ahead of it, and the fabric transmit port buffer on the trunk a small
-buffer. The egress repeaters stand a tenth of the way back toward the pad
-buffer, which shortens the trunk's longest wire. On trial trC2's tree
-(placement estimates, slow corner) the line mean is 1.594 ns and the
-ingress, egress and fabric transmit registers lie 0.047, 0.338 and 0.434 ns
-from it, against 0.763, 0.516 and 0.621 ns on run trB's tree without these
-changes. Buffers whose clock pins are slow on placement estimates because
-their loads are far are moved or twinned at the tree too (five moves and
-four twins on trC2, largest clock pin slew 188 ps at the slow corner
-against 366 ps), where stages 5_10, 5_12 and 5_15 did it after the route;
-those stages keep their rules for what only the routed wires show.
+hang, are removed below the trunk's own loads where the parent net can take
+the loads (five buffers, ``runs/tree3.rst``), each ingress port buffer takes
+a delay cell ahead of it, and the fabric transmit port buffer on the trunk a
+small buffer. The egress repeaters stand a tenth of the way back toward the
+pad buffer, which shortens the trunk's longest wire. On the tree stage of
+the release 1.1 run (placement estimates, slow corner, the sign-off's
+arrival) the line mean is 1.645 ns and the ingress, egress and fabric
+transmit registers lie 0.021, 0.447 and 0.421 ns from it, against 0.763,
+0.516 and 0.621 ns on run trB's tree without these changes. Buffers whose
+clock pins are slow on placement estimates because their loads are far are
+moved or twinned at the tree too (five moves and four twins, largest clock
+pin slew 188 ps at the slow corner against 366 ps), where stages 5_10, 5_12
+and 5_15 did it after the route; those stages keep their rules for what
+only the routed wires show.
 
 5 Resets
 ========

@@ -243,3 +243,23 @@ The gated leaves are now split to a 120 um span and the twins keep their
 parent within the fanout limit; those two misses stand in
 ``signoff/pending`` until a whole run of the fix. Release 1.0 stays the
 hand-off.
+
+12 Clock ECO changes at the tree, tree3
+=======================================
+
+The clock changes that the route's ECO stages made until run tree2 were
+moved into the tree stage (``runs/tree3.rst``): the line clock balance of
+stage 5_10 (tree levels below the trunk, a delay cell ahead of each ingress
+port buffer, a buffer ahead of the fabric transmit port buffer on the
+trunk), and the moves and twins of clock buffers with far loads of stages
+5_10, 5_12 and 5_15, judged on placement estimates. The egress repeaters
+stand a tenth of the way back toward the pad buffer, and stage 5_16's sizing
+keeps 0.10 ns of setup margin for the outputs. On trB's placement the tree
+stage then put the ingress, egress and fabric transmit registers 0.021,
+0.447 and 0.421 ns from the line mean (0.763, 0.516 and 0.621 ns before),
+with a largest clock pin slew of 188 ps at the slow corner (366 ps before)
+and 9.08 mW of clock power on placement estimates. Two whole runs were
+stopped: one of ``613adee`` in stage 5_11, to start one of ``5ab86d8``, and
+that one in the detailed route, when its global route showed the line pad
+buffer with ten loads. Commit ``0c1d63e`` keeps the trunk's own loads, and
+its whole run is the release candidate.

@@ -389,6 +389,20 @@ each run that decided something, with the record that explains it.
      - -
      - -
      - tree2.rst
+   * - tree3 trials (trC, trC2, trD)
+     - 2026-12-26
+     - ``cts.tcl`` with the line clock balance and far-load moves on trB's
+       ``3_3_place.odb`` (trC, trC2); stage 5_16 at a 0.10 ns margin on
+       tree2's ``5_15_eco_twin.odb`` (trD)
+     - global route at 4 and 6 threads (trC, trC2); 5_16 at 4 (trD)
+     - +0.184 / -0.009 / +3.487 (trC), +0.281 / +0.052 / +3.566 (trC2),
+       global route
+     - -0.009 (trC)
+     - +0.044 (trC), +0.045 (trC2)
+     - 0
+     - -
+     - -
+     - tree3.rst
 
 The placement runs reach 53% utilization, the clock tree 55% and the
 routed runs 56%. Stages up to the clock tree ran at 5 threads and the later
