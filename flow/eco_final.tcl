@@ -105,10 +105,22 @@ foreach line [split $text "\n"] {
   }
   set net [$output getNet]
   set loads {}
+  set diodes 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads [list $iterm {*}[$iterm getAvgXY]]
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      } else {
+        lappend loads [list $iterm {*}[$iterm getAvgXY]]
+      }
     }
+  }
+  # An antenna diode is no load of the sign-off's fanout item, as in stage
+  # 5_7: counted, it made this stage split the line pad buffer (eight loads
+  # and a diode) in the whole run of 0c1d63e.
+  if {[llength $loads] <= $fanout_limit} {
+    puts "Fanout: $inst_name has [llength $loads] loads and $diodes antenna diodes, left as it is"
+    continue
   }
   set xs [lmap load $loads {lindex $load 2}]
   set ys [lmap load $loads {lindex $load 3}]
