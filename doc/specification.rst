@@ -1387,6 +1387,16 @@ their run records, and timing is at the slow corner.
        8.77 mW, power 71.06 mW, DRC clean, LVS 26 of 26; netlist checks 3
        of 3, own checks 0 of 5 failed, views 0 of 6 failed. The fix is
        judged at the global route only (run trB)
+   * - line clock balance and far clock loads at the tree: one ``make
+       signoff`` of ``0c1d63e`` from a clean checkout at 14 threads,
+       continued from stage 5_9 on ``e1ed30d`` (``runs/tree3.rst``)
+     - ``make signoff``
+     - tree3
+     - tree stage: ingress, egress and fabric transmit registers 0.021,
+       0.447 and 0.421 ns from the line mean, largest clock pin slew 188 ps
+       (placement estimates, slow), 9.08 mW; global route without overflow;
+       ``line_clk`` setup +0.075 ns on the extraction of stages 5_4 to
+       5_9. Not yet at sign-off at this record
    * - supply electromigration
      - ``make check-supply-em``
      - release12, settle1, release-1.0 (release6 to release11 at 0.868)

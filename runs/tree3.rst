@@ -279,3 +279,67 @@ estimates, slow corner):
 Its global route has no overflow (3,985,581 um of wire); setup reads
 +0.074 ns on ``core_clk`` and -0.001 ns on ``line_clk`` (one endpoint), hold
 +0.045 ns.
+
+Stage 5_7 left the line pad buffer as it was (eight loads and one antenna
+diode), but stage 5_9, whose own fanout split still counted the diode,
+split it: 5 of its 9 loads went to a twin at their centre, driven from the
+pad's own net. The run was stopped at 01:52 in stage 5_9. Commit
+``e1ed30d`` makes 5_9 count loads as 5_7 does, and the same clone, pulled
+to ``e1ed30d``, was started again at 01:53 with the same command; ``make``
+kept the databases up to ``5_8_eco_fix.odb``, because no input of those
+stages changed, and redid 5_9 and everything after it. A clean run of
+``e1ed30d`` at 14 threads reads the same stage inputs up to 5_8, so it
+would give the same databases there, as release 1.0 gave release12's; that
+was not run.
+
+The extraction that each ECO stage reads first gives this run's figures
+(slow corner for setup, worst of both corners for hold, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, minutes
+     - core_clk setup
+     - line_clk setup
+     - hold
+     - Changes
+   * - 5_3, 18.6
+     - -0.814 (58 endpoints)
+     - -0.039 (2)
+     - -0.043
+     - 9 cells sized up, 18 buffers from ``repair_design``, 91 delay cells,
+       12 diodes; SRAM clock trim (one delay cell ahead of a tap buffer,
+       11 tap buffers judged); 2 port clock buffers and the twin of
+       ``port_clock_buffer_3`` from ``sg13g2_buf_8`` to ``sg13g2_buf_16``
+   * - 5_4, 8.1
+     - +0.037
+     - +0.075
+     - +0.025
+     - 6 drivers to their largest size, 3 buffers from ``repair_design``,
+       SRAM clock trim
+   * - 5_5, 8.1
+     - +0.081
+     - +0.099
+     - +0.024
+     - 33 delay cells
+   * - 5_6, 7.8
+     - +0.025
+     - +0.075
+     - +0.025
+     - 2 drivers to their largest size
+   * - 5_7, 8.7
+     - +0.027
+     - +0.075
+     - +0.023
+     - none (the line pad buffer left, its ninth load a diode)
+   * - 5_8, 9.2
+     - +0.027
+     - +0.075
+     - +0.023
+     - 22 drivers buffered for slew and load, 5 shift delay cells
+
+The stages from 5_9 on had not ended at this record. After 5_4 the SRAM
+trim left the clock pins of ``ingress_context_0`` and ``ingress_context_1``
+0.115 ns off the 0.9 ns advance that it aims at, at the edge of the 0.8 to
+1.0 ns window of the own clock target check, which reads the final
+database.

@@ -29,7 +29,7 @@ figure, with the run and commit that gave it.
 | Paths carried at full load | 336 VT1.5, 252 VC-12 | 336 (`FIGURE carried_paths`), 252 | release-1.0, bench runs `workload` and `vc12` | ae3feb2 |
 | Bench runs | all pass | 5 of 5 pass | release-1.0 | ae3feb2 |
 | Bench time | reported | 63 s for the five runs | release-1.0 | ae3feb2 |
-| CI run | aims at 20 minutes | 13 min 51 s (`ci: 3 passed, 0 failed`) | `.ci/run` on a clean clone with an empty HOME | 3cf479f |
+| CI run | aims at 20 minutes | 18 min 30 s (`ci: 3 passed, 0 failed`), beside the flow's whole run | `.ci/run` on a clean clone with an empty HOME | 0c1d63e |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | release-1.0 | ae3feb2 |
 | Line and branch coverage | 90% | 97.9%, 96.8% | release-1.0 | ae3feb2 |
 | Murphi models | no error in 5 min | link 3,575,904 states in 57 s, pipeline 3,391,008 states in 42 s | `make model` | fdb86c2 |
@@ -137,11 +137,20 @@ the hand-off. The RTL is frozen at commit `8deb38d`.
   (4 pins) and clock pin slew (235.2 ps at the typical corner), both from
   far-spread gated leaves; they stand in `signoff/pending`. The fix (gated
   leaves split to a 120 um span, twins kept within the fanout limit) is in
-  the flow and has not yet run whole, so release 1.1 is not made.
+  the flow.
+* The line clock balance of stage 5_10 and the moves and twins of clock
+  buffers with far loads are now made at the tree stage, and the egress
+  repeaters moved toward the pad buffer (`runs/tree3.rst`). On the tree
+  stage of their whole run the line port registers lie within 0.447 ns of
+  the line mean and the largest clock pin slew is 188 ps (placement
+  estimates, slow corner). That run (commit `0c1d63e`, continued from stage
+  5_9 on `e1ed30d`) had not reached sign-off at this record, so release 1.1
+  is not made.
 * Open: the trunks' vias are the router's single-cut vias, not sized to the
-  trunk rule; the line clock balance and far-load moves of stage 5_10 and the
-  clock twins of 5_12 and 5_15 are still post-route ECO stages. The liveness
-  proof of the link model with two data paths has not been run.
+  trunk rule; stages 5_10, 5_12 and 5_15 keep their far-load rules for the
+  routed wires, and whether they still change anything is read from that
+  run. The liveness proof of the link model with two data paths has not
+  been run.
 
 The run history is in `runs/history.rst` and the run table in
 `runs/runs.rst`.
