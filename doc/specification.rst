@@ -1676,5 +1676,8 @@ The flow was changed at the causes that the table names, as listed below.
   the same rules kept in those stages for the routed wires (section 4.6).
   Stage 5_7 no longer counts antenna diodes as fanout, as sign-off does not.
   The sizing repair of 5_16 keeps 0.10 ns of setup margin, for the outputs'
-  +0.067 ns of release 1.0. Whether 5_12 and 5_15 then change anything is
-  read from the next whole run.
+  +0.067 ns of release 1.0. In the whole run of ``0c1d63e`` (continued from
+  5_9 on ``e1ed30d``, ``runs/tree3.rst`` section 6) stage 5_10 moved no clock
+  buffer, 5_7, 5_9, 5_11 and 5_15 changed nothing, and 5_12 made one clock
+  twin; the stages are kept until that run has reached sign-off, and the
+  table of 13.1, which gives release11, is to be replaced by that run's.

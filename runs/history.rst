@@ -262,4 +262,8 @@ and 9.08 mW of clock power on placement estimates. Two whole runs were
 stopped: one of ``613adee`` in stage 5_11, to start one of ``5ab86d8``, and
 that one in the detailed route, when its global route showed the line pad
 buffer with ten loads. Commit ``0c1d63e`` keeps the trunk's own loads, and
-its whole run is the release candidate.
+its whole run started at 23:39. Its stage 5_9 split the line pad buffer
+for an antenna diode; 5_9 now counts loads as 5_7 does (``e1ed30d``), and
+the run was continued from 5_9. There stage 5_10 moved no clock buffer,
+5_15 made no twin, and 5_16's sizing left the worst path at +0.101 ns ahead
+of its antenna rounds. It had not reached sign-off at this record.

@@ -337,8 +337,50 @@ The extraction that each ECO stage reads first gives this run's figures
      - +0.075
      - +0.023
      - 22 drivers buffered for slew and load, 5 shift delay cells
+   * - 5_9, 16.0 (the restart included)
+     - +0.032
+     - +0.075
+     - +0.023
+     - none (the line pad buffer left as in 5_7)
+   * - 5_10, 7.9
+     - +0.032
+     - +0.075
+     - +0.023
+     - no clock buffer moved; 4 side-load buffers on fabric transmit
+       registers
+   * - 5_11, 8.3
+     - +0.032
+     - +0.075
+     - +0.023
+     - none
+   * - 5_12, 7.3
+     - +0.032
+     - +0.075
+     - +0.023
+     - 17 load split buffers, 1 clock twin (of
+       ``clkbuf_leaf_26_core_clk_core_twin``, 2 loads at 75 um), no output
+       register resized
 
-The stages from 5_9 on had not ended at this record. After 5_4 the SRAM
+On the extraction that stage 5_10 read, the ingress, egress and fabric
+transmit registers lie 0.051, 0.440 and 0.282 ns from the line mean of
+1.703 ns (late arrivals, three corners loaded), and the egress registers
+are clocked 1.265 ns after the ``line_clk`` edge. The stage that balanced
+the line clock and moved far-load buffers after the route until run tree2
+moved none here, and 5_11, which repaired the hold that those changes
+cost, changed nothing.
+
+Stage 5_13 (7.3 min) put in 7 delay cells, on an extraction that read
+``core_clk`` +0.032, ``line_clk`` +0.055 and hold +0.023 ns. Stage 5_15
+(6.3 min) found no clock pin over its 140 ps at the typical corner and
+changed nothing: its database has the same size as 5_13's, and it made no
+twin. Stage 5_16 found five endpoints under its 0.10 ns setup margin (the
+worst ``lookup_address``, +0.032 ns), sized five cells up, and left the
+worst at +0.101 ns (``egress_data[1]``) before its antenna rounds (48
+diodes in the first). 5_16 had not ended, and 5_17, 5_18, the final stage
+and the sign-off had not run, at this record (02:53 UTC), so whether the
+run closes fanout, clock pin slew and the output target is not known yet.
+Stage 5_15 is kept until the whole run shows whether it changes anything
+at the final extraction too. After 5_4 the SRAM
 trim left the clock pins of ``ingress_context_0`` and ``ingress_context_1``
 0.115 ns off the 0.9 ns advance that it aims at, at the edge of the 0.8 to
 1.0 ns window of the own clock target check, which reads the final
