@@ -377,7 +377,7 @@ twin. Stage 5_16 found five endpoints under its 0.10 ns setup margin (the
 worst ``lookup_address``, +0.032 ns), sized five cells up, and left the
 worst at +0.101 ns (``egress_data[1]``) before its antenna rounds (48
 diodes in the first). 5_16 had not ended, and 5_17, 5_18, the final stage
-and the sign-off had not run, at this record (02:53 UTC), so whether the
+and the sign-off had not run, at this record (02:52 UTC), so whether the
 run closes fanout, clock pin slew and the output target is not known yet.
 Stage 5_15 is kept until the whole run shows whether it changes anything
 at the final extraction too. After 5_4 the SRAM
