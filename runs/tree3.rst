@@ -376,9 +376,13 @@ changed nothing: its database has the same size as 5_13's, and it made no
 twin. Stage 5_16 found five endpoints under its 0.10 ns setup margin (the
 worst ``lookup_address``, +0.032 ns), sized five cells up, and left the
 worst at +0.101 ns (``egress_data[1]``) before its antenna rounds (48
-diodes in the first). 5_16 had not ended, and 5_17, 5_18, the final stage
-and the sign-off had not run, at this record (02:52 UTC), so whether the
-run closes fanout, clock pin slew and the output target is not known yet.
+diodes in the first). The extraction that stage 5_17 read after 5_16's
+antenna rounds gives ``core_clk`` +0.153, ``line_clk`` +0.065 and hold
++0.025 ns: the antenna rounds took 0.036 ns from the ``line_clk`` paths
+after the sizing, and that group, where the outputs are, stood 0.002 ns
+under release 1.0's +0.067 ns. 5_17, 5_18, the final stage and the
+sign-off had not ended at this record (03:10 UTC), so whether the run
+closes fanout, clock pin slew and the output target is not known yet.
 Stage 5_15 is kept until the whole run shows whether it changes anything
 at the final extraction too. After 5_4 the SRAM
 trim left the clock pins of ``ingress_context_0`` and ``ingress_context_1``
