@@ -156,9 +156,9 @@ Reset             Minimum      Own clock cycles    Effect at the ports
 ================  ===========  ==================  ========================================================
 
 Credit pulses are not counted while the line or fabric reset is asserted,
-nor in the first 16 fabric cycles after its release, so the fabric must
-return its whole credit pool, one credit per free buffer, from the
-seventeenth cycle on. Apart from the waits in the table, every port takes
+nor in the first 23 fabric cycles (296 ns) after the later release, so the
+fabric must return its whole credit pool, one credit per free buffer, from
+the twenty-fourth cycle on. Apart from the waits in the table, every port takes
 transfers again within 200 ns of the last release. The interface document,
 section 9, gives the outcome of a transfer in the first cycle after each
 release.
@@ -170,7 +170,7 @@ At power-up the sequence below applies.
 #. Start all three clocks, and keep each reset low with the clocks running
    for at least its minimum length.
 #. Release the resets in any order.
-#. From 16 ``fabric_clk`` cycles (206 ns) after the later of the
+#. From 23 ``fabric_clk`` cycles (296 ns) after the later of the
    ``line_rst_n`` and ``fabric_rst_n`` releases, let the fabric return its
    credit pool. The same applies after any later reset of either domain.
 #. Set ``sts_mode`` by a control cell if any STS-1 carries VC-12. Both
@@ -337,7 +337,7 @@ Pin               Dir    Use
 ``bist_fail``     out    cleared at the start, 1 at the end if a macro failed
 ================  =====  ===================================================
 
-A run takes 13,318 core cycles (114.2 us) from the fall of ``bist_done`` to
+A run takes 13,319 core cycles (114.2 us) from the fall of ``bist_done`` to
 its rise, and the contexts are cleared in the 512 core cycles after it.
 ``bist_done`` and ``bist_fail`` hold until the next start and are read as
 levels, because their 4 mA pads take about 10 ns into 10 pF. A run can also

@@ -139,7 +139,9 @@ stuff. The other 84 columns are VT columns, numbered
 H4 bits [1:0] in frame ``f`` give the VT superframe phase of frame ``f+1``
 (0 for V1, 1 for V2, 2 for V3, 3 for V4). An STS-1's phase becomes valid when
 the H4 of frame ``f+1`` equals the H4 of frame ``f`` plus 1 modulo 4, and until
-then all its paths are treated as LOP-V. The egress sends H4 in the same
+then all its paths are treated as LOP-V. An H4 that does not follow the H4
+before it makes the phase invalid from the next J1, until two consecutive H4
+values count up again. The egress sends H4 in the same
 way (section 3.6).
 
 The table below gives the mapping of VT columns to tributaries.
@@ -219,7 +221,9 @@ data bytes apart.
 3.5 Ingress pointer interpretation
 ----------------------------------
 
-Each path is interpreted at its V2 slot, with V1 kept from the frame before.
+Each path is interpreted at its V2 slot, with V1 kept from the frame before
+(the last V1 received, also across a realignment of the STS-1, and 0 after a
+core reset).
 Its state is NORM, AIS or LOP, and it starts in LOP after a core reset and
 whenever its STS-1's phase is not valid. A normal pointer has NDF normal (3
 of 4 bits), the size of the STS-1's mode and a value in range (0 to 103, or 0
@@ -229,7 +233,8 @@ to 139). The rules are listed below in the order in which they are checked.
    state.
 #. NDF enabled with the right size and a value in range is accepted at once
    from any state, and V5 is relocated.
-#. In NORM, with no adjustment in the two superframes before, NDF normal,
+#. In NORM, with no adjustment (an accepted NDF, increment, decrement or new
+   pointer, rules 2, 3, 4 and 6) in the two superframes before, NDF normal,
    the right size, at least 3 of the 5 I bits inverted against the current
    pointer and at most 1 D bit inverted, slot 2S+1 of this superframe
    carries no data (positive justification) and the pointer is increased
@@ -344,7 +349,8 @@ Byte    Content
 1       [2:0] sequence of the described data cell, [3] V5 is in that cell,
         [4] AIS-V, [5] LOP-V, [6] VC-12, [7] 0
 2       first slot of the described window (0 to 107, or 0 to 143)
-3       index of V5 among the valid bytes of that cell (0 to 15), when [3] is 1
+3       index of V5 among the valid bytes of that cell (0 to 15) when [3] is 1,
+        otherwise any value
 4       justification in that window: 0 none, 1 positive, 2 negative
 ======  =====================================================================
 
@@ -370,7 +376,9 @@ cell follows when the window closes. In a superframe with a justification
 the relocation is described at the window end instead. A path that leaves
 service after such an early description, before its window closes, skips
 that window's sequence number, so the far end counts one lost cell and does
-not apply the description to the next window.
+not apply the description to the next window. A window described early is
+described again when it closes if the path's last payload was dropped or the
+transmit FIFO was flushed meanwhile.
 
 A path sends a structure cell with its alarm at the byte at which it enters
 LOP or AIS, and again in rotation at its V2 slot while it stays there. Such a
@@ -391,15 +399,15 @@ response cell, also on path 511 with sequence 0, and the responses leave in
 the order of the control cells. The payloads are given below, with unused
 bytes at 0.
 
-======  ============================================  ==============================================
+======  ============================================  ===================================================
 Byte    Control cell                                  Response cell
-======  ============================================  ==============================================
+======  ============================================  ===================================================
 0       opcode: 0x01 write, 0x02 read                 opcode with bit 7 set
 1       register address                              register address
-2..5    write data, big-endian                        data read, or data written, big-endian
+2..5    write data, big-endian                        data read, or the 32 bits of the write as received
 6       tag                                           tag
 7       0                                             status: 0 ok, 1 bad address or opcode
-======  ============================================  ==============================================
+======  ============================================  ===================================================
 
 A cell on path 511 with a sequence other than 0 is discarded without a
 response and without a count.
@@ -407,7 +415,9 @@ response and without a count.
 A control cell is taken only when the control unit can execute it. Until
 then it waits, and no further cell is read from ``fabric_rx_fifo``, so every
 control cell gets exactly one response. A response waits for a credit like
-any other cell. During a long credit stall the received cells therefore
+any other cell. The fabric sends a control cell only after the response to
+the previous one has arrived, because a control cell that waits holds up
+``fabric_rx_fifo``. During a long credit stall the received cells therefore
 back up in ``fabric_rx_fifo``, and cells that find it full are dropped and
 counted (section 5.1).
 
@@ -469,8 +479,8 @@ by returning one credit per free cell buffer that it holds for this chip
 buffer empties. A cell that the fabric is still receiving at the release
 counts as holding a buffer, because returning a credit for it as well would
 leave the chip one credit too many. Credit pulses during either reset and in
-the first 16 ``fabric_clk`` cycles (206 ns) after its release are lost, so
-the fabric must return its pool from the seventeenth cycle on. A core reset
+the first 23 ``fabric_clk`` cycles (296 ns) after the later release are lost,
+so the fabric must return its pool from the twenty-fourth cycle on. A core reset
 does not touch the credit count.
 
 6 Egress reassembly
@@ -513,8 +523,9 @@ around 16.
 The pointer and any justification of a superframe are decided at its V1
 slot. The pointer is the offset of V5 from the slot after V2, which places V5
 exactly. It is sent with NDF (1001) after a restart, after AIS-V, and when V5
-has been relocated. Otherwise the depth (write pointer minus read pointer,
-0 to 32) decides. Above 20 it sends a negative justification (D bits
+has been relocated. Otherwise the mean depth decides, which is the depth
+(write pointer minus read pointer) that the path's last data cell left when
+it landed, less 8. Above 20 it sends a negative justification (D bits
 inverted, V3 carries data, pointer decreased by one from the next
 superframe), below 12 a positive one (I bits inverted, slot 2S+1 carries no
 data, pointer increased by one). After a justification or NDF the next
@@ -540,8 +551,9 @@ ones in every slot up to its next V1, even when a cell starts it again
 meanwhile. V2 still completes the pointer word that V1 began, so a pointer
 word is never torn. The path keeps reading its store unseen, so its read
 count stays right, and its next V1 carries the pointer with NDF. A path
-that enters service, after its first structure and data cells, therefore
-starts sending at the next V1. After an underflow or a disable the path
+that enters service, after its first structure and data cells, starts
+sending at the first V1 after one of its own byte slots that follows the
+landing of its first data cell. After an underflow or a disable the path
 stays in AIS-V until its next data cell restarts the store.
 
 7 Registers
@@ -600,7 +612,7 @@ of ``bist_control``. A start during a run is ignored. A run tests every macro
 with March C-, through port A of every macro and again through port B of the
 two-port macros, and then with a masked-write pass. The masked pass writes 0,
 writes ones under the bit mask 0x5555..., reads every word and expects
-0x5555..., then repeats with the mask 0xAAAA.... A run takes 13,318 core
+0x5555..., then repeats with the mask 0xAAAA.... A run takes 13,319 core
 cycles (about 114.2 us) from the fall of ``bist_done`` to its rise, and the
 contexts are cleared in the 512 core cycles after it.
 
@@ -618,7 +630,8 @@ No traffic is carried during a run. Ingress bytes are dropped, the cell
 queue is emptied, and the egress bus sends idle bytes (all 0, ``parity`` 1)
 and then resumes its frame where it stopped. Received cells wait in
 ``fabric_rx_fifo``, and cells that find it full are dropped and counted, so the
-fabric should send only control cells during a run. After the run the paths
+fabric should send only control cells during a run. Control cells are
+executed during the run, and ``bist_control`` then reads done 0. After the run the paths
 restart as after a core reset, while the registers, counters and STS-1
 alignment are kept.
 
@@ -654,7 +667,8 @@ takes transfers again.
    * - ingress bus
      - ``line_rst_n``
      - dropped, and bytes are used again from the first frame start
-       (``c1j1`` with ``spe`` at 0) after the release
+       (``c1j1`` with ``spe`` at 0) after the release. The bytes received in
+       the last 16 line cycles before the assertion may be used or lost
    * - ingress bus
      - ``core_rst_n``
      - dropped, and bytes are used again once the contexts are cleared,
@@ -675,20 +689,24 @@ takes transfers again.
        full meanwhile are dropped and counted in ``fabric_rx_errors``
    * - ``fabric_rx_credit``
      - ``line_rst_n`` or ``fabric_rst_n``
-     - not counted, nor any pulse in the first 16 fabric cycles
+     - not counted, nor any pulse in the first 23 fabric cycles after the
+       later release
 
 Apart from the waits given in the table, every port takes transfers again
 within 200 ns of the last release.
 
 A frame start that does not come exactly 9,720 bytes after the previous one
-shows that ingress bytes were lost, as in a line reset. Every STS-1 then
+shows that ingress bytes were lost, as in a line reset. Until that frame
+start the bytes are demapped at the positions where they arrive, so paths
+can fall to LOP earlier by the pointer and H4 rules. Every STS-1 then
 loses its alignment and keeps only its superframe count, and its paths drop
 to LOP. Each STS-1 aligns again at its next J1 and two consecutive H4 values
 (section 3.2), and each path returns to NORM with an NDF or three identical
 pointers (section 3.5). A line reset also flushes ``fabric_tx_fifo``, which
 can take a structure cell with it. A data cell that has not reached the FIFO
-when the flush starts is dropped without a count, and every path describes its next window
-in a structure cell (section 4.3).
+when the flush starts is dropped without a count, and every path describes
+its next window in a structure cell, and a path in LOP or AIS sends its
+alarm cell (section 4.3).
 
 After a core reset the egress bus sends idle
 bytes until the contexts are cleared and then starts a frame at row 0, and
@@ -764,7 +782,8 @@ changed STS-1 whose V5 position or read count does not fit the new VT size
 is stopped from its next byte (section 6.3). A write to ``enable`` takes
 effect at the next byte of each path. A path that loses ingress enable drops
 its open window and sends nothing, and when it comes back it joins at the
-next window and describes V5 again. A path that loses egress enable is sent
+next window and describes V5 again. Alarm cells that fall due while ingress
+enable is clear are sent once it is set again. A path that loses egress enable is sent
 as AIS-V from its next byte and resumes with NDF after its next data cell.
 A counter event in
 the same cycle as the read that clears the counter is kept, so the read

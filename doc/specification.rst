@@ -294,12 +294,16 @@ aborted, which takes the FIFO's write pointer back to the last commit, so
 its entries are never published. Such drops cross to the core as toggles of
 one signal. The port also counts credit pulses in a Gray count.
 
-Credit pulses are not counted during a reset of either end of the count, nor
-for 16 fabric cycles after its release, when the fabric may still be
-returning credits of the old pool. After a fabric reset the blank runs from
+Credit pulses are not counted during a reset of either end of the count,
+nor for a blank after it, when the fabric may still be returning credits of
+the old pool. After a fabric reset the blank runs for 16 fabric cycles from
 the local release, so it does not depend on the handshake round trip. A
 clear that is still raised when that round trip must be over comes from the
-line side, and the blank then runs for 10 cycles from its end. The open flag
+line side, and the blank then runs for 10 cycles from its end. A pulse is
+therefore counted from the seventeenth fabric cycle after the later release,
+or from the twentieth when ``line_rst_n`` is released two or more fabric
+cycles after ``fabric_rst_n``. The wait of 23 cycles (296 ns) that the
+interface document sets covers both cases. The open flag
 is registered together with the input flop, so the pulse of the last closed
 cycle is never counted.
 
@@ -856,7 +860,7 @@ the mask 0xAAAA.... It exists because March C- writes whole words and would
 never see a bit-mask fault, while the cell assembly RAM and the egress
 context depend on masked writes. The 18 march elements take 13,312 core
 cycles for all macros in parallel, and with the launch and check stages a
-run lasts 13,318 core cycles (about 114.2 us). The context sweep follows.
+run lasts 13,319 core cycles (about 114.2 us). The context sweep follows.
 The run is started by ``bist_start`` or a control cell, and the result
 appears on ``bist_done`` and ``bist_fail`` and in register ``bist_control``.
 Operation is specified in the interface document, section 8.
