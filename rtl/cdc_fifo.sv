@@ -125,14 +125,15 @@ module cdc_fifo #(
 
   // A clear requested by the read side can cut a transfer that the writer
   // has begun. The rest of it is dropped up to its commit or abort, so that
-  // the read side never sees the tail of a cell.
+  // the read side never sees the tail of a cell. A commit or abort that
+  // comes while the clear is still up ends the transfer as well.
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_discard <= 1'b0;
-    end else if (wr_clear) begin
-      wr_discard <= wr_discard | (wr_pointer != wr_committed);
     end else if (wr_close || wr_abort) begin
       wr_discard <= 1'b0;
+    end else if (wr_clear) begin
+      wr_discard <= wr_discard | (wr_pointer != wr_committed);
     end
   end
 
