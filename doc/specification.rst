@@ -564,6 +564,17 @@ Register banks with a common enable (FIFO entries, pipeline stages, queue
 entries, BIST) are gated by ``clock_gate``, which wraps ``sg13g2_slgcp_1``. Its
 test enable is ``scan_enable | test_mode``, so every gate is open in test.
 
+The read side of a clock-crossing FIFO can still be taking a cell from its
+entries while the write side's reset asserts. The entry that a write
+selects and the full flag therefore come only from flops without an
+asynchronous reset. These are the write pointers, which the clear zeroes
+from the first write clock edge of the reset, and the write side's copy of
+the read pointer. While the reset asserts, the write strobe can then enable
+only the entry at the write pointer, and only while that entry is free. A
+pointer cleared through asynchronous reset arcs would pass its decode
+through other entries on the way to zero, ahead of the fall of the write
+strobe.
+
 4.5 Timing exceptions
 ---------------------
 
@@ -1192,6 +1203,13 @@ their run records, and timing is at the slow corner.
      - after ``7eaadc1``
      - each fails its run (``pointer_events``, ``control_faults``,
        ``resets``)
+   * - ``cdc_fifo`` entry enables at a write-side reset whose handshake
+       request rises 0.1 to 3 ns after the FIFO's own flops are reset
+     - unit bench, ``make bench-fifo``
+     - 300 trials at depth 8 and at depth 32
+     - passes, no entry enabled other than the one at the write pointer or
+       while it holds an unread word, and every word of the cell being
+       read intact
    * - ``workload`` and ``vc12`` at ``CDC_FIFO_DEPTH`` 8 and 16
      - Verilator, ``make bench-depth``
      - after ``7eaadc1``

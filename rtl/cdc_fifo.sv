@@ -87,10 +87,15 @@ module cdc_fifo #(
   logic                wr_write;
   logic                wr_close;
   logic                wr_discard;
+  logic                wr_open;
 
+  // The read side can still be taking a cell from the entries while a
+  // write-side reset asserts, so the entry select and the full flag come
+  // only from flops without an asynchronous reset (this synchronizer and
+  // the write pointers, which the clear zeroes from the first edge).
   sync_cell #(.WIDTH(PTR_BITS)) rd_pointer_sync (
     .clk      (wr_clk),
-    .rst_n    (wr_rst_n),
+    .rst_n    (1'b1),
     .data_in  (rd_published_gray),
     .data_out (rd_gray_seen_wr)
   );
@@ -104,11 +109,8 @@ module cdc_fifo #(
 
   // An abort takes the write pointer back to the last commit, so the
   // entries of a bad cell are never published.
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      wr_pointer   <= '0;
-      wr_committed <= '0;
-    end else if (wr_clear) begin
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
       wr_pointer   <= '0;
       wr_committed <= '0;
     end else if (wr_abort) begin
@@ -123,6 +125,19 @@ module cdc_fifo #(
     end
   end
 
+  // A transfer is open from its first written entry to its commit or abort.
+  // A local reset closes it at once, so its clear never discards the first
+  // transfer after the reset.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_open <= 1'b0;
+    end else if (wr_clear || wr_close || wr_abort) begin
+      wr_open <= 1'b0;
+    end else if (wr_write) begin
+      wr_open <= 1'b1;
+    end
+  end
+
   // A clear requested by the read side can cut a transfer that the writer
   // has begun. The rest of it is dropped up to its commit or abort, so that
   // the read side never sees the tail of a cell. A commit or abort that
@@ -133,7 +148,7 @@ module cdc_fifo #(
     end else if (wr_close || wr_abort) begin
       wr_discard <= 1'b0;
     end else if (wr_clear) begin
-      wr_discard <= wr_discard | (wr_pointer != wr_committed);
+      wr_discard <= wr_discard | wr_open;
     end
   end
 
