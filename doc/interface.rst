@@ -459,7 +459,8 @@ detected by its sequence number, and a reordered cell is taken as a loss.
 ``fabric_rx_credit`` high in a ``fabric_clk`` cycle returns one cell credit, so
 a pulse held for several cycles returns as many credits. The transmit port
 starts a cell only while it holds at least one credit, and a cell uses one
-credit when it starts.
+credit when it starts. The chip holds up to 255 credits, so the fabric may
+keep a pool of at most 255 cell buffers for it.
 
 The credit count starts at zero after a reset of the line or of the fabric
 domain, at both of its ends. The fabric returns no credit while either reset

@@ -286,6 +286,11 @@ the FIFO is finished, and the FIFO discards its rest.
 in 9 consecutive cycles from flops placed at the pads, popping an entry
 after its second word. It reads the credit count through a two-stage
 synchronizer as a Gray count and keeps its own count of credits used.
+Both counts are 8 bits wide, so the port holds up to 255 credits, and the
+interface limits the fabric's pool to that. A pool only has to cover the
+credit round trip, and 255 cells last 29.5 us on the bus at one cell per
+9 cycles, so a fabric whose buffers come back within that time gets the
+full rate and a larger pool would add no throughput.
 
 ``fabric_rx_port`` captures the bus in flops at the pads, checks parity and
 framing, pairs the words into entries and commits a cell only after its

@@ -5,7 +5,7 @@ package vtsar_pkg;
 
   localparam int CELL_WORDS   = 9;
   localparam int CELL_ENTRIES = 5;
-  localparam int CREDIT_BITS  = 6;
+  localparam int CREDIT_BITS  = 8;
   localparam logic [8:0] CTRL_PATH  = 9'd511;
   localparam logic [2:0] STRUCT_SEQ = 3'd7;
   localparam logic [7:0] STRUCT_KIND = 8'h5A;
