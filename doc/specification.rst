@@ -126,7 +126,8 @@ next window before that, the payload is dropped and counted (register
 ``dropped_payloads``) instead of being overwritten, and its sequence number
 is skipped, so the far end sees a lost cell. A window that finds the queue
 full is dropped with its structure cell and counted in the same way. At
-full load payloads are dropped only while the fabric withholds credits.
+full load payloads are dropped only while the fabric withholds credits, and
+when aligned STS-1s justify together (below).
 After a drop the path describes its next window in a structure cell,
 because seven drops in a row would otherwise wrap the sequence number
 unseen.
@@ -142,10 +143,14 @@ superframe, relocations left to the window ends would come at up to 42
 cells a round for 16 rounds, more than the fabric takes, and many would
 wait a whole superframe. In a superframe with a justification the
 relocation is left to the window end, where the window is described anyway.
-Note that when every path of aligned STS-1s justifies in the same
-superframe, the windows that hold the justification carry two cells each for
-16 rounds, and the queue can fill. The few windows that then find it full
-are dropped and counted (an estimate from a queue model, not from the RTL).
+When every path justifies in the same superframe, the windows that hold
+the justification carry two cells each for 16 rounds. With the STS-1 frames
+at different phases (J1 up to three rows apart in the testbench) these
+windows spread over more rounds, and no payload is dropped at any FIFO
+depth. When the STS-1s are aligned as well, they ask for 42 cells a round
+for 16 rounds against the 37 that the fabric takes, the queue fills, and a
+few windows are dropped with their structure cells and counted (5 at depth
+32 and 9 at depth 8 in the testbench).
 
 1.5 Clock-crossing FIFO depth
 -----------------------------
@@ -167,12 +172,16 @@ depth within that range, for the reasons below.
   core cycle later and seen by the line side after at most 3 line cycles.
   This loop of 5 core and 3 line cycles (81 ns, 6.3 line cycles) is shorter
   than 8 entries, so the bus never runs dry.
-* ``fabric_tx_fifo`` carries two words per entry and publishes a cell one
-  entry per core cycle after its fifth entry is written. At depth 8 only one
-  cell and three entries fit, so the next cell is seen whole by the line side
-  about 12 to 13 line cycles after the current one started (estimate), and
-  the port sends at least 5.9 M cells/s against the 4.80 M cells/s needed.
-  From depth 16 on two cells fit and cells can go back to back.
+* ``fabric_tx_fifo`` carries two words per entry and publishes each entry
+  as it is written, because its writer never aborts and the port waits for
+  all five entries of a cell itself. At depth 8 only one cell and three
+  entries fit, so the last entry of the next cell waits for the pop after
+  the fourth word of the current one. The core sees that pop after at most
+  2 core cycles, writes the entry in the next and publishes it one cycle
+  later, and the line side sees it after at most 2 more line cycles, at
+  most 7.7 line cycles after the current cell started. The next cell can
+  therefore start in the tenth cycle, back to back, at every depth. From
+  depth 16 on two cells fit.
 * ``fabric_rx_fifo`` is written at most one entry every 2 fabric cycles and
   read one entry per core cycle. It takes entries as long as one is free,
   and a cell that finds it full is dropped and counted.

@@ -2,9 +2,10 @@
 // cdc_fifo.sv : Gray-pointer clock-crossing FIFO
 // -----------------------------------------------------------------------------
 module cdc_fifo #(
-  parameter  int WIDTH     = 8,
-  parameter  int DEPTH     = 16,
-  localparam int ADDR_BITS = (DEPTH == 8) ? 3 : (DEPTH == 16) ? 4 : 5
+  parameter  int WIDTH          = 8,
+  parameter  int DEPTH          = 16,
+  parameter  bit PUBLISH_WRITES = 1'b0,
+  localparam int ADDR_BITS      = (DEPTH == 8) ? 3 : (DEPTH == 16) ? 4 : 5
 ) (
   input  logic                 test_enable,
 
@@ -140,11 +141,23 @@ module cdc_fifo #(
   // so that it stays a Gray count although a commit can add a whole cell.
   // It has no asynchronous reset. A local reset freezes it, and it is zeroed
   // only once the read side is clear.
+  //
+  // A writer that never aborts may publish each entry as it is written
+  // (PUBLISH_WRITES), and its reader then waits for a whole cell itself.
+  // Waiting for the commit would add the five-cycle walk to every cell.
+  logic [PTR_BITS-1:0] wr_target;
+
+  if (PUBLISH_WRITES) begin : gen_publish_writes
+    assign wr_target = wr_pointer;
+  end else begin : gen_publish_commits
+    assign wr_target = wr_committed;
+  end
+
   always_ff @(posedge wr_clk) begin
     if (wr_zero) begin
       wr_published      <= '0;
       wr_published_gray <= '0;
-    end else if (!wr_clear && wr_published != wr_committed) begin
+    end else if (!wr_clear && wr_published != wr_target) begin
       wr_published      <= wr_published + 1'b1;
       wr_published_gray <= to_gray(wr_published + 1'b1);
     end

@@ -275,8 +275,9 @@ module vtsar_core
 
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(
-    .WIDTH (32),
-    .DEPTH (CDC_FIFO_DEPTH)
+    .WIDTH          (32),
+    .DEPTH          (CDC_FIFO_DEPTH),
+    .PUBLISH_WRITES (1'b1)
   ) fabric_tx_fifo (
     .test_enable (test_enable),
     .wr_clk      (core_clk),

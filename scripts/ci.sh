@@ -27,6 +27,7 @@ step() {
 }
 
 step function  signoff run signoff/vtsar_chip.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
+step justify   make --no-print-directory bench-justify
 step flow      make --no-print-directory flow-ci FLOW_THREADS=6
 step reports   make --no-print-directory report-cases
 
