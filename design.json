@@ -79,7 +79,8 @@
       "+test=pointer_events",
       "+test=control_faults",
       "+test=resets +seed=1",
-      "+test=receive_reset"
+      "+test=receive_reset",
+      "+test=credit_pools"
     ]
   },
   "spec": "doc/specification.rst",
