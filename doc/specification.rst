@@ -374,7 +374,7 @@ result   new word registered and written on port B to the own group only
 =======  ====================================================================
 
 The loop is three cycles from read to write-back, inside the four allowed.
-The cell group (write pointer, byte count, V5 position and index,
+The cell group (write pointer, byte count, V5 position,
 expected sequence, next window phase and justification, structure and alarm
 flags, restart and NDF requests) lies in ``egress_context_0`` and ``_1`` and
 is written only by cell operations. The line group (read pointer, read

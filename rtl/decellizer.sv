@@ -198,16 +198,16 @@ module decellizer
   logic        seen_ndf_ack;
   logic [2:0]  lost_pulses;
   logic        lost_any;
-  logic        relocated;
 
   logic [7:0]  flags_phase;
   logic        window_has_v;
   logic        window_has_v3;
   logic        window_has_stuff;
   logic [7:0]  window_next_phase;
-  logic [8:0]  v5_candidate;
   logic [4:0]  window_bytes;
+  logic [8:0]  v5_sum;
   logic [7:0]  v5_new;
+  logic        v5_shown;
   logic [8:0]  count_sum;
   logic [7:0]  count_new;
   logic [8:0]  restart_sum;
@@ -275,26 +275,22 @@ module decellizer
   end
 
   always_ff @(posedge clk) begin
-    if (state == LATCH && cell_result_valid)
-      v5_candidate <= {1'b0, result.cell_fields.write_count} + {5'd0, result.cell_fields.v5_index};
-  end
-
-  always_ff @(posedge clk) begin
     if (state == WINDOW_COUNT)
       window_bytes <= 5'd16
                     - {4'd0, window_has_v}
                     + {4'd0, (fields.window_justification == JUSTIFY_NEGATIVE) & window_has_v3}
                     - {4'd0, (fields.window_justification == JUSTIFY_POSITIVE) & window_has_stuff};
-    if (state == WINDOW_COUNT || state == SPAN_END) begin
-      if (v5_candidate >= {1'b0, vt_bytes})
-        v5_new <= 8'(v5_candidate - {1'b0, vt_bytes});
-      else
-        v5_new <= v5_candidate[7:0];
-    end
   end
 
   assign count_sum = {1'b0, fields.write_count} + {4'd0, window_bytes};
   assign count_new = (count_sum >= {1'b0, vt_bytes}) ? 8'(count_sum - {1'b0, vt_bytes}) : count_sum[7:0];
+
+  // A described V5 is placed when its structure cell is applied, from the
+  // count of the window's first byte, so that a V1 sent before the data cell
+  // lands already carries it
+  assign v5_sum   = {1'b0, fields.write_count} + {5'd0, structure_v5_index};
+  assign v5_new   = (v5_sum >= {1'b0, vt_bytes}) ? 8'(v5_sum - {1'b0, vt_bytes}) : v5_sum[7:0];
+  assign v5_shown = structure_flags[3] & ~alarm_new;
 
   // ---------------------------------------------------------------------------
   // Latched context checks
@@ -452,7 +448,6 @@ module decellizer
       processing_number      <= 1'b0;
       lost_pulses            <= 3'd0;
       lost_any               <= 1'b0;
-      relocated              <= 1'b0;
       vc12                   <= 1'b0;
     end else begin
       header_crc_error_event <= 1'b0;
@@ -492,8 +487,7 @@ module decellizer
         // Data cells wait for a structure cell. Lost windows are counted
         // before the cell's own window.
         LATCH: begin
-          lost_any  <= 1'b0;
-          relocated <= 1'b0;
+          lost_any <= 1'b0;
           if (!cell_result_valid)
             state <= LATCH;
           else if (!result.cell_fields.phase_valid) begin
@@ -511,11 +505,7 @@ module decellizer
 
         SPAN_END: state <= SPAN_INDEX;
 
-        SPAN_INDEX: begin
-          if (fields.v5_pending && fields.v5_valid && v5_new != fields.v5_position)
-            relocated <= 1'b1;
-          state <= SPAN_COUNT;
-        end
+        SPAN_INDEX: state <= SPAN_COUNT;
 
         SPAN_COUNT: begin
           lost_any <= 1'b1;
@@ -528,8 +518,6 @@ module decellizer
         WINDOW_COUNT: state <= WINDOW_UPDATE;
 
         WINDOW_UPDATE: begin
-          if (fields.v5_pending && fields.v5_valid && v5_new != fields.v5_position)
-            relocated <= 1'b1;
           if (is_structure)
             state <= APPLY;
           else
@@ -577,15 +565,7 @@ module decellizer
         seen_ndf_ack      <= result.line_fields.ndf_ack;
       end
 
-      // The first lost window places a described V5
-      SPAN_INDEX: begin
-        fields.window_justification <= JUSTIFY_NONE;
-        fields.v5_pending           <= 1'b0;
-        if (fields.v5_pending) begin
-          fields.v5_position <= v5_new;
-          fields.v5_valid    <= 1'b1;
-        end
-      end
+      SPAN_INDEX: fields.window_justification <= JUSTIFY_NONE;
 
       SPAN_COUNT: begin
         fields.write_count  <= (span_sum >= {1'b0, vt_bytes}) ? 8'(span_sum - {1'b0, vt_bytes}) : span_sum[7:0];
@@ -598,11 +578,6 @@ module decellizer
           fields.write_count          <= count_new;
           fields.window_phase         <= window_next_phase;
           fields.window_justification <= JUSTIFY_NONE;
-          fields.v5_pending           <= 1'b0;
-          if (fields.v5_pending) begin
-            fields.v5_position <= v5_new;
-            fields.v5_valid    <= 1'b1;
-          end
         end
       end
 
@@ -614,8 +589,6 @@ module decellizer
         fields.restart_due <= 1'b0;
         if (want_restart)
           fields.restart_request <= ~seen_restart_ack;
-        if (relocated)
-          fields.ndf_request <= ~seen_ndf_ack;
         fields.mean_depth <= (depth_after < 7'd8) ? 6'd0 : 6'(depth_after - 7'd8);
         store_start <= fields.write_pointer[4:0];
         store_count <= window_bytes;
@@ -626,15 +599,17 @@ module decellizer
         fields.window_phase         <= structure_phase;
         fields.window_justification <= structure_justification;
         fields.alarm                <= alarm_new;
-        fields.v5_pending           <= structure_flags[3] & ~alarm_new;
-        fields.v5_index             <= structure_v5_index;
         fields.phase_valid          <= 1'b1;
         if (alarm_new)
           fields.v5_valid <= 1'b0;
+        if (v5_shown) begin
+          fields.v5_position <= v5_new;
+          fields.v5_valid    <= 1'b1;
+          if (fields.v5_valid && v5_new != fields.v5_position)
+            fields.ndf_request <= ~seen_ndf_ack;
+        end
         if (lost_any && seen_running)
           fields.restart_due <= 1'b1;
-        if (relocated)
-          fields.ndf_request <= ~seen_ndf_ack;
       end
 
       default: ;

@@ -14,14 +14,12 @@ package egress_pkg;
   // A structure cell that shows lost cells leaves the restart to the next
   // data cell (restart_due), because the store restarts behind a landed cell.
   typedef struct packed {
-    logic [3:0]  spare;
+    logic [8:0]  spare;
     logic        restart_due;
     logic [5:0]  mean_depth;
     logic [7:0]  restart_count;
     logic        ndf_request;
     logic        restart_request;
-    logic [3:0]  v5_index;
-    logic        v5_pending;
     logic        alarm;
     logic        v5_valid;
     logic        phase_valid;
