@@ -198,6 +198,7 @@ module decellizer
   logic        seen_ndf_ack;
   logic [2:0]  lost_pulses;
   logic        lost_any;
+  logic        restart_pending;
 
   logic [7:0]  flags_phase;
   logic        window_has_v;
@@ -377,6 +378,7 @@ module decellizer
   assign restart_sum  = {1'b0, fields.write_count} + {1'b0, restart_offset};
   assign depth_after  = {1'b0, fields.write_pointer - seen_read_pointer} + {2'd0, window_bytes};
   assign overflow     = seen_running & (depth_after > 7'(STORE_BYTES));
+  assign restart_pending = fields.restart_request != seen_restart_ack;
   assign want_restart = (lost_any & seen_running)
                       | fields.restart_due
                       | overflow
@@ -608,7 +610,10 @@ module decellizer
           if (fields.v5_valid && v5_new != fields.v5_position)
             fields.ndf_request <= ~seen_ndf_ack;
         end
-        if (lost_any && seen_running)
+
+        // A restart asked for by a data cell but not yet taken leaves the
+        // path stopped, and must still be repeated behind the next data cell
+        if (lost_any && (seen_running || restart_pending))
           fields.restart_due <= 1'b1;
       end
 
