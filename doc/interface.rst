@@ -740,7 +740,10 @@ between a cell and the bytes around it is otherwise free.
 
 A byte read searches the store's pending cell writes, so a byte counted in
 the depth is always read with the data of its cell, even when the cell's
-write has not reached the macro yet.
+write has not reached the macro yet. A byte read issued before a cell
+operation never returns that cell's data. Where a cell that overflows the
+store overwrites a byte that such a read takes, the read returns the byte
+that the store held before the cell.
 
 11.3 Cell assembly
 ------------------

@@ -390,7 +390,10 @@ back only its own group.
 A cell's payload is rotated into a window of three store words at the offset
 of its first byte. The words drain into the bank in cycles that no byte read
 claims, and a byte read searches the words not yet written, so a byte is
-never read before the write of its cell lands.
+never read before the write of its cell lands. The byte operations issued in
+the three cycles ahead of the cell operation skip the new words in their
+search, and the first word waits one cycle, so that these operations read
+the bank as it was before the cell.
 
 2.8 Pointer generator and egress port
 -------------------------------------

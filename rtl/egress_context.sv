@@ -436,9 +436,24 @@ module egress_context
   logic [7:0]  store_lane_mask;
   logic [63:0] store_bit_mask;
 
+  // The byte reads issued in the three cycles ahead of a cell operation do
+  // not count its bytes in their depth, but a cell that overflows the store
+  // overwrites bytes that they still read. They reach the search in the
+  // three cycles after the store write and skip its words there, and the
+  // first word waits one cycle, so that it lands in the bank after the last
+  // of their reads.
+  logic [2:0] pending_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pending_fresh <= 3'd0;
+    else
+      pending_fresh <= {pending_fresh[1:0], store_write};
+  end
+
   assign byte_in_data = data_valid & ~data_cell;
   assign read_request = byte_in_data & byte_store_read;
-  assign write_grant  = (|pending_words) & ~(byte_in_data & (data_bank == pending_bank));
+  assign write_grant  = (|pending_words) & ~pending_fresh[0] & ~(byte_in_data & (data_bank == pending_bank));
 
   always_comb begin
     if (pending_words[0])
@@ -579,6 +594,7 @@ module egress_context
   assign lookup_word  = lookup_address[4:3] - pending_base;
   assign lookup_index = {lookup_word, lookup_address[2:0]};
   assign lookup_hit   = lookup_valid
+                      & ~|pending_fresh
                       & (lookup_word != 2'd3)
                       & pending_words[lookup_word]
                       & pending_lanes[lookup_index]
