@@ -80,7 +80,8 @@
       "+test=control_faults",
       "+test=resets +seed=1",
       "+test=receive_reset",
-      "+test=credit_pools"
+      "+test=credit_pools",
+      "+test=egress_store"
     ]
   },
   "spec": "doc/specification.rst",
