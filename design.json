@@ -70,13 +70,15 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/pointer_events.txt"
+      "tests/cases/pointer_events.txt",
+      "tests/cases/window_relocation.txt"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=vc12",
       "+test=pointer_events",
+      "+test=window_relocation",
       "+test=control_faults",
       "+test=resets +seed=1"
     ]

@@ -367,7 +367,11 @@ closes. A relocation is described earlier when it can be. Once the pointer
 has fixed V5, the structure cell is queued alone at the first byte of the
 window with V5 at which the queue holds fewer than 8 entries, and the data
 cell follows when the window closes. In a superframe with a justification
-the relocation is described at the window end instead. A path that leaves
+the relocation is described at the window end instead. An NDF or a new
+pointer at the V2 of a window that was described early can move V5 into the
+rest of that window, which then holds two V5 bytes. The window is then
+described once more as a relocation, and byte 3 of that cell gives the
+index of the relocated V5. A path that leaves
 service after such an early description, before its window closes, skips
 that window's sequence number, so the far end counts one lost cell and does
 not apply the description to the next window.

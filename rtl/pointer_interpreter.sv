@@ -63,7 +63,8 @@ module pointer_interpreter
   localparam logic [1:0] JUSTIFY_NEGATIVE = 2'd2;
 
   typedef struct packed {
-    logic [13:0] spare;
+    logic [12:0] spare;
+    logic        sequence_named;
     logic        resync;
     logic        struct_sent;
     logic        alarm_pending;
@@ -721,6 +722,7 @@ module pointer_interpreter
       packed_context.struct_v5            = 1'b0;
       packed_context.struct_relocation    = 1'b0;
       packed_context.struct_sent          = 1'b0;
+      packed_context.sequence_named       = 1'b0;
     end
 
     if (sending && d.v5_byte) begin
@@ -736,13 +738,20 @@ module pointer_interpreter
       packed_context.struct_pending       = 1'b1;
     end
 
-    // Early relocation
+    // Early relocation. A relocation that follows an early description in
+    // the same window leaves that description stale, so the window is
+    // described again, early or at its end.
+    if (current.relocated && packed_context.struct_sent) begin
+      packed_context.struct_sent = 1'b0;
+    end
+
     early_structure = sending && d.v5_ahead && !d.window_end && current.relocated
                    && current.justification == JUSTIFY_NONE && !packed_context.struct_sent && !struct_defer;
     early_index     = packed_context.count[3:0] + d.v5_distance - 4'(d.v5_gap_special);
     if (early_structure) begin
       packed_context.relocated         = 1'b0;
       packed_context.struct_sent       = 1'b1;
+      packed_context.sequence_named    = 1'b1;
       packed_context.struct_v5         = 1'b0;
       packed_context.struct_relocation = 1'b0;
       packed_context.v5_index          = early_index;
@@ -774,14 +783,16 @@ module pointer_interpreter
       packed_context.resync         = queue_full_next;
       packed_context.cell_sequence  = (current.cell_sequence == 3'd6) ? 3'd0 : current.cell_sequence + 3'd1;
       packed_context.struct_sent    = 1'b0;
+      packed_context.sequence_named = 1'b0;
     end
 
     // A window described early and then left without a cell gives up its
     // sequence number, so that the far end takes it as a lost cell and does
     // not apply the description to the next window.
-    if (current.sending && !sending && current.struct_sent) begin
-      packed_context.cell_sequence = (current.cell_sequence == 3'd6) ? 3'd0 : current.cell_sequence + 3'd1;
-      packed_context.struct_sent   = 1'b0;
+    if (current.sending && !sending && current.sequence_named) begin
+      packed_context.cell_sequence  = (current.cell_sequence == 3'd6) ? 3'd0 : current.cell_sequence + 3'd1;
+      packed_context.struct_sent    = 1'b0;
+      packed_context.sequence_named = 1'b0;
     end
 
     // A path in alarm has no window to describe, so a resync goes out as
