@@ -78,7 +78,8 @@
       "+test=vc12",
       "+test=pointer_events",
       "+test=control_faults",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=bist_traffic"
     ]
   },
   "spec": "doc/specification.rst",

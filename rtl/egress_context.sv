@@ -59,7 +59,9 @@ module egress_context
   // Initialisation
   // ---------------------------------------------------------------------------
   // The macros have no reset and BIST leaves its patterns in them, so every
-  // context word is cleared after reset and again after each BIST run.
+  // context word is cleared after reset and again after each BIST run. The
+  // sweep leaves each path in AIS-V, because a BIST run can stop the frame
+  // between V1 and V2, and V2 must then complete an AIS-V V1.
   logic       bist_active;
   logic       init_active;
   logic [8:0] init_address;
@@ -80,6 +82,14 @@ module egress_context
       if (init_address == 9'd511)
         init_active <= 1'b0;
     end
+  end
+
+  context_word_t swept_word;
+
+  always_comb begin
+    swept_word                         = '0;
+    swept_word.line_fields.pointer_ais = 1'b1;
+    swept_word.line_fields.payload_ais = 1'b1;
   end
 
   // Cell operations win the issue slot
@@ -287,7 +297,7 @@ module egress_context
 
   always_ff @(posedge result_clk) begin
     result_path <= init_active ? init_address : data_path;
-    result_word <= init_active ? '0 : result_next;
+    result_word <= init_active ? swept_word : result_next;
   end
 
   assign cell_result_valid = result_cell_read;
