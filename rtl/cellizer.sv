@@ -47,7 +47,7 @@ module cellizer
 
   logic bist_hold;
 
-  assign bist_hold = bist_req_cell_assembly_0.en | bist_req_cell_assembly_1.en;
+  assign bist_hold = bist_req_cell_assembly_0.hold | bist_req_cell_assembly_1.hold;
 
   // ---------------------------------------------------------------------------
   // Transmit flush

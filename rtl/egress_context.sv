@@ -66,9 +66,9 @@ module egress_context
   logic       init_active;
   logic [8:0] init_address;
 
-  assign bist_active = bist_req_egress_context_0.en
-                     | bist_req_egress_context_1.en
-                     | bist_req_egress_context_2.en;
+  assign bist_active = bist_req_egress_context_0.hold
+                     | bist_req_egress_context_1.hold
+                     | bist_req_egress_context_2.hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -118,6 +118,7 @@ module memory_bist
   logic       second_op;
   logic       stepping;
   logic [2:0] drain;
+  logic [1:0] settle;
   element_t   current;
   logic       down;
   logic       element_end;
@@ -138,21 +139,33 @@ module memory_bist
   localparam logic [2:0] RESULT_DRAIN = 3'd6;
   localparam logic [2:0] LAST_DRAIN   = 3'd7;
 
+  // A start holds the units at once, but the first element steps only
+  // SETTLE_CYCLES later, so that operations issued before the hold have left
+  // the macros when the test multiplexers turn. The egress context sets the
+  // figure, since its last store read reaches the macro five cycles after
+  // the hold.
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running   <= 1'b0;
       stepping  <= 1'b0;
       drain     <= '0;
+      settle    <= '0;
       element   <= '0;
       address   <= '0;
       second_op <= 1'b0;
     end else if (start) begin
       running   <= 1'b1;
-      stepping  <= 1'b1;
+      stepping  <= 1'b0;
       drain     <= '0;
+      settle    <= SETTLE_CYCLES;
       element   <= '0;
       address   <= '0;
       second_op <= 1'b0;
+    end else if (settle != 2'd0) begin
+      settle   <= settle - 2'd1;
+      stepping <= settle == 2'd1;
     end else if (stepping) begin
       if (current.two_ops && !second_op) begin
         second_op <= 1'b1;
@@ -211,7 +224,7 @@ module memory_bist
       one_port_write   <= 1'b0;
       one_port_read    <= 1'b0;
     end else begin
-      request_en       <= running;
+      request_en       <= running & (settle == 2'd0);
       request_address  <= address;
       request_pattern  <= op_pattern;
       request_mask     <= op_mask;
@@ -306,6 +319,7 @@ module memory_bist
     end
 
     always_comb begin
+      launch_request.hold   = running | enable;
       launch_request.en     = enable;
       launch_request.a_men  = a_write | a_read;
       launch_request.a_wen  = a_write;

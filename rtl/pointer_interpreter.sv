@@ -110,8 +110,8 @@ module pointer_interpreter
   logic       sweep_active;
   logic [8:0] sweep_address;
 
-  assign bist_hold = bist_req_ingress_context_0.en | bist_req_ingress_context_1.en
-                   | bist_req_ingress_context_2.en;
+  assign bist_hold = bist_req_ingress_context_0.hold | bist_req_ingress_context_1.hold
+                   | bist_req_ingress_context_2.hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

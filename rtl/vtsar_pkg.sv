@@ -10,8 +10,11 @@ package vtsar_pkg;
   localparam logic [2:0] STRUCT_SEQ = 3'd7;
   localparam logic [7:0] STRUCT_KIND = 8'h5A;
 
-  // BIST bus to one macro wrapper
+  // BIST bus to one macro wrapper. The unit behind the macro stops issuing
+  // on hold, and the wrapper hands the macro to BIST on en, which rises once
+  // the unit's pipeline has drained and falls with hold.
   typedef struct packed {
+    logic        hold;
     logic        en;
     logic        a_men;
     logic        a_wen;
