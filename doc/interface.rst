@@ -622,6 +622,12 @@ fabric should send only control cells during a run. After the run the paths
 restart as after a core reset, while the registers, counters and STS-1
 alignment are kept.
 
+Every egress path is in AIS-V after the run until its next structure and
+data cells, so a V2 that follows the run is sent as 0xFF. A path that sent
+its V1 as AIS-V before the run therefore sends a whole AIS-V pointer word.
+A path that sent a pointer at that V1 gives the far end one pointer word
+with V2 at 0xFF, which is an invalid pointer.
+
 9 Resets at the pins
 ====================
 

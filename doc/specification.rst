@@ -447,6 +447,13 @@ three registered steps, which summarise each read at the macro, register
 the verdict of each macro between the macro and the center, and collect the
 failing macros. The macros' own BIST ports are tied inactive.
 
+A start raises ``hold`` in every request at once, and the units stop
+issuing on it and sweep their contexts when it falls. The test enable, which
+turns the wrapper multiplexers, rises five cycles after ``hold`` because the
+first element waits three settle cycles. The last elastic store read of an
+egress byte operation issued before the hold has then left its macro, so
+no operation of a unit meets the turn. ``hold`` falls with the test enable.
+
 3 Memories
 ==========
 
