@@ -92,6 +92,13 @@ module egress_context
     swept_word.line_fields.payload_ais = 1'b1;
   end
 
+  // Sweep writes wait for the end of the hold. Operations issued before the
+  // hold then leave the pipeline with their own results, so none forwards a
+  // swept word, and BIST overwrites their writes.
+  logic sweep_write;
+
+  assign sweep_write = init_active & ~bist_active;
+
   // Cell operations win the issue slot
   assign context_ready = ~init_active;
   assign byte_op_ready = ~init_active & ~cell_op_valid;
@@ -272,7 +279,7 @@ module egress_context
   logic result_enable;
   logic result_clk;
 
-  assign result_enable = init_active | data_valid;
+  assign result_enable = sweep_write | data_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,10 +288,10 @@ module egress_context
       result_cell_write <= 1'b0;
       result_line_write <= 1'b0;
     end else begin
-      result_valid      <= data_valid & ~init_active;
+      result_valid      <= data_valid & ~sweep_write;
       result_cell_read  <= data_valid & data_cell & ~data_write;
-      result_cell_write <= init_active | (data_valid & data_write);
-      result_line_write <= init_active | (data_valid & ~data_cell & byte_result_write);
+      result_cell_write <= sweep_write | (data_valid & data_write);
+      result_line_write <= sweep_write | (data_valid & ~data_cell & byte_result_write);
     end
   end
 
@@ -296,8 +303,8 @@ module egress_context
   );
 
   always_ff @(posedge result_clk) begin
-    result_path <= init_active ? init_address : data_path;
-    result_word <= init_active ? swept_word : result_next;
+    result_path <= sweep_write ? init_address : data_path;
+    result_word <= sweep_write ? swept_word : result_next;
   end
 
   assign cell_result_valid = result_cell_read;
