@@ -618,9 +618,10 @@ No traffic is carried during a run. Ingress bytes are dropped, the cell
 queue is emptied, and the egress bus sends idle bytes (all 0, ``parity`` 1)
 and then resumes its frame where it stopped. Received cells wait in
 ``fabric_rx_fifo``, and cells that find it full are dropped and counted, so the
-fabric should send only control cells during a run. After the run the paths
-restart as after a core reset, while the registers, counters and STS-1
-alignment are kept.
+fabric should send only control cells during a run. A cell whose processing
+the start interrupts is processed again after the run, as the waiting cells
+are. After the run the paths restart as after a core reset, while the
+registers, counters and STS-1 alignment are kept.
 
 Every egress path is in AIS-V after the run until its next structure and
 data cells, so a V2 that follows the run is sent as 0xFF. A path that sent

@@ -540,8 +540,10 @@ module decellizer
 
         APPLY: state <= COMMIT;
 
+        // A BIST hold since the read sends the cell back to IDLE, so that it
+        // is read again after the context sweep
         COMMIT: begin
-          if (commit_ready)
+          if (commit_ready || !context_ready)
             state <= IDLE;
         end
 
