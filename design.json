@@ -83,7 +83,8 @@
       "+test=resets +seed=1",
       "+test=receive_reset",
       "+test=credit_pools",
-      "+test=egress_store"
+      "+test=egress_store",
+      "+test=bist_traffic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -338,7 +338,7 @@ Pin               Dir    Use
 ``bist_fail``     out    cleared at the start, 1 at the end if a macro failed
 ================  =====  ===================================================
 
-A run takes 13,319 core cycles (114.2 us) from the fall of ``bist_done`` to
+A run takes 13,322 core cycles (114.2 us) from the fall of ``bist_done`` to
 its rise, and the contexts are cleared in the 512 core cycles after it.
 ``bist_done`` and ``bist_fail`` hold until the next start and are read as
 levels, because their 4 mA pads take about 10 ns into 10 pF. A run can also

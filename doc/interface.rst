@@ -554,7 +554,7 @@ A path is stopped, and sent as AIS-V, in the cases below.
 A path that is stopped, underflows or restarts inside a superframe sends all
 ones in every slot up to its next V1, even when a cell starts it again
 meanwhile. V2 still completes the pointer word that V1 began, so a pointer
-word is never torn. The path keeps reading its store unseen, so its read
+word is never torn, except by a BIST run (section 8). The path keeps reading its store unseen, so its read
 count stays right, and its next V1 carries the pointer with NDF. A path
 that enters service, after its first structure and data cells, starts
 sending at the first V1 after one of its own byte slots that follows the
@@ -617,7 +617,7 @@ of ``bist_control``. A start during a run is ignored. A run tests every macro
 with March C-, through port A of every macro and again through port B of the
 two-port macros, and then with a masked-write pass. The masked pass writes 0,
 writes ones under the bit mask 0x5555..., reads every word and expects
-0x5555..., then repeats with the mask 0xAAAA.... A run takes 13,319 core
+0x5555..., then repeats with the mask 0xAAAA.... A run takes 13,322 core
 cycles (about 114.2 us) from the fall of ``bist_done`` to its rise, and the
 contexts are cleared in the 512 core cycles after it.
 
@@ -636,9 +636,16 @@ queue is emptied, and the egress bus sends idle bytes (all 0, ``parity`` 1)
 and then resumes its frame where it stopped. Received cells wait in
 ``fabric_rx_fifo``, and cells that find it full are dropped and counted, so the
 fabric should send only control cells during a run. Control cells are
-executed during the run, and ``bist_control`` then reads done 0. After the run the paths
-restart as after a core reset, while the registers, counters and STS-1
-alignment are kept.
+executed during the run, and ``bist_control`` then reads done 0. A cell
+whose processing the start interrupts is processed again after the run, as
+the waiting cells are. After the run the paths restart as after a core
+reset, while the registers, counters and STS-1 alignment are kept.
+
+Every egress path is in AIS-V after the run until its next structure and
+data cells, so a V2 that follows the run is sent as 0xFF. A path that sent
+its V1 as AIS-V before the run therefore sends a whole AIS-V pointer word.
+A path that sent a pointer at that V1 gives the far end one pointer word
+with V2 at 0xFF, which is an invalid pointer.
 
 9 Resets at the pins
 ====================

@@ -468,6 +468,13 @@ three registered steps, which summarise each read at the macro, register
 the verdict of each macro between the macro and the center, and collect the
 failing macros. The macros' own BIST ports are tied inactive.
 
+A start raises ``hold`` in every request at once, and the units stop
+issuing on it and sweep their contexts when it falls. The test enable, which
+turns the wrapper multiplexers, rises five cycles after ``hold`` because the
+first element waits three settle cycles. The last elastic store read of an
+egress byte operation issued before the hold has then left its macro, so
+no operation of a unit meets the turn. ``hold`` falls with the test enable.
+
 3 Memories
 ==========
 
@@ -888,7 +895,7 @@ the mask 0xAAAA.... It exists because March C- writes whole words and would
 never see a bit-mask fault, while the cell assembly RAM and the egress
 context depend on masked writes. The 18 march elements take 13,312 core
 cycles for all macros in parallel, and with the launch and check stages a
-run lasts 13,319 core cycles (about 114.2 us). The context sweep follows.
+run lasts 13,322 core cycles (about 114.2 us). The context sweep follows.
 The run is started by ``bist_start`` or a control cell, and the result
 appears on ``bist_done`` and ``bist_fail`` and in register ``bist_control``.
 Operation is specified in the interface document, section 8.
@@ -912,7 +919,7 @@ Check               Stimulus                                                    
                     three clocks at 25 MHz, a flush of zeros, a walking one     later, L being the chain's flop count, before and after one
                     through 8 bytes and 64 random bits on each scan input       capture cycle with ``scan_enable`` at 0, which must leave
                                                                                 some flop other than 0
-``bist-netlist``    functional clocks, resets for 400 ns, ``bist_start`` 5 us   ``bist_done`` within 13,318 to 13,326 core cycles of the
+``bist-netlist``    functional clocks, resets for 400 ns, ``bist_start`` 5 us   ``bist_done`` within 13,322 to 13,330 core cycles of the
                     later                                                       start pin, ``bist_fail`` at 0, both held for 600 cycles
 ``four-state``      functional clocks, resets for 400 ns, idle inputs for       no output other than the two data buses is X or Z at any
                     10 us                                                       edge of ``core_clk`` or ``line_clk`` after the release

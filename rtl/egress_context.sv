@@ -59,14 +59,16 @@ module egress_context
   // Initialisation
   // ---------------------------------------------------------------------------
   // The macros have no reset and BIST leaves its patterns in them, so every
-  // context word is cleared after reset and again after each BIST run.
+  // context word is cleared after reset and again after each BIST run. The
+  // sweep leaves each path in AIS-V, because a BIST run can stop the frame
+  // between V1 and V2, and V2 must then complete an AIS-V V1.
   logic       bist_active;
   logic       init_active;
   logic [8:0] init_address;
 
-  assign bist_active = bist_req_egress_context_0.en
-                     | bist_req_egress_context_1.en
-                     | bist_req_egress_context_2.en;
+  assign bist_active = bist_req_egress_context_0.hold
+                     | bist_req_egress_context_1.hold
+                     | bist_req_egress_context_2.hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,6 +83,21 @@ module egress_context
         init_active <= 1'b0;
     end
   end
+
+  context_word_t swept_word;
+
+  always_comb begin
+    swept_word                         = '0;
+    swept_word.line_fields.pointer_ais = 1'b1;
+    swept_word.line_fields.payload_ais = 1'b1;
+  end
+
+  // Sweep writes wait for the end of the hold. Operations issued before the
+  // hold then leave the pipeline with their own results, so none forwards a
+  // swept word, and BIST overwrites their writes.
+  logic sweep_write;
+
+  assign sweep_write = init_active & ~bist_active;
 
   // Cell operations win the issue slot
   assign context_ready = ~init_active;
@@ -262,7 +279,7 @@ module egress_context
   logic result_enable;
   logic result_clk;
 
-  assign result_enable = init_active | data_valid;
+  assign result_enable = sweep_write | data_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,10 +288,10 @@ module egress_context
       result_cell_write <= 1'b0;
       result_line_write <= 1'b0;
     end else begin
-      result_valid      <= data_valid & ~init_active;
+      result_valid      <= data_valid & ~sweep_write;
       result_cell_read  <= data_valid & data_cell & ~data_write;
-      result_cell_write <= init_active | (data_valid & data_write);
-      result_line_write <= init_active | (data_valid & ~data_cell & byte_result_write);
+      result_cell_write <= sweep_write | (data_valid & data_write);
+      result_line_write <= sweep_write | (data_valid & ~data_cell & byte_result_write);
     end
   end
 
@@ -286,8 +303,8 @@ module egress_context
   );
 
   always_ff @(posedge result_clk) begin
-    result_path <= init_active ? init_address : data_path;
-    result_word <= init_active ? '0 : result_next;
+    result_path <= sweep_write ? init_address : data_path;
+    result_word <= sweep_write ? swept_word : result_next;
   end
 
   assign cell_result_valid = result_cell_read;
