@@ -66,8 +66,8 @@ electromigration and clock trunk figures by layer and net of release 1.0.
 
 CI runs `.ci/run`, which calls the test command `make ci THREADS=8`: the
 sign-off's lock, design, bench, coverage and mutants checks, the FIFO unit
-bench, the flow through
-global placement with its constraint and floorplan checks and
+bench, the full-load justification run at `CDC_FIFO_DEPTH` 8 and 32, the flow
+through global placement with its constraint and floorplan checks and
 `signoff run --early`, and the failing cases of the report generators. It
 prints a pass count. The other targets are listed below.
 
@@ -76,6 +76,7 @@ prints a pass count. The other targets are listed below.
 | `make ci THREADS=8` | the test command that CI runs |
 | `make bench` | the testbench runs under Verilator, one by one, with times |
 | `make bench-fifo` | the unit bench of `cdc_fifo` at depths 8 and 32, in which the write-side reset reaches the handshake after the FIFO's own flops, checking every entry enable |
+| `make bench-justify` | every path justifying positively in one superframe and negatively four superframes later at full load, at `CDC_FIFO_DEPTH` 8 and 32, with no payload dropped |
 | `make bench-faults` | each seeded RTL fault of `tests/cases/*.patch` on a copy of `rtl/`, which its bench run must fail (outside CI) |
 | `make model` | the two Murphi models and their failing variants (installs `rumur`, outside CI) |
 | `make synth`, `make place` | the flow up to synthesis or placement, a database per stage in `build/flow/` |
