@@ -1247,12 +1247,19 @@ their run records, and timing is at the slow corner.
      - after ``7eaadc1``, same run as the bench
      - passes, 97.9 % of lines and 96.8 % of branches
    * - mutants
-     - sign-off, ``-j 4``
-     - after ``7eaadc1``, same run as the bench
-     - passes, 29 of 30 and 20 of 20 control mutants. The survivor inverts
-       the clock of entry 16 of ``fabric_tx_fifo``, whose inputs come from
-       flops and hold through the cycle, so the entry takes the same word
-       half a cycle early and no zero-delay simulation can tell it apart
+     - sign-off, ``-j 2``
+     - ``c82b005``
+     - passes, 29 of 30 and 18 of 20 control mutants. The first survivor
+       inverts the clock of entry 16 of ``fabric_tx_fifo``, whose inputs
+       come from flops and hold through the cycle, so the entry takes the
+       same word half a cycle early and no zero-delay simulation can tell it
+       apart. The second makes ``second_op`` of ``memory_bist`` toggle
+       while no element steps, which changes only the mask sent to the
+       macros in cycles without a read or write, so no output can show it.
+       The third lets ``fabric_rx_port`` write the bad words of a received
+       cell into ``fabric_rx_fifo``. They go only to entries past the
+       committed pointer, which the abort of the cell takes back before
+       they are published, so the read side never takes them
    * - fabric link model
      - Rumur
      - ``make model``
