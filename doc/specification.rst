@@ -1222,8 +1222,9 @@ their run records, and timing is at the slow corner.
      - Verilator, sign-off bench step
      - after ``7eaadc1``, lost windows counted by first slot
      - passes, 5 of 5, 336 paths carried in VT1.5 and 252 in VC-12. The
-       runs simulate 16.9 ms and took 87 s of CPU time in all, against the
-       40 s allowed (row ``bench_seconds`` in ``signoff/pending``)
+       runs simulate 16.9 ms and took 87 s of CPU time in all, over the 40 s
+       that the sign-off's bench check asks for, which it notes without
+       failing
    * - bench: the ten runs of ``make bench``, adding ``window_relocation``,
        ``receive_reset``, ``credit_pools``, ``egress_store`` and
        ``bist_traffic`` to the five above
