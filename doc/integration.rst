@@ -19,10 +19,12 @@ the die edge and metal, Activ and GatPoly fill. Its size is set by the core,
 since the longest pad side (south, 26 pads) needs a die of only 2,720 um. It
 keeps the pinout corner of the part it replaces, including the empty
 250 x 250 um keep-out for the process monitor. The top cell is
-``vtsar_chip``, and these notes describe release 1.0, a clean
-``make signoff`` of commit ``ae3feb2`` (``runs/release-1.0.rst``). Figures
-below are release 1.0's unless another run is named. The chip is not signed
-off (see the README).
+``vtsar_chip``. The hand-off is run repair1, a clean ``make signoff`` of
+commit ``c82b005`` (``runs/repair1.rst``), whose RTL repairs nine defects of
+release 1.0's. The scan chains and the BIST figures below are repair1's.
+The other figures below are release 1.0's (``ae3feb2``,
+``runs/release-1.0.rst``) unless another run is named, and repair1's own
+are in ``runs/repair1.rst``. The chip is not signed off (see the README).
 
 The outline is given below.
 
@@ -301,26 +303,25 @@ Full scan runs in 8 chains on muxed-D flops. Shift mode has ``test_mode`` and
 carries the tester's clock at 25 MHz. ``test_mode`` takes every reset straight
 from its pin, opens every clock gate and selects the chains onto
 ``fabric_tx_data[7:0]``. The chains are listed below with the lengths of
-release 1.0's final netlist.
+repair1's final netlist.
 
 =======  ==============  ======================  ======================  ======
 Chain    Clock           Scan in                 Scan out                Flops
 =======  ==============  ======================  ======================  ======
-0 to 4   ``core_clk``    ``fabric_rx_data[n]``   ``fabric_tx_data[n]``   989
-5        ``core_clk``    ``fabric_rx_data[5]``   ``fabric_tx_data[5]``   987
-6        ``line_clk``    ``fabric_rx_data[6]``   ``fabric_tx_data[6]``   540
-7        ``fabric_clk``  ``fabric_rx_data[7]``   ``fabric_tx_data[7]``   1,207
+0 to 5   ``core_clk``    ``fabric_rx_data[n]``   ``fabric_tx_data[n]``   984
+6        ``line_clk``    ``fabric_rx_data[6]``   ``fabric_tx_data[6]``   547
+7        ``fabric_clk``  ``fabric_rx_data[7]``   ``fabric_tx_data[7]``   1,212
 =======  ==============  ======================  ======================  ======
 
-A full load of the longest chain takes 1,207 shift cycles (48.3 us at
+A full load of the longest chain takes 1,212 shift cycles (48.5 us at
 25 MHz). The scan ports are timed in shift mode against a 40 ns period with
 10 ns input and output budgets. In release 1.0 the scan inputs keep
 +25.251 ns of setup slack (slow) and +0.188 ns of hold slack (fast,
 ``fabric_rx_data[4]``), and the scan outputs +20.683 ns (slow,
 ``fabric_tx_data[0]``) and +2.388 ns (fast, ``fabric_tx_data[7]``). The scan
-shift simulation of release 1.0's final netlist (``make netlist-checks``)
-passed, with every chain shifting out after exactly its length in 2,574 and
-1,287 shift cycles around one capture.
+shift simulation of repair1's final netlist (``make netlist-checks``)
+passed, with every chain shifting out after exactly its length in 2,584 and
+1,292 shift cycles around one capture.
 
 8.2 Memory BIST
 ---------------
@@ -343,8 +344,8 @@ its rise, and the contexts are cleared in the 512 core cycles after it.
 ``bist_done`` and ``bist_fail`` hold until the next start and are read as
 levels, because their 4 mA pads take about 10 ns into 10 pF. A run can also
 be started by writing bit 0 of register ``bist_control``, which holds the
-same result and the failing macros. In the simulation of release 1.0's final
-netlist (``make netlist-checks``), ``bist_done`` rose 13,323 core cycles after
+same result and the failing macros. In the simulation of repair1's final
+netlist (``make netlist-checks``), ``bist_done`` rose 13,326 core cycles after
 the ``bist_start`` edge, a count that includes the start synchronizer, with
 ``bist_fail`` at 0.
 

@@ -1462,6 +1462,18 @@ their run records, and timing is at the slow corner.
        (placement estimates, slow), 9.08 mW; global route without overflow;
        ``line_clk`` setup +0.075 ns on the extraction of stages 5_4 to
        5_9. Not yet at sign-off at this record
+   * - the repaired RTL: one uninterrupted ``make signoff`` of ``c82b005``
+       from a clean checkout at 14 threads (4 h 8 min;
+       ``runs/repair1.rst``)
+     - ``make signoff``, ``signoff run``
+     - repair1
+     - SIGNOFF FAIL only on the two pending rows under which nothing failed
+       any more (fanout and clock pin slew), and open on the ``tool:``
+       routing row: setup +0.061 ns (registers) and +0.048 ns (outputs),
+       hold +0.050 ns (fast), no electrical miss, clock slew 109.5 ps,
+       port registers within 0.439 ns, clock network 8.64 mW, power
+       70.84 mW, IR 0.52 %, DRC clean, LVS 26 of 26; netlist checks 3 of
+       3, own checks 1 of 5 failed (clock targets), views 0 of 6 failed
    * - supply electromigration
      - ``make check-supply-em``
      - release12, settle1, release-1.0 (release6 to release11 at 0.868)
@@ -1475,6 +1487,13 @@ their run records, and timing is at the slow corner.
        with no target. Up to release11 the cell assembly SRAM clocks were
        1.079 ns ahead and the trunks narrow at the pin tapers and on the
        egress repeaters' nets
+   * - clock targets and trunks of the repaired RTL
+     - ``make check-clock-targets``, ``make check-clock-trunks``
+     - repair1
+     - clock targets fail: 4 of 17 SRAM clock pins 0.568 to 0.717 ns ahead
+       (``cell_assembly_0`` and ``_1``, ``ingress_context_1``), the other
+       13 at 0.833 to 0.905 ns; egress registers 1.324 ns after the pin.
+       Trunks pass
    * - clock trunks after stage 5_18
      - ``make check-clock-trunks``, ``signoff run --only routing,drc,antenna``
      - trunk2 (stage 5_18 on release10's ``5_17_eco_last.odb``)

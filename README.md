@@ -11,13 +11,16 @@ pointers and maps the paths onto the outgoing Telecom bus. The core runs at
 
 <img src="doc/images/routed.png" width="360" alt="vtsar_chip, routed, sealed and filled">
 
-*Release 1.0's GDS, routed, sealed and filled (`scripts/gds_image.py` on
-the `6_final.gds` of run release-1.0).*
+*Run repair1's GDS, routed, sealed and filled (`scripts/gds_image.py` on
+its `6_final.gds`).*
 
-**Release 1.0** is a clean `make signoff` of commit `ae3feb2`
-(`runs/release-1.0.rst`). Its whole `signoff run` ends in SIGNOFF OPEN on
-the `tool:` routing row alone, so the chip is **not signed off**; the
-netlist checks, the five own checks and the five view read-backs pass.
+**Run repair1** is a clean `make signoff` of commit `c82b005`
+(`runs/repair1.rst`), whose RTL repairs nine defects of release 1.0's RTL
+(`runs/defects1.rst`). Every sign-off check passes but the `tool:` routing
+row, so the chip is **not signed off**. The netlist checks and four of the
+five own checks pass; the clock target check misses on four SRAM clock
+pins. Release 1.0 (`ae3feb2`, `runs/release-1.0.rst`) is the layout of the
+RTL before the repairs.
 
 ## Targets and results
 
@@ -27,35 +30,35 @@ figure, with the run and commit that gave it.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Paths carried at full load | 336 VT1.5, 252 VC-12 | 336 (`FIGURE carried_paths`), 252 | release-1.0, bench runs `workload` and `vc12` | ae3feb2 |
-| Bench runs | all pass | 5 of 5 pass | release-1.0 | ae3feb2 |
-| Bench time | reported | 63 s for the five runs | release-1.0 | ae3feb2 |
+| Bench runs | all pass | 10 of 10 pass, and the full-load justification run at `CDC_FIFO_DEPTH` 8 and 32 | repair1, `make bench-justify` | c82b005 |
+| Bench time | reported | 81 s for the ten runs | repair1 | c82b005 |
 | CI run | aims at 20 minutes | 18 min 30 s (`ci: 3 passed, 0 failed`), beside the flow's whole run | `.ci/run` on a clean clone with an empty HOME | 0c1d63e |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | release-1.0 | ae3feb2 |
-| Line and branch coverage | 90% | 97.9%, 96.8% | release-1.0 | ae3feb2 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | repair1 | c82b005 |
+| Line and branch coverage | 90% | 98.2%, 97.0% | repair1 | c82b005 |
 | Murphi models | no error in 5 min | link 3,575,904 states in 57 s, pipeline 3,391,008 states in 42 s | `make model` | fdb86c2 |
-| Logic cells | about 31,000 (planned) | 32,055 (`CDC_FIFO_DEPTH` 32) | release-1.0, sign-off size check | ae3feb2 (RTL of 8deb38d) |
-| Die area | at most 8.31e6 um2 | 8,300,161 um2 (2,881 um square) | release-1.0, sign-off goals check | ae3feb2 |
-| Utilization after placement, cells and macros over the core less the keep-out | 53% | 53.87% of `3_3_place.odb` | release-1.0, `make check-utilization` | ae3feb2 |
-| Utilization of the final layout | reported | 57.39% over the core less the keep-out (`make check-utilization`), 56.62% over the whole core (sign-off's placement figure) | settle1 (57.39%) and release-1.0 (56.62%), whose `6_final.odb` are byte for byte equal | 92caf06, ae3feb2 |
+| Logic cells | about 31,000 (planned) | 31,813 (`CDC_FIFO_DEPTH` 32) | repair1, sign-off size check | c82b005 |
+| Die area | at most 8.31e6 um2 | 8,300,161 um2 (2,881 um square) | repair1, sign-off goals check | c82b005 |
+| Utilization after placement, cells and macros over the core less the keep-out | 53% | 53.83% of `3_3_place.odb` | repair1, `make check-utilization` | c82b005 |
+| Utilization of the final layout | reported | 54.89% over the whole core (sign-off's placement figure) | repair1 | c82b005 |
 | Floorplan: 90 pads with 5 VDD and 5 VSS pads over all sides, pad sides, 250 x 250 um keep-out, macros never at 90 degrees, 8 chains | as specified | pass | CI flow step, `make flow-check` | 5a98f1d |
-| Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5, only the 72 bond-pad port pins above | release-1.0, `make check-signal-layers` | ae3feb2 |
+| Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5, only the 72 bond-pad port pins above | repair1, `make check-signal-layers` | c82b005 |
 | Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.462, line +0.172, fabric +4.998 ns | CI flow run, `flow/timing.tcl` | c81acff |
-| I/O budgets at 10 pF: ingress input 5.6 ns, egress output 6.2 ns, fabric receive input 6.4 ns, fabric transmit output 5.2 ns | slack >= 0 | setup +4.399, +0.118, +3.609, +0.067 ns (slow), hold +0.023 ns at least (fast) | release-1.0 | ae3feb2 |
-| Setup and hold, every mode and corner | slack >= 0 | setup +0.050 ns (registers) and +0.067 ns (output `fabric_tx_data[12]`) at the slow corner, hold +0.023 ns (fast) | release-1.0 | ae3feb2 |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over in both modes at all corners | release-1.0 | ae3feb2 |
-| Port registers from the mean of their clock's registers | 500 ps | line_clk 0.448 ns, fabric_clk 0.200 ns, core_clk 0.145 ns at most (slow) | release-1.0 | ae3feb2 |
-| Clock pin slew at the typical corner | 150 ps | 144.2 ps at worst | release-1.0 | ae3feb2 |
-| Egress register clock after the `line_clk` pin | reported (the 6.2 ns output budget is the requirement) | 1.273 ns at the latest (slow) | release-1.0, `make check-clock-targets` | ae3feb2 |
-| SRAM clock advance | 0.8 to 1.0 ns | 0.827 to 0.944 ns at all 17 pins | release-1.0, `make check-clock-targets` | ae3feb2 |
-| Clock trunks, pad to first buffer level | double width, charging current under the limit | 0 narrow segments on all 8 trunk nets; charging current at most 0.0508 mA against 0.336 mA (`line_clk_core`) | release-1.0, `make check-clock-trunks` | ae3feb2 |
-| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, constrained, crossings, equivalence, structure, gate-level simulation, RTL match | pass | pass | release-1.0 | ae3feb2 |
-| Workload power | reported | 82.54 mW, of which 24.29 mW in the pads | release-1.0 | ae3feb2 |
-| Static IR drop at the workload's power | 1.6% (17.3 mV) | 0.710% (7.67 mV) on VDD, 0.606% on VSS | release-1.0 | ae3feb2 |
-| Supply electromigration at the workload's current | 0.336 x DCCURRENTDENSITY | 0.867 of it at worst (Metal1 followpin of VSS), vias 0.165 at most | release-1.0, `make check-supply-em` | ae3feb2 |
-| DRC, LVS | clean | DRC clean with the kit's main and density rules, the kit's extra rules (863, `make drc-extra`) pass too; LVS 26 of 26 items | release-1.0 | ae3feb2 |
-| Seal ring and fill | present | present (the seal ring's label names no kit version, `doc/integration.rst` section 7) | release-1.0, views GDS read-back | ae3feb2 |
-| Scan shift, memory BIST, four-state reset on the final netlist | pass | 8 chains of 989 (5), 987, 540 and 1,207 flops shift out after exactly their length; `bist_done` 13,323 core cycles after `bist_start` with `bist_fail` 0; no unknown control output in 10 us | release-1.0, `make netlist-checks` | ae3feb2 |
-| Hand-off views read back | pass | 0 of 5 read-backs failed; each of the 6 bad inputs of `make views-cases` fails | release-1.0 | ae3feb2 |
+| I/O budgets at 10 pF: ingress input 5.6 ns, egress output 6.2 ns, fabric receive input 6.4 ns, fabric transmit output 5.2 ns | slack >= 0 | setup +3.913, +0.048, +3.599, +0.230 ns (slow), hold +0.050 ns at least (fast) | repair1 | c82b005 |
+| Setup and hold, every mode and corner | slack >= 0 | setup +0.061 ns (registers) and +0.048 ns (output `egress_parity`) at the slow corner, hold +0.050 ns (fast) | repair1 | c82b005 |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over in both modes at all corners | repair1 | c82b005 |
+| Port registers from the mean of their clock's registers | 500 ps | line_clk 0.439 ns, fabric_clk 0.425 ns, core_clk 0.166 ns at most (slow) | repair1 | c82b005 |
+| Clock pin slew at the typical corner | 150 ps | 109.5 ps at worst | repair1 | c82b005 |
+| Egress register clock after the `line_clk` pin | reported (the 6.2 ns output budget is the requirement) | 1.324 ns at the latest (slow) | repair1, `make check-clock-targets` | c82b005 |
+| SRAM clock advance | 0.8 to 1.0 ns | **missed**: 13 of 17 pins at 0.833 to 0.905 ns, 4 at 0.568 to 0.717 ns (`cell_assembly_0`, `cell_assembly_1`, both pins of `ingress_context_1`) | repair1, `make check-clock-targets` | c82b005 |
+| Clock trunks, pad to first buffer level | double width, charging current under the limit | 0 narrow segments on all 8 trunk nets; charging current at most 0.0542 mA against 0.336 mA (`line_clk_core`) | repair1, `make check-clock-trunks` | c82b005 |
+| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, constrained, crossings, equivalence, structure, gate-level simulation, RTL match | pass | pass | repair1 | c82b005 |
+| Workload power | reported | 70.84 mW, of which 24.40 mW in the pads and 8.64 mW in the clock network | repair1 | c82b005 |
+| Static IR drop at the workload's power | 1.6% (17.3 mV) | 0.518% (5.6 mV) on VDD, 0.449% (4.84 mV) on VSS | repair1 | c82b005 |
+| Supply electromigration at the workload's current | 0.336 x DCCURRENTDENSITY | 0.716 of it at worst (Metal1 followpin of VSS), vias 0.135 at most | repair1, `make check-supply-em` | c82b005 |
+| DRC, LVS | clean | DRC clean with the kit's main and density rules (the kit's extra rules not run on this GDS; they passed on release 1.0's); LVS 26 of 26 items | repair1 | c82b005 |
+| Seal ring and fill | present | present, fill on 9 of 9 layers (the seal ring's label names no kit version, `doc/integration.rst` section 7) | repair1, views GDS read-back | c82b005 |
+| Scan shift, memory BIST, four-state reset on the final netlist | pass | 8 chains of 984 (6), 547 and 1,212 flops shift out after exactly their length; `bist_done` 13,326 core cycles after `bist_start` with `bist_fail` 0; no unknown control output in 10 us | repair1, `make netlist-checks` | c82b005 |
+| Hand-off views read back | pass | 0 of 6 read-backs failed (LEF, LVS netlist, GDS with seal ring and fill, netlist with SPEF and SDC 0.0 ps from sign-off at all six mode and corner points, Liberty within 2 ps at every corner, pinout table) | repair1 | c82b005 |
 
 Placed figures use planned clock latencies (registers 1.0 ns after the pin,
 SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty
@@ -122,38 +125,31 @@ Every package is used as named, and none was substituted.
 
 ## Status
 
-Every figure above that names release-1.0 comes from release 1.0, a clean
-`make signoff THREADS=14 SIGNOFF_ARGS=--record` of `ae3feb2`, which stays
-the hand-off. The RTL is frozen at commit `8deb38d`.
+Every figure above that names repair1 comes from run repair1, a clean
+`make signoff THREADS=14 SIGNOFF_ARGS=--record` of `c82b005`, which is the
+hand-off. Release 1.0 (`ae3feb2`) stays buildable from its commit as the
+layout of the RTL before the repairs.
 
-* Closed: every sign-off check but the routing row, the netlist checks, all
-  five own checks and all five view read-backs of release 1.0.
+* RTL: nine defects of release 1.0's RTL are repaired, each with a bench
+  test that failed before the repair (`runs/defects1.rst`). A path that
+  sent a pointer at V1 just before a BIST run sends its V2 as 0xFF after
+  the run (interface section 8).
+* Closed: every sign-off check of repair1 but the routing row, with the
+  fanout and clock slew items that run tree2 had missed. repair1's own
+  `signoff run` ended in SIGNOFF FAIL only because the two pending rows of
+  those items had to be removed; `runs/repair1.rst` section 3 gives the
+  run of the same databases with them removed.
 * Not signed off: signoff 1.6d's routing row counts the 72 bond-pad ports on
   TopMetal2 as signal routing above Metal5 (a `tool:` row in
   `signoff/pending`). The project's own check `make check-signal-layers`
-  stands in for it.
-* Clock trees rebuilt from their loads after release 1.0
-  (`doc/specification.rst` section 4.6, `runs/tree1.rst`). Their whole run
-  tree2 (`runs/tree2.rst`, commit `161445e`) brought the clock network from
-  20.00 to 8.77 mW and the chip from 82.54 to 71.06 mW at the workload, with
-  setup +0.057 ns and hold +0.042 ns. It failed two sign-off checks, fanout
-  (4 pins) and clock pin slew (235.2 ps at the typical corner), both from
-  far-spread gated leaves; they stand in `signoff/pending`. The fix (gated
-  leaves split to a 120 um span, twins kept within the fanout limit) is in
-  the flow.
-* The line clock balance of stage 5_10 and the moves and twins of clock
-  buffers with far loads are now made at the tree stage, and the egress
-  repeaters moved toward the pad buffer (`runs/tree3.rst`). On the tree
-  stage of their whole run the line port registers lie within 0.447 ns of
-  the line mean and the largest clock pin slew is 188 ps (placement
-  estimates, slow corner). That run (commit `0c1d63e`, continued from stage
-  5_9 on `e1ed30d`) had not reached sign-off at this record, so release 1.1
-  is not made.
+  stands in for it, and passes on repair1.
+* Missed: the SRAM clock advance (`make check-clock-targets`), with four of
+  17 SRAM clock pins 0.568 to 0.717 ns ahead of the `core_clk` register
+  mean against 0.8 to 1.0 ns (row `clock_targets` in `signoff/pending`).
+  The sign-off times the SRAM paths with these arrivals, and they pass.
 * Open: the trunks' vias are the router's single-cut vias, not sized to the
-  trunk rule; stages 5_10, 5_12 and 5_15 keep their far-load rules for the
-  routed wires, and whether they still change anything is read from that
-  run. The liveness proof of the link model with two data paths has not
-  been run.
+  trunk rule. The liveness proof of the link model with two data paths has
+  not been run. The kit's extra DRC rules were not run on repair1's GDS.
 
 The run history is in `runs/history.rst` and the run table in
 `runs/runs.rst`.
