@@ -267,3 +267,22 @@ for an antenna diode; 5_9 now counts loads as 5_7 does (``e1ed30d``), and
 the run was continued from 5_9. There stage 5_10 moved no clock buffer,
 5_15 made no twin, and 5_16's sizing left the worst path at +0.101 ns ahead
 of its antenna rounds. It had not reached sign-off at this record.
+
+13 RTL repairs and run repair1
+==============================
+
+Nine defects of release 1.0's RTL were repaired at commit ``c82b005``, each
+with a bench test that failed before its repair (``runs/defects1.rst``):
+the receive FIFO's discard after a core reset, the early V5 at the egress,
+a relocation inside a window already described, a restart pending during
+lost windows, byte reads next to an overflowing cell, BIST in traffic, the
+credit count, the FIFO entry enables at a reset assertion, and the transmit
+FIFO at depth 8. The run of ``0c1d63e`` was not taken further. Run repair1,
+a clean ``make signoff`` of ``c82b005`` with the tree of section 12, passed
+every sign-off check but the ``tool:`` routing row, with setup +0.061 ns
+(registers) and +0.048 ns (outputs), hold +0.050 ns, clock pin slew
+109.5 ps, 8.64 mW in the clock network and 70.84 mW in all. The fanout and
+clock slew items that tree2 had failed now passed, and the sign-off failed
+the run only because their pending rows were still listed; they were
+removed. Its own checks failed on four SRAM clock pins outside the 0.8 to
+1.0 ns advance (``runs/repair1.rst``). Repair1 is the hand-off.
