@@ -191,11 +191,21 @@ the typical corner (at most 150). The ``routing`` check is open on the
 ``--record`` wrote 17 figures into ``runs/signoff.csv``, which the
 repository now holds.
 
-The second whole run on the same databases, with the two rows removed,
-had passed ``clocks`` and ``electrical`` and every other check it had
-ended, with ``routing`` open on the same row, when this record was
-written; its DRC, LVS, gate-level simulation and mutants were still
-running.
+The second whole run on the same databases, with the two rows removed
+(19:00 to 19:54 UTC, ``-j 8``, beside repair1's own DRC and LVS), ended
+in::
+
+   SIGNOFF FAIL vtsar_chip (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+``clocks`` and ``electrical`` passed every item there. Its clone held the
+figures that release 1.0 had recorded in ``runs/signoff.csv``, so
+``record``, which compares a run without ``--record`` against them, failed
+on the four that the new RTL moves beyond their tolerance: cell area
+890,048 against 971,900 um2, 3,749 against 3,947 excepted endpoints,
+70.845 against 82.543 mW and 2,994,477 against 3,144,070 um of wire. The
+repository now holds repair1's own recorded figures. A third whole run of
+the same databases from a clone of ``6e6a3b0``, which holds them, was
+started at 19:55 UTC.
 
 .. list-table::
    :header-rows: 1
