@@ -32,7 +32,7 @@ figure, with the run and commit that gave it.
 | Paths carried at full load | 336 VT1.5, 252 VC-12 | 336 (`FIGURE carried_paths`), 252 | release-1.0, bench runs `workload` and `vc12` | ae3feb2 |
 | Bench runs | all pass | 10 of 10 pass, and the full-load justification run at `CDC_FIFO_DEPTH` 8 and 32 | repair1, `make bench-justify` | c82b005 |
 | Bench time | reported | 81 s for the ten runs | repair1 | c82b005 |
-| CI run | aims at 20 minutes | 18 min 30 s (`ci: 3 passed, 0 failed`), beside the flow's whole run | `.ci/run` on a clean clone with an empty HOME | 0c1d63e |
+| CI run | aims at 20 minutes | 20 min 52 s (`ci: 5 passed, 0 failed`), beside the flow's whole run; 36 min 3 s on `62331a4` beside a whole `signoff run` | `.ci/run` on a clean clone with an empty HOME | c82b005 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | repair1 | c82b005 |
 | Line and branch coverage | 90% | 98.2%, 97.0% | repair1 | c82b005 |
 | Murphi models | no error in 5 min | link 3,575,904 states in 57 s, pipeline 3,391,008 states in 42 s | `make model` | fdb86c2 |
