@@ -204,8 +204,13 @@ on the four that the new RTL moves beyond their tolerance: cell area
 890,048 against 971,900 um2, 3,749 against 3,947 excepted endpoints,
 70.845 against 82.543 mW and 2,994,477 against 3,144,070 um of wire. The
 repository now holds repair1's own recorded figures. A third whole run of
-the same databases from a clone of ``6e6a3b0``, which holds them, was
-started at 19:55 UTC.
+the same databases from a clone of ``6e6a3b0``, which holds them (19:55 to
+20:48 UTC, ``-j 14``), ended in::
+
+   SIGNOFF OPEN vtsar_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+with ``record`` passing 19 of 19 items and ``routing`` open on the
+``tool:`` row alone.
 
 .. list-table::
    :header-rows: 1

@@ -137,9 +137,10 @@ layout of the RTL before the repairs.
 * Closed: every sign-off check of repair1 but the routing row, with the
   fanout and clock slew items that run tree2 had missed. repair1's own
   `signoff run` ended in SIGNOFF FAIL only because the two pending rows of
-  those items had to be removed. A second run of the same databases with
-  them removed failed only `record`, against release 1.0's recorded
-  figures (`runs/repair1.rst` section 3).
+  those items had to be removed. A whole `signoff run` of the same
+  databases with the present pending list and recorded figures ends in
+  SIGNOFF OPEN, 29 passed, open on the routing row alone
+  (`runs/repair1.rst` section 3).
 * Not signed off: signoff 1.6d's routing row counts the 72 bond-pad ports on
   TopMetal2 as signal routing above Metal5 (a `tool:` row in
   `signoff/pending`). The project's own check `make check-signal-layers`
