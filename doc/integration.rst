@@ -158,13 +158,13 @@ Reset             Minimum      Own clock cycles    Effect at the ports
 ================  ===========  ==================  ========================================================
 
 Credit pulses are not counted while the line or fabric reset is asserted,
-nor in the first 23 fabric cycles (296 ns) after the later release, so the
-fabric must return its whole credit pool, one credit per free buffer, from
-the twenty-fourth cycle on. The pool may hold up to 255 buffers, as many
-credits as the chip holds. Apart from the waits in the table, every port takes
-transfers again within 200 ns of the last release. The interface document,
-section 9, gives the outcome of a transfer in the first cycle after each
-release.
+and may be lost in the first 23 fabric cycles (296 ns) after the later
+release, so the fabric must return its whole credit pool, one credit per
+free buffer, from the twenty-fourth cycle on. The pool may hold up to 255
+buffers, as many credits as the chip holds. Apart from the waits in the
+table, every port takes transfers again within 200 ns of the last release.
+The interface document, section 9, gives the outcome of a transfer in the
+first cycle after each release.
 
 At power-up the sequence below applies.
 

@@ -483,10 +483,10 @@ by returning one credit per free cell buffer that it holds for this chip
 (the testbench fabric model holds 8), and then one credit per buffer as the
 buffer empties. A cell that the fabric is still receiving at the release
 counts as holding a buffer, because returning a credit for it as well would
-leave the chip one credit too many. Credit pulses during either reset and in
-the first 23 ``fabric_clk`` cycles (296 ns) after the later release are lost,
-so the fabric must return its pool from the twenty-fourth cycle on. A core reset
-does not touch the credit count.
+leave the chip one credit too many. Credit pulses during either reset are
+lost, and those in the first 23 ``fabric_clk`` cycles (296 ns) after the later
+release may be lost, so the fabric must return its pool from the
+twenty-fourth cycle on. A core reset does not touch the credit count.
 
 6 Egress reassembly
 ===================
@@ -701,8 +701,8 @@ takes transfers again.
        full meanwhile are dropped and counted in ``fabric_rx_errors``
    * - ``fabric_rx_credit``
      - ``line_rst_n`` or ``fabric_rst_n``
-     - not counted, nor any pulse in the first 23 fabric cycles after the
-       later release
+     - not counted, and a pulse in the first 23 fabric cycles after the
+       later release may be lost
 
 Apart from the waits given in the table, every port takes transfers again
 within 200 ns of the last release.
@@ -807,9 +807,9 @@ returns the count without it and the counter restarts at 1.
 11.5 Resets against transfers
 -----------------------------
 
-Credit pulses around a reset of the line or fabric domain are lost as
-section 5.2 gives. A reset of the line domain cuts off a cell on the fabric
-transmit bus, which the
-fabric must drop as a cell with a missing word. A core or fabric reset lets a
-started transmit cell finish. A cell on the fabric receive bus that is partly
-received when the fabric or core reset is asserted is dropped.
+Credit pulses around a reset of the line or fabric domain are lost, or may
+be lost, as section 5.2 gives. A reset of the line domain cuts off a cell on
+the fabric transmit bus, which the fabric must drop as a cell with a missing
+word. A core or fabric reset lets a started transmit cell finish. A cell on
+the fabric receive bus that is partly received when the fabric or core reset
+is asserted is dropped.
