@@ -715,10 +715,12 @@ loses its alignment and keeps only its superframe count, and its paths drop
 to LOP. Each STS-1 aligns again at its next J1 and two consecutive H4 values
 (section 3.2), and each path returns to NORM with an NDF or three identical
 pointers (section 3.5). A line reset also flushes ``fabric_tx_fifo``, which
-can take a structure cell with it. A data cell that has not reached the FIFO
-when the flush starts is dropped without a count, and every path describes
-its next window in a structure cell, and a path in LOP or AIS sends its
-alarm cell (section 4.3).
+can take a structure cell with it. The data cell that is being written into
+the FIFO when the flush starts is dropped without a count if none of it has
+entered the FIFO. Every data cell still waiting in the cell queue is sent
+after the release behind a structure cell that describes its window again.
+Every path describes its next window in a structure cell, and a path in LOP or
+AIS sends its alarm cell (section 4.3).
 
 After a core reset the egress bus sends idle
 bytes until the contexts are cleared and then starts a frame at row 0, and

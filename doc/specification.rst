@@ -281,11 +281,12 @@ queue entry without a read, and a response cell from the control unit's
 payload. Responses and queued cells take turns when both wait.
 
 The cellizer takes a stop of ``fabric_tx_fifo`` after it has once been ready
-as a flush by a line reset (the stop after a core reset is not, because
-every path restarts then). A data cell that has no entry in the FIFO yet is
-dropped, because the structure cell ahead of it may have been flushed, and
-every queued data cell gets its structure cell again. A cell with entries in
-the FIFO is finished, and the FIFO discards its rest.
+as a flush by a line reset (the stop after a core reset is not, because every
+path restarts then). The data cell that the builder is writing into the FIFO
+is dropped if it has no entry there yet, because the structure cell ahead of
+it may have been flushed, and every queued data cell gets its structure cell
+again. A cell with entries in the FIFO is finished, and the FIFO discards its
+rest.
 
 2.5 Fabric transmit and receive ports
 -------------------------------------
