@@ -27,11 +27,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # =============================================================================
 define_pdn_grid -name core_grid -voltage_domains CORE
 
-# The ring takes the supply from the pads at their own positions.
+# The ring takes the supply from the pads at their own positions. Its VDD and
+# VSS lines are 10 um wide and 5 um apart: beside a TopMetal2 line wider than
+# 5 um over a parallel run of more than 50 um the kit's spacing is 5 um (rule
+# TM2.bR), and the north and south sides of the ring are such runs. TopMetal1
+# has the same spacing, so that the lines of both layers meet at the corners.
 add_pdn_ring -grid core_grid \
   -layers {TopMetal1 TopMetal2} \
   -widths 10.0 \
-  -spacings 2.0 \
+  -spacings 5.0 \
   -core_offsets 4.5 \
   -connect_to_pads
 
