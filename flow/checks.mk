@@ -11,14 +11,17 @@ CHECK_WORK    ?= build/checks
 CHECK_THREADS ?= 2
 CHECK_DB      ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_PLACED  ?= $(FLOW_RESULTS)/3_3_place.odb
+CHECK_GDS     ?= $(FLOW_RESULTS)/6_final.gds
 SIGNOFF_OUT   ?= build/signoff/vtsar_chip
 CHECK_SPEF    ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 TECH_LEF       = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# The machine's Python with the klayout module, or python3 where it is unset
+PYTHON_EXE    ?= python3
 
 CHECK_OPENROAD = CHECK_WORK=$(abspath $(CHECK_WORK)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) \
   openroad -exit -no_init -threads $(CHECK_THREADS)
 
-OWN_CHECKS = supply-em clock-trunks clock-targets signal-layers utilization
+OWN_CHECKS = supply-em clock-trunks clock-targets signal-layers utilization topmetal2
 
 .PHONY: own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS)) $(addprefix case-,$(OWN_CHECKS))
 
@@ -68,6 +71,13 @@ check-utilization:
 	  | tee $(CHECK_WORK)/utilization.log | grep -Ev '^\[INFO'
 	set -o pipefail; CHECK_REPORT_ONLY=1 CHECK_DB=$(abspath $(CHECK_DB)) $(CHECK_OPENROAD) scripts/check_utilization.tcl \
 	  | tee -a $(CHECK_WORK)/utilization.log | grep -Ev '^\[INFO'
+
+# The kit's TopMetal2 spacing beside wide lines (rule TM2.bR) on the final
+# GDS, seal ring, fill and the kit's cells included.
+check-topmetal2:
+	mkdir -p $(CHECK_WORK)
+	set -o pipefail; $(PYTHON_EXE) scripts/check_topmetal2.py --top vtsar_chip $(CHECK_GDS) \
+	  | tee $(CHECK_WORK)/topmetal2.log
 
 # =============================================================================
 # Failing cases
@@ -124,3 +134,25 @@ case-utilization:
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl > $(CHECK_WORK)/case_utilization.log 2>&1
 	grep -Eq "^FAIL utilization 5[6-9]\.[0-9]+% of 3_3_place.odb" $(CHECK_WORK)/case_utilization.log
 	@echo "Extra cells on the placed database caught"
+
+# Two of the five line pairs of the case break TM2.bR, and the check must
+# name both. The kit's deck then runs its topmetal2 table on the same layout,
+# which exits non-zero when it finds a marker, and the places of its TM2.bR
+# markers are printed beside the check's.
+TM2_CASE = $(CHECK_WORK)/case_topmetal2
+KIT_DRC  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+case-topmetal2:
+	rm -rf $(TM2_CASE) && mkdir -p $(TM2_CASE)
+	$(PYTHON_EXE) tests/cases/topmetal2_wide_space.py $(TM2_CASE)/case.gds vtsar_chip > $(TM2_CASE)/expected.txt
+	test $$(wc -l < $(TM2_CASE)/expected.txt) -eq 2
+	! $(PYTHON_EXE) scripts/check_topmetal2.py --top vtsar_chip $(TM2_CASE)/case.gds > $(TM2_CASE)/check.log 2>&1
+	grep -q "^FAIL TM2.bR: 2 of " $(TM2_CASE)/check.log
+	while read -r place; do grep "^FAIL TM2.bR: " $(TM2_CASE)/check.log | grep -qF "$$place" || exit 1; \
+	done < $(TM2_CASE)/expected.txt
+	@echo "Wide TopMetal2 lines too close caught at $$(paste -sd ' ' $(TM2_CASE)/expected.txt)"
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(TM2_CASE))/case.gds --topcell=vtsar_chip --table=topmetal2 \
+	  --no_density --run_dir=$(abspath $(TM2_CASE))/kit > $(TM2_CASE)/kit.log 2>&1 || true
+	grep -q "Executing rule TM2.bR" $(TM2_CASE)/kit/case_vtsar_chip_topmetal2.log
+	python3 scripts/lyrdb_places.py TM2.bR $(TM2_CASE)/kit/case_vtsar_chip_topmetal2.lyrdb > $(TM2_CASE)/kit.txt
+	@echo "The kit's deck on the same layout: $$(wc -l < $(TM2_CASE)/kit.txt) TM2.bR markers $$(paste -sd ' ' $(TM2_CASE)/kit.txt)"

@@ -31,6 +31,7 @@ step fifo      make --no-print-directory bench-fifo
 step justify   make --no-print-directory bench-justify
 step flow      make --no-print-directory flow-ci FLOW_THREADS=6
 step reports   make --no-print-directory report-cases
+step topmetal2 make --no-print-directory case-topmetal2
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
