@@ -1017,6 +1017,15 @@ supply pins, and Metal1 followpins in the rows. Signals use Metal1 to
 Metal5. Power and IR are analysed at the slow corner (1.08 V, 125 C), with
 the activity of the full-load workload.
 
+The ring's VDD and VSS lines are 10 um wide on each layer and 5 um apart,
+with the inner line 4.5 um outside the core, so the outer line ends 29.5 um
+outside it, within the 40 um between core and pads. Beside a TopMetal2 line
+wider than 5 um over a parallel run of more than 50 um the kit's spacing is
+5 um (rule TM2.bR), and the ring's north and south sides are such runs.
+The kit's KLayout deck, which the sign-off runs, gives no TM2.bR marker
+where both lines are wide, so ``make check-topmetal2`` measures the rule on
+the final GDS (section 12).
+
 The requirement of 2 % drop at 1.25 times the full-load power becomes a
 limit at the workload's own power, because the drop is linear in current:
 2 % / 1.25 = 1.6 % of 1.08 V, which is 17.3 mV per rail. The chip is signed

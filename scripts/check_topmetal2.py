@@ -10,9 +10,8 @@
 # The kit's KLayout deck states the rule as a separation between TopMetal2
 # and its own wide part. On the case layout of make case-topmetal2 the deck
 # marks a 10 um line 4 um from a 3 um line, but not two 10 um lines 2 um apart
-# over 200 um, where both lines belong to the wide part; the same two lines
-# on the core ring's north and south sides gave no marker either. This check
-# therefore measures the rule as a one-layer spacing:
+# over 200 um, where both lines belong to the wide part. This check therefore
+# measures the rule as a one-layer spacing:
 #   1. the parts wider than TM2_bR_w are what remains of TopMetal2 after it
 #      is sized down and up again by half that width;
 #   2. every pair of TopMetal2 edges less than TM2_bR apart whose projection

@@ -3,11 +3,10 @@
 # topmetal2_wide_space.py : TopMetal2 lines at and around rule TM2.bR
 # -----------------------------------------------------------------------------
 # Five pairs of TopMetal2 lines (x, y, width and length in um), of which two
-# break TM2.bR: a 10 um line pair 2 um apart over 200 um, as the core ring's
-# north and south sides were, and a 10 um line 4 um from a 3 um line over
-# 100 um. The other three keep it: 10 um lines 5 um apart, 4 um lines 2 um
-# apart, and 10 um lines 2 um apart over a run of only 40 um. The expected
-# marker centres are printed one per line.
+# break TM2.bR: a 10 um line pair 2 um apart over 200 um, and a 10 um line
+# 4 um from a 3 um line over 100 um. The other three keep it: 10 um lines
+# 5 um apart, 4 um lines 2 um apart, and 10 um lines 2 um apart over a run of
+# only 40 um. The expected marker centres are printed one per line.
 import sys
 
 import klayout.db as db
