@@ -69,6 +69,37 @@ foreach inst [$block getInsts] {
 }
 puts "Placed $diode_count diodes at SRAM pins"
 
+# =============================================================================
+# Clock trunk diodes
+# =============================================================================
+# Every ECO stage routes the double-width trunk nets again, and the last
+# antenna repair (stage 5_16) comes after the last setup repair. A diode that
+# it adds to a trunk routes that trunk again with new pins, which moves the
+# clock of every register below it after the setup repair. A diode beside
+# every gate on a trunk net gives each trunk its final pins from here on, so
+# that every ECO stage times the trunk that the layout keeps, and the trunk
+# needs no antenna repair later.
+set trunk_diodes 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isPad] || [$master getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master trunk_diode_$trunk_diodes]
+    incr trunk_diodes
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+}
+puts "Placed $trunk_diodes diodes at clock trunk gates"
+
 global_connect
 detailed_placement
 check_placement -verbose
