@@ -22,6 +22,10 @@
 #     that buffer; the buffer keeps its other loads, so their hold is as it
 #     was, and the port's own hold (about 5 ns of slack) loses only the
 #     buffer's delay;
+#   - an output port short behind its register: a register that drives
+#     the port through an inverter becomes the scan flop with a Q_N output,
+#     which drives the inverter's loads, and a register that drives the pad
+#     net itself gets a buffer for the pad;
 #   - an output port still short, with no hold buffer on its path,
 #     has its register clocked from the input net of its leaf clock buffer,
 #     where the setup slack into the register and the hold slack out of it
@@ -182,6 +186,147 @@ foreach fix $port_fixes {
   incr ports_fixed
 }
 puts "Output ports given a driver of their own: $ports_fixed"
+
+# =============================================================================
+# Output ports behind their register: an inverter taken into the flop, or a
+# buffer of their own
+# =============================================================================
+# An output whose register stores the complement of the port (a register
+# that resets to 1, built from a flop that resets to 0) reaches its pad
+# through an inverter on Q. The scan flop with both outputs, sg13g2_sdfrbp_2,
+# gives that complement on Q_N, 0.12 ns sooner than sg13g2_sdfrbpq_2's Q and
+# an inv_2 (0.260 against 0.381 ns into 9 fF at the slow corner), so the flop
+# is swapped, keeps its name and its other pins, and drives the inverter's
+# loads from Q_N; Q keeps any other load, such as the next scan input. An
+# output whose register drives the pad's net itself, pad pin and scan wire
+# together, gets a buffer beside the register for the pad alone, as the
+# other outputs of its port have from placement. Either is made only where
+# the setup slack into the register keeps a guard beyond a flop's own spread.
+set register_setup_guard 0.1
+set complement_flop      sg13g2_sdfrbp_2
+set port_buffer          sg13g2_buf_8
+set ports_registered 0
+proc register_setup_in {register} {
+  set worst 1e9
+  foreach iterm [$register getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B} && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$register getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+foreach {port port_slack} $port_slacks {
+  if {[lsearch -exact $ports_done $port] >= 0 || $port_slack >= $port_margin} {
+    continue
+  }
+  set bterm [$block findBTerm $port]
+  set pad_input "NULL"
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set pad_input [[$iterm getInst] findITerm c2p]
+    }
+  }
+  if {$pad_input eq "NULL" || [$pad_input getNet] eq "NULL"} {
+    continue
+  }
+  set net [$pad_input getNet]
+  set inverter ""
+  set register ""
+  set direct 1
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {[[$driver getMTerm] getName] eq "Q"} {
+        set register $inst
+      }
+      break
+    }
+    set direct 0
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master] && $inverter eq ""} {
+      set inverter $inst
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$register eq ""} {
+    puts "Port $port: setup slack [format %.3f $port_slack] ns, no register found behind its buffers and inverter, left as it is"
+    continue
+  }
+  set reg_name [$register getName]
+  set setup_in [register_setup_in $register]
+  if {$setup_in < $register_setup_guard} {
+    puts "Port $port: setup slack [format %.3f $port_slack] ns, setup into $reg_name [format %.3f $setup_in] ns under the guard, left as it is"
+    continue
+  }
+  if {$inverter ne "" && [string match sg13g2_sdfrbpq_* [[$register getMaster] getName]]} {
+    set q_net   [[$register findITerm Q] getNet]
+    set inv_out [[$inverter findITerm Y] getNet]
+    set inv_name [$inverter getName]
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster $complement_flop] port_flop_$ports_registered]
+    $flop setOrient [$register getOrient]
+    $flop setLocation {*}[$register getLocation]
+    $flop setPlacementStatus PLACED
+    foreach iterm [$register getITerms] {
+      set pin_net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin_net eq "NULL" || $pin eq "Q"} {
+        continue
+      }
+      $iterm disconnect
+      [$flop findITerm $pin] connect $pin_net
+    }
+    [$register findITerm Q] disconnect
+    [$inverter findITerm A] disconnect
+    [$inverter findITerm Y] disconnect
+    odb::dbInst_destroy $inverter
+    odb::dbInst_destroy $register
+    $flop rename $reg_name
+    [$flop findITerm Q_N] connect $inv_out
+    if {[llength [$q_net getITerms]]} {
+      [$flop findITerm Q] connect $q_net
+    } else {
+      if {[$q_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$q_net getWire]
+      }
+      dict unset touched [$q_net getName]
+      odb::dbNet_destroy $q_net
+    }
+    foreach iterm [$flop getITerms] {
+      touch [$iterm getNet]
+    }
+    puts "Port $port: setup slack [format %.3f $port_slack] ns, setup into $reg_name [format %.3f $setup_in] ns; $reg_name becomes $complement_flop and drives [$inv_out getName] from Q_N in place of $inv_name"
+  } elseif {$inverter eq "" && $direct} {
+    set pad_net [$pad_input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$ports_registered]
+    set buffer_net [odb::dbNet_create $block port_buffer_net_$ports_registered]
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $pad_net
+    [$buffer findITerm X] connect $buffer_net
+    $pad_input disconnect
+    $pad_input connect $buffer_net
+    touch $pad_net
+    touch $buffer_net
+    puts "Port $port: setup slack [format %.3f $port_slack] ns, setup into $reg_name [format %.3f $setup_in] ns; port_buffer_$ports_registered ($port_buffer) beside $reg_name drives the pad"
+  } else {
+    puts "Port $port: setup slack [format %.3f $port_slack] ns, [expr {$inverter ne "" ? "an inverter behind a [[$register getMaster] getName]" : "buffers"}] between $reg_name and the pad, left as it is"
+    continue
+  }
+  lappend ports_done $port
+  incr ports_registered
+}
+puts "Output registers given a complement flop or a buffer: $ports_registered"
 
 # =============================================================================
 # Output ports with no hold buffer: the register's clock one buffer earlier
