@@ -1484,6 +1484,25 @@ their run records, and timing is at the slow corner.
        port registers within 0.439 ns, clock network 8.64 mW, power
        70.84 mW, IR 0.52 %, DRC clean, LVS 26 of 26; netlist checks 3 of
        3, own checks 1 of 5 failed (clock targets), views 0 of 6 failed
+   * - the core ring at 5 um spacing, trunk diodes at the global route and
+       the output repairs of stage 5_17: ``make signoff`` of ``6583510``
+       from stage 5_17 on run ring2's databases (``runs/ring.rst``)
+     - ``make signoff``, ``signoff run``
+     - ring3
+     - SIGNOFF OPEN, open only on the ``tool:`` routing row: setup
+       +0.140 ns (registers) and +0.021 ns (outputs), hold +0.051 ns
+       (fast), no electrical miss, clock slew 111.9 ps, port registers
+       within 0.414 ns, clock network 8.64 mW, power 70.85 mW, IR 0.52 %,
+       DRC clean, LVS 26 of 26; netlist checks 3 of 3, own checks 1 of 6
+       failed (clock targets, one pin), views 0 of 6 failed. Runs ring1
+       (``66db9e9``) and ring2 (``e9d4fd4``) before it missed output setup
+       by 0.048 and 0.014 ns
+   * - TopMetal2 space beside wide lines (rule TM2.bR)
+     - ``make check-topmetal2``, ``make case-topmetal2``
+     - ring1, ring3; the ring at 2 um on ring1's ``2_4_power.odb``
+     - 0 markers on the final GDS of ring1 and ring3; 2 markers, at
+       (1438.56, 347.38) and (1438.56, 2532.98), on the ring at 2 um, where
+       the kit's deck gives none; the case's two breaking pairs both named
    * - supply electromigration
      - ``make check-supply-em``
      - release12, settle1, release-1.0 (release6 to release11 at 0.868)
@@ -1775,3 +1794,11 @@ The flow was changed at the causes that the table names, as listed below.
   buffer, 5_7, 5_9, 5_11 and 5_15 changed nothing, and 5_12 made one clock
   twin; the stages are kept until that run has reached sign-off, and the
   table of 13.1, which gives release11, is to be replaced by that run's.
+
+* After run repair1 (``runs/ring.rst``): the core ring's lines are 5 um
+  apart (section 9). The global route stage places a diode beside every
+  gate on a clock trunk net, so that no later antenna repair routes a trunk
+  again with new pins after the last setup repair. Stage 5_17 gives an
+  output port that is short behind its register either the scan flop with a
+  Q_N output, in place of a flop and an inverter, or a buffer beside the
+  register for the pad alone.

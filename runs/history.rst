@@ -285,4 +285,26 @@ every sign-off check but the ``tool:`` routing row, with setup +0.061 ns
 clock slew items that tree2 had failed now passed, and the sign-off failed
 the run only because their pending rows were still listed; they were
 removed. Its own checks failed on four SRAM clock pins outside the 0.8 to
-1.0 ns advance (``runs/repair1.rst``). Repair1 is the hand-off.
+1.0 ns advance (``runs/repair1.rst``).
+
+14 Core ring spacing, runs ring1 to ring3
+=========================================
+
+The core ring's TopMetal2 lines on the north and south sides were 10 um
+wide and 2 um apart over 2,189.5 um, against the kit's 5 um beside a line
+wider than 5 um over a run of more than 50 um (rule TM2.bR); the sign-off's
+DRC had passed them. The ring's lines are now 5 um apart, and the project's
+own check ``make check-topmetal2`` measures the rule on the final GDS. Run
+ring1, a clean ``make signoff`` of ``66db9e9`` on this machine, laid out
+that ring, but its antenna repair of stage 5_16 routed the line clock trunk
+again with two new diodes and left ``egress_parity`` at -0.048 ns, and its
+trunk stage left Metal1 spacing markers at the core clock pad buffer. The
+global route stage now puts a diode beside every gate of a clock trunk (run
+ring2), and stage 5_17 takes the inverter of a register that stores the
+complement of its port into a flop with a Q_N output and gives a register
+that drives its pad net itself a buffer. Run ring3, ``6583510`` from stage
+5_17 on ring2's databases, ended in SIGNOFF OPEN, 28 passed, open on the
+``tool:`` routing row alone, with setup +0.140 ns (registers) and +0.021 ns
+(outputs), hold +0.051 ns, 70.85 mW, no TM2.bR marker, and one SRAM clock
+pin outside the 0.8 to 1.0 ns advance (``runs/ring.rst``). Ring3 is the
+hand-off.

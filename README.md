@@ -11,16 +11,18 @@ pointers and maps the paths onto the outgoing Telecom bus. The core runs at
 
 <img src="doc/images/routed.png" width="360" alt="vtsar_chip, routed, sealed and filled">
 
-*Run repair1's GDS, routed, sealed and filled (`scripts/gds_image.py` on
+*Run ring3's GDS, routed, sealed and filled (`scripts/gds_image.py` on
 its `6_final.gds`).*
 
-**Run repair1** is a clean `make signoff` of commit `c82b005`
-(`runs/repair1.rst`), whose RTL repairs nine defects of release 1.0's RTL
-(`runs/defects1.rst`). Every sign-off check passes but the `tool:` routing
-row, so the chip is **not signed off**. The netlist checks and four of the
-five own checks pass; the clock target check misses on four SRAM clock
-pins. Release 1.0 (`ae3feb2`, `runs/release-1.0.rst`) is the layout of the
-RTL before the repairs.
+**Run ring3** (`runs/ring.rst`) lays out the RTL of `c82b005`, whose RTL
+repairs nine defects of release 1.0's RTL (`runs/defects1.rst`), with the
+core ring's VDD and VSS lines 5 um apart on both top metals, as rule TM2.bR
+asks beside lines wider than 5 um. It is `make signoff` of `6583510` on the
+databases of the clean run ring2 up to stage 5_16. Every sign-off check
+passes but the `tool:` routing row, so the chip is **not signed off**. The
+netlist checks and five of the six own checks pass; the clock target check
+misses on one SRAM clock pin. Release 1.0 (`ae3feb2`, `runs/release-1.0.rst`)
+is the layout of the RTL before the repairs.
 
 ## Targets and results
 
@@ -30,35 +32,36 @@ figure, with the run and commit that gave it.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Paths carried at full load | 336 VT1.5, 252 VC-12 | 336 (`FIGURE carried_paths`), 252 | release-1.0, bench runs `workload` and `vc12` | ae3feb2 |
-| Bench runs | all pass | 10 of 10 pass, and the full-load justification run at `CDC_FIFO_DEPTH` 8 and 32 | repair1, `make bench-justify` | c82b005 |
-| Bench time | reported | 81 s for the ten runs | repair1 | c82b005 |
-| CI run | aims at 20 minutes | 20 min 52 s (`ci: 5 passed, 0 failed`), beside the flow's whole run; 36 min 3 s on `62331a4` beside a whole `signoff run` | `.ci/run` on a clean clone with an empty HOME | c82b005 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | repair1 | c82b005 |
-| Line and branch coverage | 90% | 98.2%, 97.0% | repair1 | c82b005 |
+| Bench runs | all pass | 10 of 10 pass, and the full-load justification run at `CDC_FIFO_DEPTH` 8 and 32 | ring3 (bench runs); `make bench-justify` in CI | 6583510; 2064c20 |
+| Bench time | reported | 51 s for the ten runs (the sign-off notes more than 40 s) | ring3 | 6583510 |
+| CI run | aims at 20 minutes | 14 min 35 s (`ci: 6 passed, 0 failed`), beside the flow's run ring1 | `.ci/run` on a clean clone with an empty HOME | 2064c20 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | ring3 | 6583510 |
+| Line and branch coverage | 90% | 98.2%, 97.0% | ring3 | 6583510 |
 | Murphi models | no error in 5 min | link 3,575,904 states in 57 s, pipeline 3,391,008 states in 42 s | `make model` | fdb86c2 |
-| Logic cells | about 31,000 (planned) | 31,813 (`CDC_FIFO_DEPTH` 32) | repair1, sign-off size check | c82b005 |
-| Die area | at most 8.31e6 um2 | 8,300,161 um2 (2,881 um square) | repair1, sign-off goals check | c82b005 |
-| Utilization after placement, cells and macros over the core less the keep-out | 53% | 53.83% of `3_3_place.odb` | repair1, `make check-utilization` | c82b005 |
-| Utilization of the final layout | reported | 54.89% over the whole core (sign-off's placement figure) | repair1 | c82b005 |
+| Logic cells | about 31,000 (planned) | 31,813 (`CDC_FIFO_DEPTH` 32) | ring3, sign-off size check | 6583510 |
+| Die area | at most 8.31e6 um2 | 8,300,161 um2 (2,881 um square) | ring3, sign-off goals check | 6583510 |
+| Utilization after placement, cells and macros over the core less the keep-out | 53% | 53.83% of `3_3_place.odb` | ring3, `make check-utilization` | 6583510 |
+| Utilization of the final layout | reported | 54.84% over the whole core (sign-off's placement figure) | ring3 | 6583510 |
 | Floorplan: 90 pads with 5 VDD and 5 VSS pads over all sides, pad sides, 250 x 250 um keep-out, macros never at 90 degrees, 8 chains | as specified | pass | CI flow step, `make flow-check` | 5a98f1d |
-| Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5, only the 72 bond-pad port pins above | repair1, `make check-signal-layers` | c82b005 |
+| Signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal1 to Metal5, only the 72 bond-pad port pins above | ring3, `make check-signal-layers` | 6583510 |
 | Placed setup WNS, slow corner, planned latencies | core >= -0.43, line and fabric >= -0.64 ns | core +0.462, line +0.172, fabric +4.998 ns | CI flow run, `flow/timing.tcl` | c81acff |
-| I/O budgets at 10 pF: ingress input 5.6 ns, egress output 6.2 ns, fabric receive input 6.4 ns, fabric transmit output 5.2 ns | slack >= 0 | setup +3.913, +0.048, +3.599, +0.230 ns (slow), hold +0.050 ns at least (fast) | repair1 | c82b005 |
-| Setup and hold, every mode and corner | slack >= 0 | setup +0.061 ns (registers) and +0.048 ns (output `egress_parity`) at the slow corner, hold +0.050 ns (fast) | repair1 | c82b005 |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over in both modes at all corners | repair1 | c82b005 |
-| Port registers from the mean of their clock's registers | 500 ps | line_clk 0.439 ns, fabric_clk 0.425 ns, core_clk 0.166 ns at most (slow) | repair1 | c82b005 |
-| Clock pin slew at the typical corner | 150 ps | 109.5 ps at worst | repair1 | c82b005 |
-| Egress register clock after the `line_clk` pin | reported (the 6.2 ns output budget is the requirement) | 1.324 ns at the latest (slow) | repair1, `make check-clock-targets` | c82b005 |
-| SRAM clock advance | 0.8 to 1.0 ns | **missed**: 13 of 17 pins at 0.833 to 0.905 ns, 4 at 0.568 to 0.717 ns (`cell_assembly_0`, `cell_assembly_1`, both pins of `ingress_context_1`) | repair1, `make check-clock-targets` | c82b005 |
-| Clock trunks, pad to first buffer level | double width, charging current under the limit | 0 narrow segments on all 8 trunk nets; charging current at most 0.0542 mA against 0.336 mA (`line_clk_core`) | repair1, `make check-clock-trunks` | c82b005 |
-| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, constrained, crossings, equivalence, structure, gate-level simulation, RTL match | pass | pass | repair1 | c82b005 |
-| Workload power | reported | 70.84 mW, of which 24.40 mW in the pads and 8.64 mW in the clock network | repair1 | c82b005 |
-| Static IR drop at the workload's power | 1.6% (17.3 mV) | 0.518% (5.6 mV) on VDD, 0.449% (4.84 mV) on VSS | repair1 | c82b005 |
-| Supply electromigration at the workload's current | 0.336 x DCCURRENTDENSITY | 0.716 of it at worst (Metal1 followpin of VSS), vias 0.135 at most | repair1, `make check-supply-em` | c82b005 |
-| DRC, LVS | clean | DRC clean with the kit's main and density rules (the kit's extra rules not run on this GDS; they passed on release 1.0's); LVS 26 of 26 items | repair1 | c82b005 |
-| Seal ring and fill | present | present, fill on 9 of 9 layers (the seal ring's label names no kit version, `doc/integration.rst` section 7) | repair1, views GDS read-back | c82b005 |
-| Scan shift, memory BIST, four-state reset on the final netlist | pass | 8 chains of 984 (6), 547 and 1,212 flops shift out after exactly their length; `bist_done` 13,326 core cycles after `bist_start` with `bist_fail` 0; no unknown control output in 10 us | repair1, `make netlist-checks` | c82b005 |
-| Hand-off views read back | pass | 0 of 6 read-backs failed (LEF, LVS netlist, GDS with seal ring and fill, netlist with SPEF and SDC 0.0 ps from sign-off at all six mode and corner points, Liberty within 2 ps at every corner, pinout table) | repair1 | c82b005 |
+| I/O budgets at 10 pF: ingress input 5.6 ns, egress output 6.2 ns, fabric receive input 6.4 ns, fabric transmit output 5.2 ns | slack >= 0 | setup +3.960, +0.021, +3.580, +0.214 ns (slow), hold +0.051 ns at least (fast) | ring3 | 6583510 |
+| Setup and hold, every mode and corner | slack >= 0 | setup +0.140 ns (registers) and +0.021 ns (output `egress_data[1]`) at the slow corner, hold +0.051 ns (fast) | ring3 | 6583510 |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over in both modes at all corners | ring3 | 6583510 |
+| Port registers from the mean of their clock's registers | 500 ps | line_clk 0.409 ns, fabric_clk 0.414 ns, core_clk 0.116 ns at most (slow) | ring3 | 6583510 |
+| Clock pin slew at the typical corner | 150 ps | 111.9 ps at worst | ring3 | 6583510 |
+| Egress register clock after the `line_clk` pin | reported (the 6.2 ns output budget is the requirement) | 1.381 ns at the latest (slow) | ring3, `make check-clock-targets` | 6583510 |
+| SRAM clock advance | 0.8 to 1.0 ns | **missed**: 16 of 17 pins at 0.838 to 0.967 ns, 1 at 0.702 ns (`cell_assembly_0`) | ring3, `make check-clock-targets` | 6583510 |
+| Clock trunks, pad to first buffer level | double width, charging current under the limit | 0 narrow segments on all 8 trunk nets; charging current at most 0.0615 mA against 0.336 mA (`line_clk_core`) | ring3, `make check-clock-trunks` | 6583510 |
+| Antenna, placement, grid, parasitics, corners, macros, SDC, exceptions, constrained, crossings, equivalence, structure, gate-level simulation, RTL match | pass | pass | ring3 | 6583510 |
+| Workload power | reported | 70.85 mW, of which 24.40 mW in the pads and 8.64 mW in the clock network | ring3 | 6583510 |
+| Static IR drop at the workload's power | 1.6% (17.3 mV) | 0.521% (5.62 mV) on VDD, 0.447% (4.83 mV) on VSS | ring3 | 6583510 |
+| Supply electromigration at the workload's current | 0.336 x DCCURRENTDENSITY | 0.716 of it at worst (Metal1 followpin of VSS), vias 0.135 at most | ring3, `make check-supply-em` | 6583510 |
+| DRC, LVS | clean | DRC clean with the kit's main and density rules (the kit's extra rules not run on this GDS; they passed on release 1.0's); LVS 26 of 26 items | ring3 | 6583510 |
+| TopMetal2 space beside lines wider than 5 um over runs of more than 50 um (the kit's rule TM2.bR) | 5 um | 0 markers on the final GDS, 295 merged TopMetal2 shapes with the kit's I/O cells and bond pads; the core ring's lines 5 um apart | ring3, `make check-topmetal2` | 6583510 |
+| Seal ring and fill | present | present, fill on 9 of 9 layers (the seal ring's label names no kit version, `doc/integration.rst` section 7) | ring3, views GDS read-back | 6583510 |
+| Scan shift, memory BIST, four-state reset on the final netlist | pass | 8 chains of 984 (6), 547 and 1,212 flops shift out after exactly their length; `bist_done` 13,326 core cycles after `bist_start` with `bist_fail` 0; no unknown control output in 10 us | ring3, `make netlist-checks` | 6583510 |
+| Hand-off views read back | pass | 0 of 6 read-backs failed (LEF, LVS netlist, GDS with seal ring and fill, netlist with SPEF and SDC 0.0 ps from sign-off at all six mode and corner points, Liberty within 2 ps at every corner, pinout table) | ring3 | 6583510 |
 
 Placed figures use planned clock latencies (registers 1.0 ns after the pin,
 SRAM clocks 0.9 ns ahead of them). SRAM timing rests on the kit's Liberty
@@ -84,9 +87,10 @@ prints a pass count. The other targets are listed below.
 | `make model` | the two Murphi models and their failing variants (installs `rumur`, outside CI) |
 | `make synth`, `make place` | the flow up to synthesis or placement, a database per stage in `build/flow/` |
 | `make flow-final` | the back end to a routed, filled and sealed GDS, netlist and SPEF |
-| `make signoff` | the whole flow from a clean checkout (`FLOW_THREADS`, default 14), the full `signoff run` (`-j THREADS`, `SIGNOFF_ARGS` such as `--record`), the netlist and own checks and the views, in about 4 hours |
+| `make signoff` | the whole flow from a clean checkout (`FLOW_THREADS`, default 14), the full `signoff run` (`-j THREADS`, `SIGNOFF_ARGS` such as `--record`), the netlist and own checks and the views, in about 2 hours on this machine (ring1: 1 h 42 min) |
 | `make netlist-checks` | scan shift through all 8 chains, memory BIST and the four-state reset run (Icarus) on the netlist of `6_final.odb` |
-| `make own-checks` | supply electromigration, clock trunks, clock targets, signal layers and utilization on `6_final.odb` and the sign-off run's IR and SPEF files |
+| `make own-checks` | supply electromigration, clock trunks, clock targets, signal layers and utilization on `6_final.odb` and the sign-off run's IR and SPEF files, and TopMetal2 spacing beside wide lines (the kit's rule TM2.bR) on `6_final.gds` |
+| `make check-topmetal2`, `make case-topmetal2` | the TM2.bR check alone; its case of five TopMetal2 line pairs, two of which break the rule and must both be named (in CI), with the kit's deck run on the same layout beside it |
 | `make views` | the hand-off views of `6_final.odb` into `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each read back by its tool; `make views-cases` feeds each read-back a bad input |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS (`signoff run -D decks=extra --only drc`) |
 | `make netlist-checks-cases`, `make own-checks-cases` | the same checks on bad inputs, each of which must fail |
@@ -125,33 +129,41 @@ Every package is used as named, and none was substituted.
 
 ## Status
 
-Every figure above that names repair1 comes from run repair1, a clean
-`make signoff THREADS=14 SIGNOFF_ARGS=--record` of `c82b005`, which is the
-hand-off. Release 1.0 (`ae3feb2`) stays buildable from its commit as the
-layout of the RTL before the repairs.
+Every figure above that names ring3 comes from run ring3 (`runs/ring.rst`):
+`make signoff THREADS=14 SIGNOFF_ARGS=--record` of `6583510`, continued
+from stage 5_17 on the databases of run ring2, a clean run of `e9d4fd4`
+whose stage inputs up to 5_16 are the same. Ring3 is the hand-off. A clean
+run of `6583510` from an empty folder has not been made; two clean runs on
+this machine (ring1, ring2) gave byte-identical databases up to the clock
+tree's hold stage. Release 1.0 (`ae3feb2`) stays buildable from its commit
+as the layout of the RTL before the repairs.
 
 * RTL: nine defects of release 1.0's RTL are repaired, each with a bench
   test that failed before the repair (`runs/defects1.rst`). A path that
   sent a pointer at V1 just before a BIST run sends its V2 as 0xFF after
   the run (interface section 8).
-* Closed: every sign-off check of repair1 but the routing row, with the
-  fanout and clock slew items that run tree2 had missed. repair1's own
-  `signoff run` ended in SIGNOFF FAIL only because the two pending rows of
-  those items had to be removed. A whole `signoff run` of the same
-  databases with the present pending list and recorded figures ends in
-  SIGNOFF OPEN, 29 passed, open on the routing row alone
-  (`runs/repair1.rst` section 3).
+* Closed: every sign-off check of ring3 but the routing row: ring3's own
+  `signoff run` ended in SIGNOFF OPEN, 28 passed, open on the routing row
+  alone (`runs/ring.rst` section 5).
+* TopMetal2 spacing beside wide lines (the kit's rule TM2.bR): the core
+  ring's lines are 5 um apart, and `make check-topmetal2` finds no marker on
+  ring3's GDS. The sign-off's DRC does not report this rule where both lines
+  are wide: the kit's deck, which it runs, gave no marker on the core ring
+  with its lines 2 um apart, and the sign-off passed repair1's GDS with that
+  ring. The project's own check stands in for the rule
+  (`runs/ring.rst` section 2).
 * Not signed off: signoff 1.6d's routing row counts the 72 bond-pad ports on
   TopMetal2 as signal routing above Metal5 (a `tool:` row in
   `signoff/pending`). The project's own check `make check-signal-layers`
-  stands in for it, and passes on repair1.
-* Missed: the SRAM clock advance (`make check-clock-targets`), with four of
-  17 SRAM clock pins 0.568 to 0.717 ns ahead of the `core_clk` register
-  mean against 0.8 to 1.0 ns (row `clock_targets` in `signoff/pending`).
-  The sign-off times the SRAM paths with these arrivals, and they pass.
+  stands in for it, and passes on ring3.
+* Missed: the SRAM clock advance (`make check-clock-targets`), with one of
+  17 SRAM clock pins (`cell_assembly_0`) 0.702 ns ahead of the `core_clk`
+  register mean against 0.8 to 1.0 ns (row `clock_targets` in
+  `signoff/pending`). The sign-off times the SRAM paths with these
+  arrivals, and they pass.
 * Open: the trunks' vias are the router's single-cut vias, not sized to the
   trunk rule. The liveness proof of the link model with two data paths has
-  not been run. The kit's extra DRC rules were not run on repair1's GDS.
+  not been run. The kit's extra DRC rules were not run on ring3's GDS.
 
 The run history is in `runs/history.rst` and the run table in
 `runs/runs.rst`.
